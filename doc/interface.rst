@@ -1,0 +1,401 @@
+Interface of the max-tree builder
+=================================
+
+The block ``mtb`` takes one 8-bit monochrome frame at a time from the ISP over an AXI4-Stream input, builds
+the max-tree of a region of interest (ROI), and sends the tree as a stream of 128-bit records over a 256-bit
+AXI4-Stream output. You configure it over a byte-wide control ring. This document gives what you see at the
+ports and in the registers. The algorithm that decides node IDs and record order is in the specification
+(section "Lane algorithm"), and a test that compares records exactly needs it.
+
+Ports
+-----
+
+Every signal is active high unless its name ends in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 122.5 MHz (127.5 MHz after the ECO)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, asserted low asynchronously, released through a two-stage synchronizer
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - control ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, asserted low asynchronously, released through a two-stage synchronizer
+   * - ``s_axis_pix_tdata``
+     - in
+     - 16
+     - ``clk``
+     - two pixels, the left one in bits 7:0
+   * - ``s_axis_pix_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - beat valid
+   * - ``s_axis_pix_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a line
+   * - ``s_axis_pix_tuser``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a frame
+   * - ``s_axis_pix_tready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted when valid and ready are both 1
+   * - ``m_axis_rec_tdata``
+     - out
+     - 256
+     - ``clk``
+     - two records, the first in bits 127:0
+   * - ``m_axis_rec_tkeep``
+     - out
+     - 32
+     - ``clk``
+     - all ones, or ``0x0000ffff`` when only the first record is present
+   * - ``m_axis_rec_tlast``
+     - out
+     - 1
+     - ``clk``
+     - the beat holds the last end record of a frame
+   * - ``m_axis_rec_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - beat valid
+   * - ``m_axis_rec_tready``
+     - in
+     - 1
+     - ``clk``
+     - beat taken
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring byte valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte to the next node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring byte valid
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode. Opens every clock gate and bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 10
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     -
+     - scan chain outputs, 0 until the chains are stitched
+
+Pixel input
+-----------
+
+A frame starts with the beat that has ``tuser`` set. Lines end with ``tlast``. Columns count from 0 at the
+start of each line, two a beat, and rows count from 0 at the start of the frame. The ROI covers columns
+``x0`` to ``x0 + width - 1`` and rows ``y0`` to ``y0 + height - 1``. The ISP's frame must contain the
+ROI. Beats outside the ROI are accepted and dropped. Every ROI beat goes to lane ``(column - x0) / 256``.
+The frame's ROI is cut into stripes of 256 columns, and stripe ``s`` belongs to lane ``s``. The number of
+active lanes is ``ceil(width / 256)``. The last active lane can be narrower than 256 columns, and lanes
+beyond it receive nothing in that frame.
+
+A frame is processed only if, at its ``tuser`` beat, the block is enabled, the core holds a configuration
+from a commit, and no ring reset has happened since that commit. Otherwise every beat up to the next
+``tuser`` is accepted and dropped. A processed frame uses the configuration that the core held at its
+``tuser`` beat. Each processed frame gets the next value of a 4-bit frame tag, which starts at 0 after a
+core reset.
+
+``tready`` is 0 during a core reset. Otherwise it is 0 only when the beat belongs to the ROI and its lane
+has no free row buffer. A lane holds four rows. It needs its current row and the row above it, so it can
+take up to two rows ahead of the row that it is building. Beats are accepted in order, so a full lane
+stalls the whole input.
+
+Record output
+-------------
+
+Each beat carries one or two records. The first record is in bits 127:0 and the second in bits 255:128.
+``tkeep`` is ``0xffffffff`` for two records and ``0x0000ffff`` for one. Records come from sources, which
+are the lanes and the seams (seam ``k`` lies between lane ``k`` and lane ``k + 1``). Each source's records
+leave in the order in which the source made them. The order between sources is free. Every record of
+frame N leaves before any record of frame N+1. The frame ends with one lane end record from each active
+lane and one seam end record from each seam between two active lanes. ``tlast`` is set on the beat that
+holds the last of these, and that beat holds nothing of the next frame.
+
+Records
+-------
+
+Every record has the type in bits 127:124, the frame tag in bits 123:120 and the lane or seam index in
+bits 119:117. Unused bits are 0. Rows and columns are ROI coordinates (row 0 is ROI row ``y0``, column 0 is
+ROI column ``x0``).
+
+.. list-table:: Node record, type 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 116:108
+     - node ID
+   * - 107
+     - has parent (0 for the root of the stripe)
+   * - 106:98
+     - parent ID, the parent's surviving node at the time of retirement
+   * - 97:90
+     - level
+   * - 89:71
+     - area in pixels, the node and all its descendants
+   * - 70:61
+     - top row
+   * - 60:51
+     - bottom row
+   * - 50:40
+     - left column
+   * - 39:29
+     - right column
+
+.. list-table:: Alias record, type 2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 116:108
+     - node ID
+   * - 106:98
+     - ID of the node at the same level that absorbed it
+   * - 97:90
+     - level
+   * - 60:51
+     - the row after which it retired (its bottom row)
+
+An alias carries no area of its own. Its pixels and its bounds were added to the absorbing node.
+
+.. list-table:: Seam record, type 3
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 119:117
+     - seam index ``k``
+   * - 116:108
+     - node ID in lane ``k`` at column 255 of the stripe
+   * - 107:98
+     - its row
+   * - 97:90
+     - its level (the pixel value)
+   * - 89:81
+     - node ID in lane ``k + 1`` at column 0 of the stripe
+   * - 80:71
+     - its row
+   * - 70:63
+     - its level
+
+A seam record says that the two pixels are 8-connected, so the two nodes are joined at the lower of the
+two levels.
+
+.. list-table:: Lane end record, type 4
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 119:117
+     - lane
+   * - 116:107
+     - last row of the frame (``height - 1``)
+   * - 106
+     - overflow: the lane ran out of node IDs and its records of this frame are incomplete
+   * - 105:103
+     - number of active lanes in the frame
+
+.. list-table:: Seam end record, type 5
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 119:117
+     - seam index
+
+Naming a node
+~~~~~~~~~~~~~
+
+IDs are reused within a frame, so an ID alone does not name a node. A reference to lane ``l``, ID ``i``
+and row ``r`` (a seam record's side, or a parent ID with the child's bottom row) means the record of lane
+``l`` with ID ``i`` whose bottom row is the smallest one not less than ``r``. An ID is freed only after a
+row that its node no longer reaches, and is taken again only in a later row, so this choice is unique.
+
+Control ring
+------------
+
+The ring carries packets of bytes on ``ring_clk``. A packet is a burst of consecutive valid bytes, and
+packets are separated by at least one idle cycle. Every byte leaves on ``ring_out_*`` exactly two
+``ring_clk`` cycles after it arrived on ``ring_in_*``.
+
+.. list-table:: Packet
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - bits 7:6 command (1 write, 2 read, 3 response), bits 5:0 node address
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, least significant byte first
+
+The node address of ``mtb`` is ``0x21``. A packet with another address, or with command 0 or 3, passes
+unchanged. For a read or write to ``0x21`` the node sets the command of byte 0 to 3 as the byte passes. For
+a read it replaces bytes 2 to 5 with the register's value. A write takes effect when its sixth byte
+arrives. A packet shorter than six bytes has no effect, and bytes after the sixth pass unchanged.
+
+After a ring reset the node drops every byte until it has seen an idle cycle, so a packet cut by the reset
+is neither decoded nor forwarded. ``ring_out_valid`` is 0 during a ring reset.
+
+Registers
+---------
+
+Registers are 32 bits. Writes go to a staging set. A write to ``COMMIT`` copies the staging set to the held
+set and hands it to the core, which acknowledges it a few clocks later. A commit written before the
+acknowledgement waits and takes effect after it. The core copies the held set into its pending set as soon
+as the commit arrives, and loads the pending set at its next start of frame, so a frame never sees a mix of
+two commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - read
+     - ``0x4d544231``
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - 0
+     - bit 0 enable
+   * - 0x02
+     - ``ROI_X``
+     - read, write
+     - 0
+     - bits 11:0 left column ``x0``. Bit 0 reads 0
+   * - 0x03
+     - ``ROI_Y``
+     - read, write
+     - 0
+     - bits 11:0 top row ``y0``
+   * - 0x04
+     - ``ROI_WIDTH``
+     - read, write
+     - 1280
+     - bits 10:0 width. Bit 0 reads 0. A value under 2 reads 2, one over 1280 reads 1280
+   * - 0x05
+     - ``ROI_HEIGHT``
+     - read, write
+     - 1024
+     - bits 10:0 height. A value under 1 reads 1, one over 1024 reads 1024
+   * - 0x06
+     - ``COMMIT``
+     - write
+     -
+     - any write commits the staging set. Reads 0
+   * - 0x07
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 commit waiting for its acknowledgement, bits 15:8 frames sent (count of ``tlast`` beats,
+       modulo 256), bits 20:16 overflow flag of each lane in the last frame sent
+
+Reads of the configuration registers return the staging set. The register values are clamped when
+written. Unused addresses read 0 and ignore writes.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain alone. The frame in progress is dropped, and every buffer, FIFO and
+ID pool is emptied. ``tready`` and ``tvalid`` of both streams are 0 during the reset. The ring registers
+keep their values. When the reset ends, the core asks the ring side for the held set again, and takes it
+whatever the state of the commit handshake. Until it has it, the core starts no frame. After the reset the
+input drops beats until the next ``tuser`` beat, and the frame tag starts again at 0.
+
+``ring_rst_n`` resets the ``ring_clk`` domain alone. The registers return to their reset values, so the
+block is disabled. The core finishes the frame in progress with the configuration that it loaded at that
+frame's start, and starts no new frame while the ring reset lasts or until the next commit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - node table port
+     - column work of the current row, retirement
+     - A lane retires the nodes of row ``k`` after it has built and merged row ``k`` and before it starts
+       row ``k + 1``. The two never overlap, so the outcome does not depend on timing.
+   * - record chain slots
+     - upstream records, the stage's seam, the stage's lane
+     - Upstream records always pass. Free slots go to the seam first, then the lane. A source whose record
+       finds no slot waits, and so does the lane behind a full FIFO.
+   * - stripe buffer
+     - a new row for a lane that already holds four
+     - ``tready`` is 0 until the lane frees a row.
+   * - record chain at a frame boundary
+     - records of frame N+1 while frame N is still open
+     - A source holds its first record of frame N+1 until the beat with frame N's ``tlast`` has been taken.
+   * - core configuration
+     - a commit while the core is in reset
+     - The held set stays on the ring side. The core takes it when its reset ends.
+   * - ring registers
+     - a read or write during a core reset
+     - It is served as usual. A commit then waits until the core acknowledges it after its reset.
+   * - node IDs
+     - a new node when all 512 IDs of a lane are live
+     - The lane sets its overflow flag, creates no further nodes in the frame, keeps taking pixels, frees
+       its IDs at the frame's end without records, and reports the overflow in its lane end record.

@@ -1,0 +1,274 @@
+Specification of the streaming max-tree builder
+===============================================
+
+The streaming max-tree builder ``mtb`` turns the ISP's 8-bit monochrome stream into the component tree
+(max-tree) of every frame, as a stream of node records for on-chip area and shape filtering. It is one flat
+level in IHP SG13G2, closed at a 122.5 MHz core clock and raised to 127.5 MHz by a timing ECO on the routed
+database. The ports, registers and record formats are in the interface document. This document gives the
+structure, the lane algorithm that fixes every record exactly, and the budgets behind the floorplan and
+clocking.
+
+The line buffers follow the model of "Data flow architectures dedicated to image processing using
+mathematical morphology" (chapter 2, sections 2.2.3 and 2.2.4): dual-port memory addressed by counters,
+with the borders handled by row and column counters.
+
+Structure
+---------
+
+The ROI, at most 1,280 x 1,024 pixels, is cut into stripes of 256 columns. Stripe ``s`` belongs to lane
+``s``, so the five lanes work on the same rows side by side. Each lane builds the max-tree of its stripe row
+by row and retires a node as soon as it can no longer grow. Seam recorders log which nodes touch across each
+stripe boundary, so that software can stitch the stripe trees into the frame's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Memory
+   * - input distributor
+     - ``mtb_distributor``
+     - 1
+     -
+   * - stripe buffer
+     - ``mtb_stripe_buffer``
+     - a lane
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``, four rows of 256 pixels
+   * - row tree builder
+     - ``mtb_row_tree``
+     - a lane
+     - level stack ``RM_IHPSG13_1P_256x16_c2_bm_bist``, open-node IDs in 256 x 9 flip-flops, free map of
+       512 flip-flops
+   * - vertical merge
+     - ``mtb_merge``
+     - a lane
+     - node table ``RM_IHPSG13_1P_512x64_c2_bm_bist``, row map ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+   * - retirement
+     - ``mtb_retire``
+     - a lane
+     - shares the node table port
+   * - record chain stage
+     - ``mtb_record_stage``
+     - a lane
+     -
+   * - seam recorder
+     - ``mtb_seam``
+     - lanes minus one
+     -
+   * - record formatter
+     - ``mtb_formatter``
+     - 1
+     -
+   * - control ring node
+     - ``mtb_ring``
+     - 1
+     - (``ring_clk`` domain)
+
+Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a wrapper (``mtb_sram_*``,
+``mtb_clock_gate``, ``mtb_sync``, ``mtb_reset_sync``). The wrappers tie the SRAMs' BIST inputs inactive and
+``A_DLY`` and ``B_DLY`` to 1. A lane holds four macros, so five lanes hold 20. The sizing parameter
+``NUM_LANES`` (3 to 6, default 5) sets the widest ROI to 256 x ``NUM_LANES`` columns.
+
+Lane algorithm
+--------------
+
+A lane processes the rows of its stripe one at a time. For row ``k`` it first works through the columns
+from left to right, building the row's one-dimensional tree and joining it to the tree of the rows above.
+It then retires the nodes that row ``k`` no longer reaches, and only then starts row ``k + 1``. All the
+rules below are exact. The reference model follows them step by step, so it predicts every ID and the
+order of every lane's records.
+
+Node table
+~~~~~~~~~~
+
+The node table holds 512 nodes of 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - alias. The node was absorbed by its parent, which has the same level
+   * - 62
+     - has parent
+   * - 61:53
+     - parent ID
+   * - 52:45
+     - level
+   * - 44:26
+     - area, own pixels plus those folded in from retired descendants and absorbed aliases
+   * - 25:16
+     - top row
+   * - 15:8
+     - left column in the stripe
+   * - 7:0
+     - right column in the stripe
+
+The lane also keeps a free flag, a stamp flag and an alias flag for each ID in flip-flops. A node is live
+while its ID is not free. The canonical node of ``n`` is found by following parent links from ``n`` while
+the alias bit is set.
+
+Columns
+~~~~~~~
+
+Let ``v`` be the value of pixel ``(k, c)`` and ``W`` the lane's width. For ``k > 0`` the above neighbors of
+column ``c`` are columns ``c - 1``, ``c`` and ``c + 1`` of row ``k - 1``, in that order, where they lie in
+the stripe. Each has a value (the pixel above) and an ID (its node, from the row map). At the start of
+each row every stamp flag is cleared.
+
+For each column the lane first updates the level stack, which holds the open nodes of the row, one for each
+open level, with the level's left column and own-pixel count:
+
+1. At column 0 the lane opens a node at ``v`` with left column 0.
+2. If ``v`` is above the top level ``T``, it opens a node at ``v`` with left column ``c``.
+3. If ``v`` equals ``T``, the top node's count grows by one.
+4. If ``v`` is below ``T``, the top node closes, repeatedly. Let ``L`` be the highest open level below
+   ``T``. If ``L`` exists and is at least ``v``, the top node closes with the node at ``L`` as parent and
+   ``L`` becomes the top. If ``L`` equals ``v``, its count grows by one and the column's stack work ends.
+   If ``L`` is above ``v`` the closing goes on. If ``L`` is missing or below ``v``, the lane opens a node at
+   ``v`` whose left column is the closing node's left column, then closes the top node with the new node
+   as parent. The new node becomes the top with a count of one.
+
+Opening a node at ``v`` for the pixel in column ``c`` first looks at the above neighbors in order. The first
+one whose value equals ``v`` gives its ID ``m``, and the new node takes the canonical node of ``m``
+(inheritance). Nothing is written to the node table. Otherwise the lane takes the lowest free ID and writes
+a new node: no parent, level ``v``, area 0, top row ``k``, left and right column the given left column. In
+both cases the ID is stamped and becomes the open node at level ``v``.
+
+Closing the top node ``t`` (level ``T``) with parent ``p`` adds to the canonical node of ``t`` its count to
+the area, and widens its left and right columns to the node's left column and to ``c - 1`` (to ``W - 1`` at
+the end of the row). The lane then merges ``t`` (side A) with ``p`` (side B).
+
+After the stack work, the pixel's node ``n`` is the open node at ``v``. For ``k > 0`` the lane merges each
+above neighbor's ID (side A, at the above pixel's value) with ``n`` (side B, at ``v``), in the order of the
+neighbors. A merge is skipped if the two IDs are equal, or if the pair equals one of the last two pairs
+that a column merge executed in this row. The lane then stores ``n`` in the row map at column ``c``, for
+the next row. Column 0 and column 255 also give the seam recorders their entries (``n``, ``v`` and ``k``).
+
+At the end of the row the open nodes close from the top down, each with the next open level below as its
+parent. The last one, ``R``, has no parent, so only its area and bounds are updated. Its level is the row's
+minimum ``mk``. The lane then walks from ``R`` up the parent links while the parent's level equals ``mk``,
+stamping every node on the way.
+
+Merge
+~~~~~
+
+A merge joins two chains of ancestors in level order, as in the union of two max-trees. The node farther
+from the root is ``x`` and the other ``y``. A node is above another if its level is higher, or if the levels
+are equal and it comes from side A. So at equal levels a side-A node becomes a child of a side-B node.
+
+1. If ``a`` equals ``b`` nothing is done. Otherwise ``x`` is ``a`` if ``a`` is above ``b``, else ``b``, and
+   ``y`` is the other. Both are stamped.
+2. If ``x`` has no parent, ``x`` is linked to ``y`` and the merge ends.
+3. Let ``z`` be the parent of ``x``. If ``z`` is ``y`` the merge ends. ``z`` is read and stamped.
+4. If ``z`` is above ``y`` (``z`` is on the side of ``x``), ``x`` moves to ``z`` and the merge goes on at
+   step 2.
+5. Otherwise ``x`` is linked to ``y``. Then ``x`` becomes ``y`` (with ``y``'s side), ``y`` becomes ``z`` (with
+   the old ``x``'s side), and the merge goes on at step 2.
+
+Linking ``x`` to ``y`` sets the parent of ``x`` to ``y``. If the two levels are equal, ``x`` becomes an alias
+of ``y``: its alias bit is set, and its area is added to ``y``'s area and its top, left and right bounds
+widen ``y``'s. An ancestor step reads one node and at most writes two, and takes at most three clocks.
+
+Retirement
+~~~~~~~~~~
+
+After row ``k`` the candidates are the live nodes that are not stamped and whose level is at least ``mk``.
+After the last row of the frame every live node is a candidate. Candidates retire in order of decreasing
+level, and by increasing ID at equal level.
+
+- An alias gives an alias record with its parent ID.
+- Any other node gives a node record whose parent is the canonical node of its parent. Its bottom row is
+  ``k - 1`` if row ``k`` does not reach it (it is not stamped and its level is at least ``mk``), and ``k``
+  otherwise, which happens only after the last row. Its area and bounds are then folded into that canonical
+  node: the areas add, and the top, left and right bounds widen.
+- An alias record carries the same bottom row as a node record would.
+
+The retired ID is then free. A node at a level below ``mk`` always reaches row ``k``, because it reached row
+``k - 1`` and every pixel of row ``k`` lies at or above ``mk``. So the lane need not stamp the root chain
+below the row's minimum. An alias at such a level stays live until the row's minimum falls to its level, or
+until the end of the frame.
+
+After the last row the lane sends its lane end record. When a lane needs a new ID and none is free, it sets
+its overflow flag, stops all column work and retirement for the rest of the frame, keeps taking pixels,
+gives seam entries without a node (the seam recorders skip them), frees every ID at the end of the frame
+without records and sends its lane end record with the overflow bit set.
+
+Seams
+~~~~~
+
+Seam ``k`` takes, for every row ``r``, the entry of lane ``k`` at column 255 (``a_r``) and that of lane
+``k + 1`` at column 0 (``b_r``). It considers the pairs ``(a_r, b_r)``, then for ``r > 0`` ``(a_r, b_(r-1))``
+and ``(a_(r-1), b_r)``, in that order. It sends a seam record for each pair whose pair of IDs differs from
+the last pair that it sent in the frame. After the last row it sends its seam end record. A seam is active
+in a frame only if lane ``k + 1`` is active.
+
+Control and clocks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` mode
+     - ``shift`` mode
+   * - ``clk``
+     - ``clk``
+     - 8.163 ns (122.5 MHz), ECO 7.843 ns (127.5 MHz)
+     - 40 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 40 ns, timed with ``clk``
+
+Setup uncertainty is 0.24 ns and hold uncertainty 0.05 ns on both clocks in both modes. In ``shift``
+mode ``test_mode`` and ``scan_en`` are 1 by case analysis, every clock gate is open and the reset
+synchronizers are bypassed.
+
+The ring node sits in the ``ring_clk`` domain. The crossings into ``clk`` are the commit toggle with its
+held set, the ring-reset level and the reload request. The crossings back are the acknowledgement and the
+status toggle with its held status. Every toggle and level passes a two-stage synchronizer, and the data
+that goes with it is held stable from before the toggle until its acknowledgement.
+
+Budgets
+-------
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The node table's clock-to-output at the slow corner is 6.42 to 6.48 ns, 6.8 ns with the 5% derate. Against
+the 8.163 ns period less the 0.24 ns uncertainty, that leaves about 1.1 ns for the flip-flop's setup and
+the wire, so read data goes straight into a flip-flop beside the macro's pins with no logic between. The
+SRAM clock pins hang on an early branch about 0.8 ns ahead of the registers around them, which adds 0.8 ns
+to every read path. At 7.843 ns the read path keeps about 1.1 ns less 0.32 ns.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+At the slow corner the macros need up to 1.05 ns of hold on data and 0.9 ns on the address. A register
+beside the pins gives about 0.34 ns, so the early SRAM clock branch covers the rest. The enables
+``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 0.97 ns of setup, which stays inside the 0.8 ns the early
+branch takes from the write side.
+
+Node table clocks a pixel
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel that needs no node table access costs one clock. An ancestor step costs at most three. Node
+writes, closings and retirement add their own accesses. The lane must average 2.5 clocks a pixel or better
+on the sustained workload, so that five lanes take 2 pixels a clock. The reference model counts every
+access on the workload, and the figures are in the section "Measured on the model".
+
+Stripe buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+A lane needs its current row and the row above it while the distributor writes the next one. Four rows
+(512 words of two pixels) hold those two, one complete row ahead and the row being written, so a lane can
+fall two rows behind the input before ``tready`` falls.
+
+Measured on the model
+---------------------
+
+This section is filled from the reference model's runs.

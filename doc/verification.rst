@@ -1,0 +1,76 @@
+Verification plan
+=================
+
+The block is verified against a Python reference model of the specification. The model gives, for an input
+image and a configuration, the exact record sequence of every lane and every seam, and checks each record
+against a brute-force labelling of small images. A committed generator writes the testbench's inputs and
+expected records into ``tests/cases/``. The self-checking testbench drives the top-level ports only,
+compares each source's records in order, and lets sources interleave freely.
+
+Case files
+----------
+
+Each case ``NAME`` has four files in ``tests/cases/``, all read with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line format
+     - Content
+   * - ``NAME.cfg.hex``
+     - 10 hex digits: register address (2) and value (8)
+     - register writes, in order, before the first frame. The testbench writes them over the ring and then
+       writes ``COMMIT``
+   * - ``NAME.stim.hex``
+     - 5 hex digits: bit 17 ``tuser``, bit 16 ``tlast``, bits 15:0 ``tdata``
+     - every input beat of every frame, frames back to back
+   * - ``NAME.exp.hex``
+     - 32 hex digits
+     - expected records, grouped by source (lanes 0 to 4, then seams 0 to 3), each source's records in
+       order over all frames
+   * - ``NAME.meta.hex``
+     - 8 hex digits
+     - line 0 the number of beats, line 1 the number of frames, then for each of the nine sources its first
+       line in ``NAME.exp.hex`` and its record count
+
+A record belongs to a lane if its type is 1, 2 or 4 and to a seam if its type is 3 or 5. Bits 119:117 give
+the index.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=ring``
+     - register access and commit, clamping and odd values written to ``ROI_X`` and ``ROI_WIDTH``,
+       foreign packets passing with a two-cycle delay, a ring reset in mid-packet
+   * - ``test=roi``
+     - ROI at every edge of the input frame, widths that leave the last lane narrow or empty
+   * - ``test=random``
+     - random images against the model
+   * - ``test=backpressure``
+     - gaps on the input and random ``tready`` on the output, each alone and both
+   * - ``test=resets``
+     - a core reset and a ring reset, each alone in mid-traffic, with an access in the first cycle after
+       each, and a width-then-height update across a start of frame
+   * - ``test=shapes``
+     - nested runs, a full-range ramp, a widening disc, a ring around a blob, plus or minus one grey level
+       of noise
+   * - ``test=overflow``
+     - node table exhaustion in one lane
+   * - ``test=seams``
+     - shapes across every seam
+   * - ``test=frames``
+     - back-to-back frames with one stripe far busier than the others
+   * - ``test=workload``
+     - the sustained workload at the full width, two frames back to back, input always valid and output
+       always ready. Prints ``FIGURE pixels_per_clock``
+
+The sustained workload is a synthetic inspection scene: a smooth background, bright and dark blobs and
+low noise. Its noise is uniform in plus or minus 2 grey levels. It is 1,280 columns wide and 64 rows
+high, enough that a lane 5% slower than 2.5 clocks a pixel stalls the input. ``pixels_per_clock`` is the
+accepted pixels over the clocks from the first to the last accepted beat.
