@@ -142,15 +142,24 @@ the area, and widens its left and right columns to the node's left column and to
 the end of the row). The lane then merges ``t`` (side A) with ``p`` (side B).
 
 After the stack work, the pixel's node ``n`` is the open node at ``v``. For ``k > 0`` the lane merges each
-above neighbor's ID (side A, at the above pixel's value) with ``n`` (side B, at ``v``), in the order of the
-neighbors. A merge is skipped if the two IDs are equal, or if the pair equals one of the last two pairs
-that a column merge executed in this row. The lane then stores ``n`` in the row map at column ``c``, for
+above neighbor's ID (side A, at the above pixel's value ``a``) with ``n`` (side B, at ``v``), in the order of
+the neighbors. A column merge is skipped in three cases:
+
+- Its relation follows from pixels already joined. Let ``t`` be the lower of ``v`` and ``a``. The relation
+  with the above-left or the above neighbor follows when column ``c - 1`` of row ``k`` has a value of at least
+  ``t``. The relation with the above neighbor also follows when the above-left value is at least ``t``, and the
+  relation with the above-right neighbor follows when the above value is at least ``t``.
+- The two IDs are equal.
+- The pair (above ID, ``n``) equals one of the last two pairs that a column merge executed in this row. The lane then stores ``n`` in the row map at column ``c``, for
 the next row. Column 0 and column 255 also give the seam recorders their entries (``n``, ``v`` and ``k``).
 
 At the end of the row the open nodes close from the top down, each with the next open level below as its
 parent. The last one, ``R``, has no parent, so only its area and bounds are updated. Its level is the row's
 minimum ``mk``. The lane then walks from ``R`` up the parent links while the parent's level equals ``mk``,
-stamping every node on the way.
+stamping every node on the way. From the last node reached it walks on while there is a parent. A parent
+that is an alias is replaced by its canonical node, which is written as the new parent. The walk stops at
+the first parent whose level is below the lower of ``mk`` and the previous row's minimum (``mk`` in row 0).
+This takes the aliases off the root chain, so that no live node points to an alias there.
 
 Merge
 ~~~~~
@@ -159,14 +168,18 @@ A merge joins two chains of ancestors in level order, as in the union of two max
 from the root is ``x`` and the other ``y``. A node is above another if its level is higher, or if the levels
 are equal and it comes from side A. So at equal levels a side-A node becomes a child of a side-B node.
 
-1. If ``a`` equals ``b`` nothing is done. Otherwise ``x`` is ``a`` if ``a`` is above ``b``, else ``b``, and
-   ``y`` is the other. Both are stamped.
+1. ``a`` and ``b`` are replaced by their canonical nodes. If they are equal nothing is done. Otherwise ``x``
+   is ``a`` if ``a`` is above ``b``, else ``b``, and ``y`` is the other. Both are stamped.
 2. If ``x`` has no parent, ``x`` is linked to ``y`` and the merge ends.
-3. Let ``z`` be the parent of ``x``. If ``z`` is ``y`` the merge ends. ``z`` is read and stamped.
+3. Let ``z`` be the parent of ``x``. If ``z`` is an alias, it is replaced by its canonical node, which is
+   written as the parent of ``x``. If ``z`` is ``y`` the merge ends. ``z`` is read and stamped.
 4. If ``z`` is above ``y`` (``z`` is on the side of ``x``), ``x`` moves to ``z`` and the merge goes on at
    step 2.
 5. Otherwise ``x`` is linked to ``y``. Then ``x`` becomes ``y`` (with ``y``'s side), ``y`` becomes ``z`` (with
    the old ``x``'s side), and the merge goes on at step 2.
+
+A column merge stamps only nodes whose level is at most ``v``, since row ``k`` reaches only those. A merge
+from a closing stamps every node that it visits. Following an alias to its canonical node stamps nothing.
 
 Linking ``x`` to ``y`` sets the parent of ``x`` to ``y``. If the two levels are equal, ``x`` becomes an alias
 of ``y``: its alias bit is set, and its area is added to ``y``'s area and its top, left and right bounds
@@ -175,8 +188,8 @@ widen ``y``'s. An ancestor step reads one node and at most writes two, and takes
 Retirement
 ~~~~~~~~~~
 
-After row ``k`` the candidates are the live nodes that are not stamped and whose level is at least ``mk``.
-After the last row of the frame every live node is a candidate. Candidates retire in order of decreasing
+After row ``k`` the candidates are the live nodes that are not stamped and whose level is at least ``mk``,
+and every alias that is not stamped. After the last row of the frame every live node is a candidate. Candidates retire in order of decreasing
 level, and by increasing ID at equal level.
 
 - An alias gives an alias record with its parent ID.
@@ -186,10 +199,11 @@ level, and by increasing ID at equal level.
   node: the areas add, and the top, left and right bounds widen.
 - An alias record carries the same bottom row as a node record would.
 
-The retired ID is then free. A node at a level below ``mk`` always reaches row ``k``, because it reached row
-``k - 1`` and every pixel of row ``k`` lies at or above ``mk``. So the lane need not stamp the root chain
-below the row's minimum. An alias at such a level stays live until the row's minimum falls to its level, or
-until the end of the frame.
+The retired ID is then free. A node that is not an alias and lies at a level below ``mk`` always reaches
+row ``k``, because it reached row ``k - 1`` and every pixel of row ``k`` lies at or above ``mk``. So the lane
+need not stamp the root chain below the row's minimum. An alias does not reach a row by itself, and once
+the root chain is free of aliases no live node points to one that is not stamped, so it can retire at any
+level. This rests on the brute-force comparison of the reference model, not on a proof.
 
 After the last row the lane sends its lane end record. When a lane needs a new ID and none is free, it sets
 its overflow flag, stops all column work and retirement for the rest of the frame, keeps taking pixels,
