@@ -296,7 +296,8 @@ Registers
 
 Registers are 32 bits. Writes go to a staging set. A write to ``COMMIT`` copies the staging set to the held
 set and hands it to the core, which acknowledges it a few clocks later. A commit written before the
-acknowledgement waits and takes effect after it. The core copies the held set into its pending set as soon
+acknowledgement waits and takes effect after it. It then copies the staging set as it stands, so writes made
+while it waits are included. The core copies the held set into its pending set as soon
 as the commit arrives, and loads the pending set at its next start of frame, so a frame never sees a mix of
 two commits.
 
@@ -347,11 +348,14 @@ two commits.
      - ``STATUS``
      - read
      - 0
-     - bit 0 commit waiting for its acknowledgement, bits 15:8 frames sent (count of ``tlast`` beats,
+     - bit 0 a commit or a reload waiting for the core, bits 15:8 frames sent (count of ``tlast`` beats,
        modulo 256), bits 20:16 overflow flag of each lane in the last frame sent
 
 Reads of the configuration registers return the staging set. The register values are clamped when
-written. Unused addresses read 0 and ignore writes.
+written, and the widest ROI is 256 columns a lane. Unused addresses read 0 and ignore writes. The frame
+count and the overflow flags are kept in the core and copied to ``STATUS`` after each frame. A core reset
+clears them, and ``STATUS`` shows that within a few ring clocks. After a ring reset ``STATUS`` reads 0 until
+the next frame has been sent.
 
 Resets
 ------

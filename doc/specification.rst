@@ -285,4 +285,104 @@ fall two rows behind the input before ``tready`` falls.
 Measured on the model
 ---------------------
 
-This section is filled from the reference model's runs.
+The figures below come from ``python3 model/figures.py --noise 0 1 2`` on the sustained workload (1,280 x
+64 pixels, two frames, the scene of the verification plan) at commit ``b615015``. Clocks a pixel count one
+clock a pixel, three for each ancestor step and one for every other node table access.
+
+.. list-table:: Sustained workload, noise of plus or minus 2 grey levels
+   :header-rows: 1
+
+   * - Lane
+     - Walk steps a pixel
+     - Nodes retired a pixel
+     - Aliases retired a pixel
+     - Node table accesses a pixel
+     - Clocks a pixel
+     - Peak live IDs
+   * - 0
+     - 1.19
+     - 0.081
+     - 0.291
+     - 7.72
+     - 11.1
+     - 414
+   * - 1
+     - 1.32
+     - 0.085
+     - 0.318
+     - 7.89
+     - 11.5
+     - 496
+   * - 2
+     - 1.15
+     - 0.077
+     - 0.297
+     - 7.50
+     - 10.8
+     - 465
+   * - 3
+     - 1.10
+     - 0.085
+     - 0.277
+     - 7.54
+     - 10.7
+     - 382
+   * - 4
+     - 1.08
+     - 0.088
+     - 0.273
+     - 7.48
+     - 10.7
+     - 398
+
+The lane misses its budget of 2.5 clocks a pixel by a factor of four to five on this scene. Without noise
+it needs 2.0 to 5.2 clocks a pixel, and with noise of one grey level 6.4 to 8.0. Noise creates a row node
+for about every 1.5 pixels, and each costs an open, a closing with its merge, and an alias or a retirement,
+all through the one node table port. Peak live IDs come within 16 of the 512 that a lane holds.
+
+.. list-table:: One 256-column stripe
+   :header-rows: 1
+
+   * - Scene
+     - Rows
+     - Walk steps a pixel
+     - Peak live IDs
+     - Overflow
+   * - ramp, pixel = column
+     - 64
+     - 0
+     - 256
+     - no
+   * - ramp, pixel = row
+     - 256
+     - 0
+     - 256
+     - no
+   * - noise of 1 on 128
+     - 64
+     - 0.18
+     - 141
+     - no
+   * - noise of 2 on 128
+     - 64
+     - 0.77
+     - 248
+     - no
+   * - noise of 8 on 128
+     - 64
+     - 2.12
+     - 512
+     - after row 2
+   * - uniform 0 to 255
+     - 64
+     - 5.07
+     - 512
+     - after row 2
+   * - ramp by row, noise of 1
+     - 256
+     - 0.54
+     - 494
+     - no
+
+Noise of 8 grey levels and uniform noise overflow because the true tree that reaches row 1 already holds
+243 and 412 nodes, which is a limit of the node table's size and not a leak.
