@@ -1,0 +1,35 @@
+# Checks of mtb: model, cases, bench and sign-off
+
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test model cases check-cases bench early signoff ci
+
+# Model tests and the committed cases against the model
+test: check-cases
+	$(PYTHON) -m pytest -q tests
+
+model:
+	$(PYTHON) model/brute_force.py --count 2000 --medium 300
+	$(PYTHON) model/figures.py --noise 0 1 2
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+# Testbench on the RTL through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+# Constraints and taps on the placed layout
+early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Whole sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Everything that continuous integration runs
+ci: tools-check test bench place check-floorplan early

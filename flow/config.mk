@@ -1,0 +1,74 @@
+# Flow settings for mtb
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = mtb
+export DESIGN_NICKNAME = mtb
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/mtb.v
+export NUM_CORES = 8
+
+# SRAM views, the flow platform's copy first where it has one
+SRAM_MASTERS = RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_DIRS = $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_view = $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(foreach dir,$(SRAM_DIRS),$(dir)/$(1)/$(master)$(2)))))
+export ADDITIONAL_LEFS = $(call sram_view,lef,.lef)
+export ADDITIONAL_GDS = $(call sram_view,gds,.gds)
+export ADDITIONAL_SLOW_LIBS = $(call sram_view,lib,_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(call sram_view,lib,_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(call sram_view,lib,_typ_1p20V_25C.lib)
+
+# Corners
+# Setup is closed at the slow corner; the fast corner is loaded for the later hold repair.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Outline
+# The core is sized from the synthesized area at the target utilization, under the outline limit in um2.
+# The placed design may stray from the target by the tolerance in points, which covers port buffers and repair.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FLOORPLAN_UTILIZATION = 62
+export FLOORPLAN_UTILIZATION_TOLERANCE = 3
+export FLOORPLAN_ASPECT_RATIO = 3.5
+export FLOORPLAN_MAX_DIE_AREA = 7000000
+
+# Floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Macro keep-out
+# One row around every macro, for the flow's macro step and the project's scripts alike.
+export MACRO_KEEP_OUT = 3.78
+export MACRO_PLACE_HALO = $(MACRO_KEEP_OUT) $(MACRO_KEEP_OUT)
+
+# Scan flop swap, after the floorplan and ahead of the grid
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_FLOP_PAIRS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                         sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_CHAINS = 10
+
+# Placement
+# The target density sits a twentieth above the even spread, whatever the outline leaves, so cells stay spread for the ECO.
+export PLACE_DENSITY_LB_ADDON = 0.05
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export FLOW_DIR
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Repair after the tree
+# Hold into the SRAMs needs a margin at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100

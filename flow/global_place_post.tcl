@@ -1,0 +1,5 @@
+# After global placement
+
+# Pull the SRAM read flops to their pins, then stitch the scan chains by the new locations
+source $::env(FLOW_DIR)/read_flops.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
