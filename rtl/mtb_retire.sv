@@ -1,0 +1,573 @@
+// Retirement
+
+module mtb_retire #(
+  parameter int LANE = 0,
+  parameter int SORT_DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Commands from the row tree builder
+  input  logic         retire_start,
+  input  logic         lane_end_start,
+  input  logic [9:0]   row_number,
+  input  logic [7:0]   row_minimum,
+  input  logic         row_last,
+  input  logic [3:0]   row_frame,
+  input  logic [2:0]   row_lanes,
+  input  logic         overflow,
+  output logic         retire_idle,
+
+  // Node flags
+  input  logic [511:0] live_flags,
+  input  logic [511:0] stamp_flags,
+
+  // Node table port
+  output logic         retire_active,
+  output logic         retire_read,
+  output logic         retire_write,
+  output logic [8:0]   retire_id,
+  output logic [63:0]  retire_word,
+  input  logic [63:0]  node_data,
+
+  // Freed IDs
+  output logic         free_set,
+  output logic [8:0]   free_set_id,
+
+  // Records
+  output logic         rec_valid,
+  output logic [127:0] rec_data,
+  input  logic         rec_ready
+);
+
+  localparam int SLOT_WIDTH = $clog2(SORT_DEPTH);
+  localparam logic [3:0] TYPE_NODE = 4'd1;
+  localparam logic [3:0] TYPE_ALIAS = 4'd2;
+  localparam logic [3:0] TYPE_LANE_END = 4'd4;
+
+  typedef enum logic [3:0] {
+    T_IDLE,
+    T_PASS,
+    T_SCAN,
+    T_DRAIN,
+    T_EMIT,
+    T_NODE_WAIT1,
+    T_NODE_WAIT2,
+    T_NODE_DATA,
+    T_PARENT_WAIT1,
+    T_PARENT_WAIT2,
+    T_PARENT_DATA,
+    T_FOLD,
+    T_PUSH,
+    T_LANE_END
+  } state_t;
+
+  typedef struct packed {
+    logic       is_alias;
+    logic       has_parent;
+    logic [8:0] parent;
+    logic [7:0] level;
+    logic [18:0] area;
+    logic [9:0] top;
+    logic [7:0] left;
+    logic [7:0] right;
+  } node_t;
+
+  state_t      state;
+  logic [3:0]  end_frame;
+  logic [9:0]  end_row;
+  logic        end_overflow;
+  logic [2:0]  end_lanes;
+  logic        last;
+  logic [7:0]  minimum;
+  logic [9:0]  row;
+  logic [9:0]  row_above;
+  logic [2:0]  group;
+  logic [63:0] slice;
+  logic        phase_stamped;
+  logic        dropped;
+  logic        tag1_valid;
+  logic [8:0]  tag1_id;
+  logic        tag2_valid;
+  logic [8:0]  tag2_id;
+  logic        tag3_valid;
+  logic [8:0]  tag3_id;
+  logic        tag1_stamped;
+  logic        tag2_stamped;
+  logic        tag3_stamped;
+
+  // Sort buffer of candidates, best first
+  logic        entry_valid [SORT_DEPTH];
+  logic [7:0]  entry_level [SORT_DEPTH];
+  logic [8:0]  entry_id [SORT_DEPTH];
+  logic        entry_unreached [SORT_DEPTH];
+  logic [SLOT_WIDTH:0] emit_index;
+
+  // Node being retired
+  node_t       node_word;
+  node_t       record_word;
+  logic        quick_push;
+  logic [SLOT_WIDTH:0] next_index;
+  logic        next_valid;
+  logic [8:0]  parent_id;
+
+  // Record queue of two, without the low bits that every record leaves at zero
+  logic [98:0] queue_first;
+  logic [98:0] queue_second;
+  logic [1:0]  queue_count;
+  logic        queue_pop;
+  logic        queue_push;
+  logic [98:0] queue_in;
+  logic        queue_room;
+
+  // Combinational
+  logic [511:0] unstamped;
+  logic [511:0] stamped;
+  logic [2:0]  next_group;
+  logic [63:0] next_slice;
+  logic [63:0] first_slice;
+  logic        slice_any;
+  logic [5:0]  slice_index;
+  logic [8:0]  found_id;
+  logic        scan_issue;
+  node_t       data;
+  logic        data_unreached;
+  logic        data_candidate;
+  logic        insert;
+  logic [SORT_DEPTH - 1:0] greater;
+  logic [SLOT_WIDTH - 1:0] emit_slot;
+  logic        emit_done;
+  logic [8:0]  current_id;
+  logic        current_unreached;
+  logic [9:0]  current_bottom;
+  logic [10:0] column_base;
+  node_t       folded_word;
+  logic [18:0] fold_area_q;
+  logic        fold_top_q;
+  logic        fold_left_q;
+  logic        fold_right_q;
+  logic        reads_in_flight;
+  logic [127:29] record;
+
+  // Lowest set bit of 64, found by a tree of halves
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic       found [7][64];
+    logic [5:0] index [7][64];
+    for (int i = 0; i < 64; i++) begin
+      found[0][i] = bits[i];
+      index[0][i] = '0;
+    end
+    for (int level = 1; level < 7; level++) begin
+      for (int j = 0; j < 64; j++) begin
+        found[level][j] = 1'b0;
+        index[level][j] = '0;
+        if (j < (64 >> level)) begin
+          found[level][j] = found[level - 1][2 * j] || found[level - 1][2 * j + 1];
+          index[level][j] = found[level - 1][2 * j] ? index[level - 1][2 * j]
+            : (index[level - 1][2 * j + 1] | 6'(1 << (level - 1)));
+        end
+      end
+    end
+    lowest_set = index[6][0];
+  endfunction
+
+  // Area sum, split so that the upper half does not wait for the lower carry
+  function automatic logic [18:0] add_area(input logic [18:0] first, input logic [18:0] second);
+    logic [10:0] low;
+    logic [8:0]  high;
+    logic [8:0]  high_carry;
+    low = {1'b0, first[9:0]} + {1'b0, second[9:0]};
+    high = first[18:10] + second[18:10];
+    high_carry = first[18:10] + second[18:10] + 9'd1;
+    add_area = {low[10] ? high_carry : high, low[9:0]};
+  endfunction
+
+  assign data = node_t'(node_data);
+  assign queue_room = queue_count != 2'd2;
+  assign retire_idle = state == T_IDLE;
+  assign retire_active = state != T_IDLE && state != T_LANE_END;
+  assign reads_in_flight = tag1_valid || tag2_valid || tag3_valid;
+  assign column_base = {3'(LANE), 8'd0};
+
+  // Candidates of the next group of 64, and of the first group of the stamped phase
+  assign unstamped = live_flags & ~stamp_flags;
+  assign stamped = live_flags & stamp_flags;
+  assign next_group = group + 3'd1;
+  assign next_slice = phase_stamped ? stamped[{next_group, 6'd0} +: 64] : unstamped[{next_group, 6'd0} +: 64];
+  assign first_slice = stamped[63:0];
+
+  // Lowest candidate left in the current group
+  assign slice_any = slice != 64'd0;
+
+  assign slice_index = lowest_set(slice);
+
+  assign found_id = {group, slice_index};
+  assign scan_issue = state == T_SCAN && slice_any;
+
+  // Classify each node as its word returns
+  assign data_unreached = !tag3_stamped && (data.level >= minimum || data.is_alias);
+  assign data_candidate = last || data_unreached;
+  assign insert = tag3_valid && data_candidate;
+
+  always_comb begin
+    for (int i = 0; i < SORT_DEPTH; i++) begin
+      greater[i] = entry_valid[i] && (entry_level[i] > data.level
+        || (entry_level[i] == data.level && entry_id[i] < tag3_id));
+    end
+  end
+
+  // Entry being retired
+  assign emit_slot = emit_index[SLOT_WIDTH - 1:0];
+  assign emit_done = emit_index[SLOT_WIDTH] || !entry_valid[emit_slot];
+  assign current_id = entry_id[emit_slot];
+  assign current_unreached = entry_unreached[emit_slot];
+  assign current_bottom = current_unreached ? row_above : row;
+
+  // An alias or a root leaves in the cycle its word arrives, and the next entry is read at once
+  assign quick_push = state == T_NODE_DATA && (data.is_alias || !data.has_parent) && queue_room;
+  assign next_index = emit_index + 1'd1;
+  assign next_valid = !next_index[SLOT_WIDTH] && entry_valid[next_index[SLOT_WIDTH - 1:0]];
+
+  // Fold the retiring node into its surviving parent. The sums are registered, and the parent's word
+  // stays in the read register for the cycle after, because no read comes between.
+  always_ff @(posedge clk) begin
+    fold_area_q <= add_area(data.area, node_word.area);
+    fold_top_q <= node_word.top < data.top;
+    fold_left_q <= node_word.left < data.left;
+    fold_right_q <= node_word.right > data.right;
+  end
+
+  always_comb begin
+    folded_word = data;
+    folded_word.area = fold_area_q;
+    if (fold_top_q) begin
+      folded_word.top = node_word.top;
+    end
+    if (fold_left_q) begin
+      folded_word.left = node_word.left;
+    end
+    if (fold_right_q) begin
+      folded_word.right = node_word.right;
+    end
+  end
+
+  // Node and alias records, built from the read register when a record leaves as its word arrives
+  assign record_word = state == T_NODE_DATA ? data : node_word;
+
+  always_comb begin
+    record = '0;
+    record[123:120] = row_frame;
+    record[119:117] = 3'(LANE);
+    record[116:108] = current_id;
+    record[97:90] = record_word.level;
+    record[60:51] = current_bottom;
+    if (record_word.is_alias) begin
+      record[127:124] = TYPE_ALIAS;
+      record[106:98] = record_word.parent;
+    end else begin
+      record[127:124] = TYPE_NODE;
+      record[107] = record_word.has_parent;
+      record[106:98] = record_word.has_parent ? parent_id : 9'd0;
+      record[89:71] = record_word.area;
+      record[70:61] = record_word.top;
+      record[50:40] = column_base | {3'd0, record_word.left};
+      record[39:29] = column_base | {3'd0, record_word.right};
+    end
+  end
+
+  // Port requests
+  always_comb begin
+    retire_read = 1'b0;
+    retire_write = 1'b0;
+    retire_id = current_id;
+    retire_word = folded_word;
+    case (state)
+      T_SCAN: begin
+        retire_read = scan_issue;
+        retire_id = found_id;
+      end
+      T_EMIT: begin
+        retire_read = !emit_done;
+      end
+      T_NODE_DATA: begin
+        retire_read = (!data.is_alias && data.has_parent) || (quick_push && next_valid);
+        retire_id = quick_push ? entry_id[next_index[SLOT_WIDTH - 1:0]] : data.parent;
+      end
+      T_PARENT_DATA: begin
+        retire_read = data.is_alias;
+        retire_id = data.parent;
+      end
+      T_FOLD: begin
+        retire_write = 1'b1;
+        retire_id = parent_id;
+      end
+      default: begin
+        retire_read = 1'b0;
+      end
+    endcase
+  end
+
+  // Record and free requests
+  always_comb begin
+    queue_push = 1'b0;
+    queue_in = record;
+    free_set = 1'b0;
+    case (state)
+      T_NODE_DATA: begin
+        queue_push = quick_push;
+        free_set = quick_push;
+      end
+      T_PUSH: begin
+        queue_push = queue_room;
+        free_set = queue_room;
+      end
+      T_LANE_END: begin
+        queue_push = queue_room;
+        queue_in = '0;
+        queue_in[98:95] = TYPE_LANE_END;
+        queue_in[94:91] = end_frame;
+        queue_in[90:88] = 3'(LANE);
+        queue_in[87:78] = end_row;
+        queue_in[77] = end_overflow;
+        queue_in[76:74] = end_lanes;
+      end
+      default: begin
+        queue_push = 1'b0;
+      end
+    endcase
+  end
+
+  assign free_set_id = current_id;
+
+  // Control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= T_IDLE;
+      last <= 1'b0;
+      minimum <= '0;
+      row <= '0;
+      row_above <= '0;
+      group <= '0;
+      slice <= '0;
+      phase_stamped <= 1'b0;
+      dropped <= 1'b0;
+      emit_index <= '0;
+      parent_id <= '0;
+      tag1_valid <= 1'b0;
+      tag1_id <= '0;
+      tag1_stamped <= 1'b0;
+      tag2_valid <= 1'b0;
+      tag2_id <= '0;
+      tag2_stamped <= 1'b0;
+      tag3_valid <= 1'b0;
+      tag3_id <= '0;
+      tag3_stamped <= 1'b0;
+      for (int i = 0; i < SORT_DEPTH; i++) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end else begin
+      tag1_valid <= scan_issue;
+      tag1_id <= found_id;
+      tag1_stamped <= phase_stamped;
+      tag2_valid <= tag1_valid;
+      tag2_id <= tag1_id;
+      tag2_stamped <= tag1_stamped;
+      tag3_valid <= tag2_valid;
+      tag3_id <= tag2_id;
+      tag3_stamped <= tag2_stamped;
+
+      case (state)
+        T_IDLE: begin
+          if (retire_start) begin
+            last <= row_last;
+            minimum <= row_minimum;
+            row <= row_number;
+            row_above <= row_number - 10'd1;
+            state <= T_PASS;
+          end else if (lane_end_start) begin
+            state <= T_LANE_END;
+          end
+        end
+
+        T_PASS: begin
+          group <= '0;
+          slice <= unstamped[63:0];
+          phase_stamped <= 1'b0;
+          dropped <= 1'b0;
+          emit_index <= '0;
+          for (int i = 0; i < SORT_DEPTH; i++) begin
+            entry_valid[i] <= 1'b0;
+          end
+          state <= T_SCAN;
+        end
+
+        // After the last row the stamped nodes are scanned as well
+        T_SCAN: begin
+          if (slice_any) begin
+            slice[slice_index] <= 1'b0;
+          end else if (group != 3'd7) begin
+            group <= next_group;
+            slice <= next_slice;
+          end else if (last && !phase_stamped) begin
+            phase_stamped <= 1'b1;
+            group <= '0;
+            slice <= first_slice;
+          end else begin
+            state <= T_DRAIN;
+          end
+        end
+
+        T_DRAIN: begin
+          if (!reads_in_flight) begin
+            state <= entry_valid[0] ? T_EMIT : T_IDLE;
+          end
+        end
+
+        T_EMIT: begin
+          if (emit_done) begin
+            state <= dropped ? T_PASS : T_IDLE;
+          end else begin
+            state <= T_NODE_WAIT1;
+          end
+        end
+
+        T_NODE_WAIT1: begin
+          state <= T_NODE_WAIT2;
+        end
+
+        T_NODE_WAIT2: begin
+          state <= T_NODE_DATA;
+        end
+
+        T_NODE_DATA: begin
+          if (!data.is_alias && data.has_parent) begin
+            parent_id <= data.parent;
+            state <= T_PARENT_WAIT1;
+          end else if (quick_push) begin
+            emit_index <= next_index;
+            state <= next_valid ? T_NODE_WAIT1 : T_EMIT;
+          end else begin
+            state <= T_PUSH;
+          end
+        end
+
+        T_PARENT_WAIT1: begin
+          state <= T_PARENT_WAIT2;
+        end
+
+        T_PARENT_WAIT2: begin
+          state <= T_PARENT_DATA;
+        end
+
+        // Follow aliases to the surviving parent, then fold into it
+        T_PARENT_DATA: begin
+          if (data.is_alias) begin
+            parent_id <= data.parent;
+            state <= T_PARENT_WAIT1;
+          end else begin
+            state <= T_FOLD;
+          end
+        end
+
+        T_FOLD: begin
+          state <= T_PUSH;
+        end
+
+        T_PUSH: begin
+          if (queue_room) begin
+            emit_index <= emit_index + 1'd1;
+            state <= T_EMIT;
+          end
+        end
+
+        T_LANE_END: begin
+          if (queue_room) begin
+            state <= T_IDLE;
+          end
+        end
+
+        default: begin
+          state <= T_IDLE;
+        end
+      endcase
+
+      // Keep the best candidates of this pass
+      if (insert) begin
+        for (int i = 0; i < SORT_DEPTH; i++) begin
+          if (!greater[i]) begin
+            entry_valid[i] <= i == 0 ? 1'b1 : (greater[i == 0 ? 0 : i - 1] || entry_valid[i == 0 ? 0 : i - 1]);
+          end
+        end
+        if (entry_valid[SORT_DEPTH - 1]) begin
+          dropped <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Lane end fields, taken when asked for, because the next frame may start while the record waits for room
+  always_ff @(posedge clk) begin
+    if (state == T_IDLE && lane_end_start) begin
+      end_frame <= row_frame;
+      end_row <= row_number;
+      end_overflow <= overflow;
+      end_lanes <= row_lanes;
+    end
+  end
+
+  // Candidate data and the node being retired
+  always_ff @(posedge clk) begin
+    if (state == T_NODE_DATA) begin
+      node_word <= data;
+    end
+    if (insert) begin
+      for (int i = 0; i < SORT_DEPTH; i++) begin
+        if (!greater[i] && (i == 0 || greater[i == 0 ? 0 : i - 1])) begin
+          entry_level[i] <= data.level;
+          entry_id[i] <= tag3_id;
+          entry_unreached[i] <= data_unreached;
+        end else if (!greater[i]) begin
+          entry_level[i] <= entry_level[i == 0 ? 0 : i - 1];
+          entry_id[i] <= entry_id[i == 0 ? 0 : i - 1];
+          entry_unreached[i] <= entry_unreached[i == 0 ? 0 : i - 1];
+        end
+      end
+    end
+  end
+
+  // Fold only into a live node, retire only live nodes, and never overfill the queue
+  assert property (@(posedge clk) disable iff (!rst_n) !(state == T_FOLD) || live_flags[parent_id]);
+  assert property (@(posedge clk) disable iff (!rst_n) !free_set || live_flags[free_set_id]);
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_push || queue_room);
+
+  // Record queue, its head always in the first register
+  assign rec_valid = queue_count != 2'd0;
+  assign rec_data = {queue_first, 29'd0};
+  assign queue_pop = rec_valid && rec_ready;
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_first <= queue_second;
+    end
+    if (queue_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue_first <= queue_in;
+      end else begin
+        queue_second <= queue_in;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      if (queue_push && !queue_pop) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (!queue_push && queue_pop) begin
+        queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+endmodule
