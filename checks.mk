@@ -33,3 +33,9 @@ signoff:
 
 # Everything that continuous integration runs
 ci: tools-check test bench place check-floorplan early
+
+# Layout picture of the placed design, committed for the README
+picture: $(EARLY_DEF)
+	@mkdir -p doc/images
+	DEF=$(EARLY_DEF) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	PICTURE=doc/images/mtb_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements
+and the plan. A second review read the plan again, and a third read the specification after the lane
+algorithm had been rewritten. Each row below gives a failing case that a review showed, its severity, the fix
+or the reason for none, and the test or run that covers it. Rows marked open are listed in
+``signoff/pending`` or in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Rows such as 50, 50, 50, 120, 50 cover the level-50 node under the level-120 one, and a 256 x 16
+       stack word cannot hold its ID, left column, count and level.
+     - high
+     - The stack is addressed by level with an open-level vector. The word holds the left column and the
+       count, and the open nodes' IDs sit in a 256 x 9 register array indexed by level.
+     - ``test=shapes`` (nested runs), the model's brute-force check
+   * - R2
+     - A widening disc kept the bounds of its first row, and a ring around an older blob kept its own top.
+     - high
+     - Retirement folds area, top, left and right into the canonical parent, and an alias gives its area
+       and bounds to the node that absorbs it.
+     - ``test=shapes`` (widening disc, ring around a blob), the brute-force check
+   * - R3
+     - The node table budget was counted in accesses, not clocks, so 0.2 new nodes a pixel joined in three
+       steps each cost 2.8 clocks a pixel.
+     - high
+     - The budget is counted in clocks. The above pixel's value gives the above node's level without a read.
+       The model counts every node table access on the workload.
+     - model figures in the specification, ``test=workload`` (``FIGURE pixels_per_clock``)
+   * - R4
+     - On a full-range ramp, rows 0 and 1 took all 512 IDs.
+     - high
+     - A new node whose creating pixel touches an equal-level pixel above takes that node's canonical ID.
+     - ``test=shapes`` (ramp), model peak live IDs, ``test=overflow`` for exhaustion
+   * - R5
+     - Retired in ID order, a parent's area went to its survivor before a child's area was added to it.
+     - high
+     - Retirement runs in decreasing level order. Aliases carry no area, so their order within a level
+       does not matter.
+     - ``test=shapes`` (noise of one grey level), the brute-force check
+   * - R6
+     - Two register writes left the configuration toggle unchanged, and a reset of one domain left the
+       two domains disagreeing.
+     - high
+     - Staging set, commit register, acknowledgement, ring reset carried as a level, reload request after a
+       core reset.
+     - ``test=resets``
+   * - R7
+     - An odd left column split one beat across two lanes.
+     - medium
+     - ``ROI_X`` and ``ROI_WIDTH`` are even, and bit 0 of each reads 0.
+     - ``test=ring`` (odd values written and read back), ``test=roi``
+   * - R8
+     - With lanes three rows apart, frame N+1 shared a buffer slot with frame N and its records left before
+       frame N's ``tlast``.
+     - medium
+     - Free-running row pointer per lane, row metadata with each row, frame N+1 records held at their source.
+     - ``test=frames``
+   * - R9
+     - A ring reset in mid-packet let the next node decode the rest of the packet as a new one.
+     - medium
+     - Packets are bursts separated by idle cycles, and after a reset the node drops bytes until an idle
+       cycle.
+     - ``test=ring`` (ring reset in mid-packet)
+   * - R10
+     - SRAM input hold at the slow corner (up to 1.05 ns) cannot be met by registers beside the pins on a
+       balanced tree.
+     - medium
+     - SRAM clock pins on an early branch about 0.8 ns ahead.
+     - first clock tree and routed runs (open until the clock tree is built)
+   * - R11
+     - The north macro row left 27 um a slot, too little for a 40 um halo.
+     - low
+     - Macro sides carry no pins and need only strap spacing. The pin channel is at least 40 um.
+     - floorplan check in CI
+   * - R12
+     - A centre-fed trunk put 0.6 ns of skew between lane gates.
+     - low
+     - Every lane gate and the formatter gate get branches balanced to one delay.
+     - skew and insertion-delay script on the first clock tree run (open until then)
+   * - S1
+     - A row starting 10, 50, 20 under level-30 pixels made the merge walk from node 50 before its parent was
+       known, and the closing write then replaced the link to node 30.
+     - high
+     - A node is written when it opens, and closing a node is a merge with its row parent, never a write of
+       its parent field. Each row is built and merged column by column before retirement.
+     - ``test=shapes``, the brute-force check
+   * - S2
+     - Rows 3 4 5 4 3 then 3 3 5 3 3 twice. The inherited node A was closed with area 1 and parent R, losing
+       its earlier area and its parent B.
+     - high
+     - Closing adds the row's count to the stored area and widens the stored bounds, then merges the stored
+       chain with the row parent.
+     - ``test=shapes``, the brute-force check
+   * - S3
+     - A lane, ID and row did not name a node uniquely, because a node's record gives the top of its whole
+       subtree.
+     - medium
+     - A reference selects the record with that lane and ID whose bottom row is the smallest one not less
+       than the referenced row.
+     - interface, section "Naming a node"
+   * - S4
+     - ``tlast`` could close a frame before its last seam records had left.
+     - medium
+     - Each seam sends a seam end record, and ``tlast`` waits for every active lane's and seam's end record.
+     - ``test=seams``, ``test=frames``
+   * - S5
+     - A second commit could change the held set while the core copied it at a start of frame.
+     - high
+     - The core copies the held set into a pending set as soon as the commit arrives and acknowledges it. A
+       later commit waits for the acknowledgement.
+     - ``test=resets`` (width-then-height update), crossings check
+   * - S6
+     - A 1,024-column ROI left lane 4 without pixels, and its seam and the formatter waited for it.
+     - medium
+     - Active lanes follow from the ROI width. Only seams between active lanes run, and only active units
+       send end records.
+     - ``test=roi``
+   * - O1
+     - Retirement overlapping the next row made the IDs that a new node takes depend on timing, so no model
+       could predict the records.
+     - medium
+     - A lane retires row ``k``'s nodes before it starts row ``k + 1``.
+     - every data run compares records exactly
+   * - O2
+     - If the older node stayed canonical at equal levels, every row whose continuation failed to inherit
+       would add an alias that stays an ancestor, and IDs would leak.
+     - medium
+     - At equal levels the node from the current row's side becomes the parent, so the older one becomes a
+       child and retires when its subtree ends.
+     - model peak live IDs on noise
+   * - O3
+     - An alias at a level below the row's minimum is never a retirement candidate, so it stays live until
+       the minimum falls to its level or the frame ends.
+     - low
+     - None yet. The model measures the peak live IDs on the textured scenes.
+     - model figures (open)

@@ -1,0 +1,65 @@
+# Clearwing-MTB: streaming max-tree builder
+
+`mtb` is the block of a smart-camera SoC that turns the ISP's 8-bit monochrome stream into the max-tree of
+every frame, as a stream of 128-bit node records for on-chip area and shape filtering. Five lanes build the
+tree of one 256-column stripe each, seam recorders log the joins across stripes, and a 256-bit AXI4-Stream
+carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros, to be closed at
+122.5 MHz and raised to 127.5 MHz by a timing ECO.
+
+![Placed layout, run P1](doc/images/mtb_placed.png)
+
+The block is **not signed off**. It is placed at full size. Clock tree, routing, GDS and the whole sign-off
+run are still to come.
+
+## Targets and results
+
+Figures come from commit `b01fb91`, run P1 (`runs/p1_first_placement.rst`), and from the sign-off command's
+bench run on the same RTL.
+
+| Target | Specification | Measured | Status |
+| --- | --- | --- | --- |
+| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV | placed WNS +0.728 ns, TNS 0 (P1, no clock tree) | open until routed |
+| ECO clock | 7.843 ns within 4% of instances | not run | open |
+| Outline | 3.5:1, under 7 mm2 | 4947.84 x 1413.72 um, 6.995 mm2 | met |
+| Utilization | 62% | 74.8% at placement | missed, listed |
+| Cells | about 103,000 | 180,657 synthesized, 198,435 placed | over, listed with the utilization |
+| SRAM macros | 20 | 20 | met |
+| Sustained rate | 2 pixels a clock | 0.238 pixels a clock (bench workload) | missed, listed |
+| Static IR drop | 3% a rail | not run | open |
+| Scan | ten chains, balanced within 1% | 10 chains of 3,306 to 3,307 flops, 4 lockup latches | stitched, shift simulation not run |
+
+Open items with their figures stand in `signoff/pending`. The causes are in the specification (section
+"Measured on the model") and in the run records under `runs/`.
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+It runs the model's tests and checks the committed cases against the model, the testbench through the
+sign-off command (`signoff run signoff/mtb.toml --only lock,design,bench`), synthesis, floorplan and
+placement, the floorplan check and the early sign-off run on the placed layout. `make synth`, `make floorplan`
+and `make place` run one stage each, and a stage is redone only when the content of its inputs changes.
+`make model` runs the brute-force comparison and prints the model's workload figures, and `make cases`
+writes `tests/cases/` again.
+
+The project needs the machine's sign-off command `signoff`, the team's synthesis and place-and-route tools (see
+`tools/README.rst`), OpenROAD and its flow scripts with the `ihp-sg13g2` platform, Verilator, Yosys and
+Python 3 with pytest. Only `SIGNOFF PASS` from `signoff run signoff/mtb.toml` signs the block off.
+
+## Contents
+
+| Folder | Content |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model, brute-force check, case generator, workload figures |
+| `tests/` | model tests and the generated cases |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | flow settings and the floorplan, macro, pin, grid, scan and placement scripts |
+| `tools/` | the binding to the team's tools |
+| `scripts/` | the floorplan check and the layout picture |
+| `signoff/` | sign-off configuration, locked limits and the open items |
+| `doc/` | specification, interface, verification plan and design review |
+| `runs/` | runs table and run records |
