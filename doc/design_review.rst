@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and read only the requirements
 and the plan. A second review read the plan again, and a third read the specification after the lane
-algorithm had been rewritten. Each row below gives a failing case that a review showed, its severity, the fix
+algorithm had been rewritten (rows L1 to L9), working cases through a model of its own. Each row below gives a failing case that a review showed, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows marked open are listed in
 ``signoff/pending`` or in the README.
 
@@ -125,6 +125,64 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - Active lanes follow from the ROI width. Only seams between active lanes run, and only active units
        send end records.
      - ``test=roi``
+   * - L1
+     - In rows [[0,1],[1,2],[2,0],[0,1]] the walk linked two equal-level nodes that were already on one chain, so
+       nodes 0 and 3 became aliases of each other and the next canonical lookup never ended. Noise hung a lane
+       within a few rows.
+     - high
+     - A merge starts from canonical nodes, and a parent read in the walk that is an alias is replaced by its
+       canonical node and written back. The side rule then ranks only distinct canonical nodes.
+     - the model's brute-force check (every 3-level image up to 9 pixels), ``test=shapes``, ``test=random``
+   * - L2
+     - In [[0,0,1,0,1],[1,1,0,2,0]] an alias data move went to a node that had already passed its data on, and
+       one pixel was lost from the level-1 node and the root.
+     - high
+     - The same fix as L1: data moves go to canonical nodes only.
+     - the brute-force check
+   * - L3
+     - A column merge stamped above nodes higher than the pixel, which row ``k`` does not reach, so in
+       [[0,1],[0,0]] node 1 retired with bottom row 1 instead of 0.
+     - high
+     - A column merge stamps only nodes at or below the pixel's value.
+     - the brute-force check compares every bottom row
+   * - L4
+     - With aliases held below the row minimum, a ramp by row with noise of one grey level overflowed after 8
+       rows.
+     - high
+     - The end-of-row walk takes the aliases off the root chain, and an unstamped alias retires at any level.
+       The peak on that scene is now 494 of 512 IDs over 256 rows and 432 over 600 rows.
+     - model figures, ``tests/test_model.py``
+   * - L5
+     - Lane 0 column 255 rows 0 to 2 at 1, 0, 1 and lane 1 column 0 at 0, 1, 1: ID 1 named a new node in row 2,
+       and the seam dropped its pairs as repeats of the pair sent in row 1.
+     - medium
+     - A repeat is judged only within one row of the remembered pair.
+     - ``tests/test_model.py`` (seam repeat within one row), ``test=seams``
+   * - L6
+     - A sawtooth (column plus twice the row, modulo 256) holds 497 true nodes that reach one row, and noise of
+       eight grey levels 243, so the 512 IDs of a lane overflow.
+     - medium
+     - None. The node table's size limits such scenes, and the lane reports the overflow.
+     - ``test=overflow`` for the behaviour (open as a capacity limit)
+   * - L7
+     - The 2.5 clocks a pixel budget cannot be met: a smooth scene needs about 12 node table accesses a pixel
+       and the sustained workload 7.5 to 7.9 by the model's count.
+     - high
+     - None yet. The node table port needs a cache of recent nodes in flip-flops or a different split of the
+       work.
+     - ``test=workload`` (open, listed in ``signoff/pending``)
+   * - L8
+     - An ISP frame shorter than the ROI (a 960-row sensor with the reset height of 1,024) never finishes, and
+       every later frame waits behind it.
+     - medium
+     - None yet. The interface requires the frame to contain the ROI.
+     - open
+   * - L9
+     - Commits written during a core reset, with staging writes between them, had no stated outcome.
+     - medium
+     - A waiting commit copies the staging set when it goes, and the core acknowledges the held set that it
+       takes after its reset.
+     - ``test=resets`` covers a commit during a core reset, not this exact sequence (open)
    * - O1
      - Retirement overlapping the next row made the IDs that a new node takes depend on timing, so no model
        could predict the records.
@@ -138,9 +196,3 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - At equal levels the node from the current row's side becomes the parent, so the older one becomes a
        child and retires when its subtree ends.
      - model peak live IDs on noise
-   * - O3
-     - An alias at a level below the row's minimum is never a retirement candidate, so it stays live until
-       the minimum falls to its level or the frame ends.
-     - low
-     - None yet. The model measures the peak live IDs on the textured scenes.
-     - model figures (open)

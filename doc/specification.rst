@@ -215,8 +215,11 @@ Seams
 
 Seam ``k`` takes, for every row ``r``, the entry of lane ``k`` at column 255 (``a_r``) and that of lane
 ``k + 1`` at column 0 (``b_r``). It considers the pairs ``(a_r, b_r)``, then for ``r > 0`` ``(a_r, b_(r-1))``
-and ``(a_(r-1), b_r)``, in that order. It sends a seam record for each pair whose pair of IDs differs from
-the last pair that it sent in the frame. After the last row it sends its seam end record. A seam is active
+and ``(a_(r-1), b_r)``, in that order. It remembers the last pair that it sent in the frame, with each side's row.
+A pair whose IDs equal the remembered ones, and whose rows each lie within one row of the remembered rows,
+is a repeat. The seam skips it and moves each remembered row on to the later of the two. Every other pair
+gives a seam record and becomes the remembered pair. An ID can name another node two rows later, after it
+has been freed and taken again, so a repeat is judged only within one row. After the last row it sends its seam end record. A seam is active
 in a frame only if lane ``k + 1`` is active.
 
 Control and clocks

@@ -680,10 +680,13 @@ def run_seam(seam, tag, left_entries, right_entries):
         for entry_a, entry_b in pairs:
             if entry_a is None or entry_b is None or entry_a[0] is None or entry_b[0] is None:
                 continue
-            ids = (entry_a[0], entry_b[0])
-            if ids == last:
+            # An ID names the same node only within one row of the pair remembered, and a repeat moves each
+            # side's remembered row on to the later one
+            if last is not None and (entry_a[0], entry_b[0]) == last[:2] \
+                    and abs(entry_a[2] - last[2]) <= 1 and abs(entry_b[2] - last[3]) <= 1:
+                last = (last[0], last[1], max(last[2], entry_a[2]), max(last[3], entry_b[2]))
                 continue
-            last = ids
+            last = (entry_a[0], entry_b[0], entry_a[2], entry_b[2])
             records.append(seam_record(tag, seam, entry_a[0], entry_a[2], entry_a[1], entry_b[0], entry_b[2], entry_b[1]))
     records.append(seam_end_record(tag, seam))
     return records

@@ -30,7 +30,12 @@ module mtb_seam #(
   logic [27:0] right_above;
   logic [8:0]  last_left_id;
   logic [8:0]  last_right_id;
+  logic [9:0]  last_left_row;
+  logic [9:0]  last_right_row;
   logic        last_known;
+  logic [9:0]  left_gap;
+  logic [9:0]  right_gap;
+  logic        rows_near;
 
   logic        both_valid;
   logic        row_zero;
@@ -67,11 +72,18 @@ module mtb_seam #(
 
   // Skip pairs without a node and repeats of the last pair sent
   // Row 0 starts a frame and has no earlier pair to repeat.
+  // An ID names the same node only within one row of the pair sent, since a freed ID is taken again two rows
+  // later at the earliest.
   assign pair_known = entry_a[27] && entry_b[27];
+  assign left_gap = entry_a[26:17] - last_left_row;
+  assign right_gap = entry_b[26:17] - last_right_row;
+  assign rows_near = (left_gap == 10'd0 || left_gap == 10'd1 || left_gap == 10'h3ff)
+                  && (right_gap == 10'd0 || right_gap == 10'd1 || right_gap == 10'h3ff);
   assign pair_repeat = last_known
                     && !(pair == PAIR_SAME_ROW && row_zero)
                     && entry_a[8:0] == last_left_id
-                    && entry_b[8:0] == last_right_id;
+                    && entry_b[8:0] == last_right_id
+                    && rows_near;
   assign pair_send = pair == PAIR_END || (pair_known && !pair_repeat);
 
   // Move one pair a clock while the output can take a record
@@ -132,12 +144,23 @@ module mtb_seam #(
       last_known <= 1'b0;
       last_left_id <= '0;
       last_right_id <= '0;
+      last_left_row <= '0;
+      last_right_row <= '0;
     end else if (emit && pair != PAIR_END) begin
       last_known <= 1'b1;
       last_left_id <= entry_a[8:0];
       last_right_id <= entry_b[8:0];
+      last_left_row <= entry_a[26:17];
+      last_right_row <= entry_b[26:17];
     end else if (step && pair == PAIR_SAME_ROW && row_zero) begin
       last_known <= 1'b0;
+    end else if (step && pair_known && pair_repeat) begin
+      if (left_gap == 10'd1) begin
+        last_left_row <= entry_a[26:17];
+      end
+      if (right_gap == 10'd1) begin
+        last_right_row <= entry_b[26:17];
+      end
     end
   end
 

@@ -307,3 +307,15 @@ def test_committed_cases_match_the_model(run):
             assert os.path.exists(path), f"{path} is missing; run model/gen_cases.py"
             with open(path) as handle:
                 assert handle.read() == text, f"{path} is stale; run model/gen_cases.py"
+
+
+def test_seam_repeat_is_judged_within_one_row():
+    # Lane 0's ID 1 names a new node in row 2, so the pair (1, 1) of row 2 is not the pair (1, 1) sent in row 1
+    image = [[0] * 512 for _ in range(3)]
+    for row, value in enumerate([1, 0, 1]):
+        image[row][255] = value
+    for row, value in enumerate([0, 1, 1]):
+        image[row][256] = value
+    results = mtb_model.run_frames([image], mtb_model.Config(0, 0, 512, 3))
+    pairs = [mtb_model.decode(record) for record in results[("seam", 0)]]
+    assert any(pair["type"] == 3 and pair["row_a"] == 2 and pair["level_a"] == 1 for pair in pairs)
