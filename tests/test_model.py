@@ -319,3 +319,18 @@ def test_seam_repeat_is_judged_within_one_row():
     results = mtb_model.run_frames([image], mtb_model.Config(0, 0, 512, 3))
     pairs = [mtb_model.decode(record) for record in results[("seam", 0)]]
     assert any(pair["type"] == 3 and pair["row_a"] == 2 and pair["level_a"] == 1 for pair in pairs)
+
+
+def test_merge_follows_a_node_opened_earlier_in_the_row():
+    # A row 10, 50, 20 under level-30 pixels: node 50 is joined to 30 before its row parent 20 exists
+    image = [[30, 30, 30], [10, 50, 20]]
+    assert brute_force.check_image(image) == []
+
+
+def test_closing_an_inherited_node_keeps_its_area_and_parent():
+    # Node A (5) inherits its ID in rows 1 and 2 and must keep parent B (4), area 3 and B's area 5
+    image = [[3, 4, 5, 4, 3], [3, 3, 5, 3, 3], [3, 3, 5, 3, 3]]
+    assert brute_force.check_image(image) == []
+    records = [mtb_model.decode(record) for record in mtb_model.run_lane(image).records]
+    nodes = {record["level"]: record for record in records if record["type"] == 1}
+    assert nodes[5]["area"] == 3 and nodes[4]["area"] == 5 and nodes[3]["area"] == 15
