@@ -20,8 +20,10 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - Rows such as 50, 50, 50, 120, 50 cover the level-50 node under the level-120 one, and a 256 x 16
        stack word cannot hold its ID, left column, count and level.
      - high
-     - The stack is addressed by level with an open-level vector. The word holds the left column and the
-       count, and the open nodes' IDs sit in a 256 x 9 register array indexed by level.
+     - The stack is addressed by level with an open-level vector. First the word held the left column and
+       the count and the IDs sat in a 256 x 9 register array. That array made the block 1.8 times its planned
+       area, so the word now holds the ID and a partial count, and a covered node's pixels go to the node
+       table (specification, "Level stack storage").
      - ``test=shapes`` (nested runs), the model's brute-force check
    * - R2
      - A widening disc kept the bounds of its first row, and a ring around an older blob kept its own top.

@@ -38,8 +38,8 @@ stripe boundary, so that software can stitch the stripe trees into the frame's t
    * - row tree builder
      - ``mtb_row_tree``
      - a lane
-     - level stack ``RM_IHPSG13_1P_256x16_c2_bm_bist``, open-node IDs in 256 x 9 flip-flops, free map of
-       512 flip-flops
+     - level stack ``RM_IHPSG13_1P_256x16_c2_bm_bist`` holding the open nodes' IDs, free map of 512
+       flip-flops
    * - vertical merge
      - ``mtb_merge``
      - a lane
@@ -160,6 +160,29 @@ stamping every node on the way. From the last node reached it walks on while the
 that is an alias is replaced by its canonical node, which is written as the new parent. The walk stops at
 the first parent whose level is below the lower of ``mk`` and the previous row's minimum (``mk`` in row 0).
 This takes the aliases off the root chain, so that no live node points to an alias there.
+
+Level stack storage
+~~~~~~~~~~~~~~~~~~~
+
+The rules above keep a left column and a count for every open node. The lane stores less, and its records
+are the same. The top node is held in registers with its level, ID, left column and own-pixel count. Every
+other open node has a word in the level stack at the address of its level. Bits 8:0 hold its ID and bits
+15:9 the own pixels that it gathered since its pixels were last added to the node table (0 to 127). A flag
+for each level marks the open levels.
+
+When a node is covered by a higher open level, it gives its pixels to the node table if its count is 128 or
+more, or if the node table may not yet hold its left column. Its count is then added to the area of its
+canonical node, that node's bounds widen to its left column and to ``c - 1``, and it enters the stack with a
+count of 0. The node table holds the node's left column already when the node was created in this row, was
+opened by rule 4, came from the stack, or was inherited from a canonical node whose left column is at most
+the opening column. When a node comes back to the top, it takes ``c - 1`` as its left column, and a node
+that rule 4 opens takes ``c``.
+
+While nodes are open, the bounds in the node table can be narrower than the run of the node. The run's left
+column then belongs to a descendant (the closing node of rule 4, or the node's own earlier part, which was
+written before it entered the stack). Retirement folds every descendant into its ancestors before they
+retire, so every record carries the bounds that the rules above give. The area is exact, because every own
+pixel is counted once, at a cover write or at the closing.
 
 Merge
 ~~~~~

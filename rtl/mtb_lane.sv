@@ -76,6 +76,7 @@ module mtb_lane #(
   logic [7:0]   command_floor;
   logic         engine_idle;
   logic [8:0]   result_id;
+  logic         left_covered;
   logic         stamp_clear;
   logic [511:0] stamp_flags;
 
@@ -197,6 +198,7 @@ module mtb_lane #(
     .command_floor    (command_floor),
     .engine_idle      (engine_idle),
     .result_id        (result_id),
+    .left_covered     (left_covered),
     .stamp_clear      (stamp_clear),
     .free_set         (free_set),
     .free_set_id      (free_set_id),
@@ -236,6 +238,7 @@ module mtb_lane #(
     .command_floor    (command_floor),
     .engine_idle      (engine_idle),
     .result_id        (result_id),
+    .left_covered     (left_covered),
     .stamp_clear      (stamp_clear),
     .stamp_flags      (stamp_flags),
     .retire_active    (retire_active),

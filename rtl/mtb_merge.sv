@@ -20,6 +20,7 @@ module mtb_merge (
   input  logic [7:0]  command_floor,
   output logic        engine_idle,
   output logic [8:0]  result_id,
+  output logic        left_covered,
 
   // Stamp flags
   input  logic         stamp_clear,
@@ -162,6 +163,10 @@ module mtb_merge (
   assign data = node_t'(read_data_q);
   assign engine_idle = state == S_IDLE;
   assign result_id = x_id;
+
+  // The inherited node's canonical word already holds the opening column
+  assign left_covered = x_word.left <= close_left;
+
   assign node_data = read_data_q;
   assign stamp_flags = stamp_q;
 
@@ -863,7 +868,7 @@ module mtb_merge (
   logic        map_issue_now;
   logic        map_write_q;
   logic [7:0]  map_write_address_q;
-  logic [15:0] map_write_data_q;
+  logic [8:0]  map_write_data_q;
 
   assign map_issue_now = map_active && ({1'b0, map_count} + {1'b0, map_pending}) < 4'(MAP_DEPTH);
 
@@ -919,7 +924,7 @@ module mtb_merge (
       map_write_q <= map_write;
       if (map_write) begin
         map_write_address_q <= map_write_column;
-        map_write_data_q <= {7'd0, map_write_id};
+        map_write_data_q <= map_write_id;
       end
     end
   end
@@ -938,7 +943,7 @@ module mtb_merge (
     .write_clk     (clk),
     .write_enable  (map_write_q),
     .write_address (map_write_address_q),
-    .write_data    (map_write_data_q),
+    .write_data    ({7'd0, map_write_data_q}),
     .read_clk      (clk),
     .read_enable   (map_read_q),
     .read_address  (map_read_address_q),

@@ -78,9 +78,6 @@ module mtb_retire #(
   logic [9:0]  end_row;
   logic        end_overflow;
   logic [2:0]  end_lanes;
-  logic        last;
-  logic [7:0]  minimum;
-  logic [9:0]  row;
   logic [9:0]  row_above;
   logic [2:0]  group;
   logic [63:0] slice;
@@ -205,8 +202,9 @@ module mtb_retire #(
   assign scan_issue = state == T_SCAN && slice_any;
 
   // Classify each node as its word returns
-  assign data_unreached = !tag3_stamped && (data.level >= minimum || data.is_alias);
-  assign data_candidate = last || data_unreached;
+  // The row tree builder holds the row number, its minimum and the last-row flag until retirement ends.
+  assign data_unreached = !tag3_stamped && (data.level >= row_minimum || data.is_alias);
+  assign data_candidate = row_last || data_unreached;
   assign insert = tag3_valid && data_candidate;
 
   always_comb begin
@@ -221,7 +219,7 @@ module mtb_retire #(
   assign emit_done = emit_index[SLOT_WIDTH] || !entry_valid[emit_slot];
   assign current_id = entry_id[emit_slot];
   assign current_unreached = entry_unreached[emit_slot];
-  assign current_bottom = current_unreached ? row_above : row;
+  assign current_bottom = current_unreached ? row_above : row_number;
 
   // An alias or a root leaves in the cycle its word arrives, and the next entry is read at once
   assign quick_push = state == T_NODE_DATA && (data.is_alias || !data.has_parent) && queue_room;
@@ -343,9 +341,6 @@ module mtb_retire #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= T_IDLE;
-      last <= 1'b0;
-      minimum <= '0;
-      row <= '0;
       row_above <= '0;
       group <= '0;
       slice <= '0;
@@ -379,9 +374,6 @@ module mtb_retire #(
       case (state)
         T_IDLE: begin
           if (retire_start) begin
-            last <= row_last;
-            minimum <= row_minimum;
-            row <= row_number;
             row_above <= row_number - 10'd1;
             state <= T_PASS;
           end else if (lane_end_start) begin
@@ -408,7 +400,7 @@ module mtb_retire #(
           end else if (group != 3'd7) begin
             group <= next_group;
             slice <= next_slice;
-          end else if (last && !phase_stamped) begin
+          end else if (row_last && !phase_stamped) begin
             phase_stamped <= 1'b1;
             group <= '0;
             slice <= first_slice;

@@ -47,6 +47,7 @@ module mtb_row_tree #(
   output logic [7:0]   command_floor,
   input  logic         engine_idle,
   input  logic [8:0]   result_id,
+  input  logic         left_covered,
   output logic         stamp_clear,
 
   // Free map
@@ -85,6 +86,7 @@ module mtb_row_tree #(
     R_IDLE,
     R_COLUMN,
     R_CLOSE_LOOP,
+    R_COVER,
     R_OPEN,
     R_INHERIT,
     R_CANON_WAIT,
@@ -130,6 +132,8 @@ module mtb_row_tree #(
   logic [9:0]  row;
   logic [7:0]  previous_minimum;
   logic [7:0]  column;
+  logic        column_first;
+  logic        column_end;
 
   // Column window: left (c - 1), middle (c) and right (c + 1)
   logic [7:0]  left_current;
@@ -145,6 +149,8 @@ module mtb_row_tree #(
   logic [8:0]  right_id;
   logic [8:0]  loaded;
   logic [1:0]  ahead_count;
+  logic        ahead_head;
+  logic        ahead_tail;
   logic [7:0]  ahead_current [2];
   logic [7:0]  ahead_above [2];
   logic [8:0]  ahead_id [2];
@@ -158,18 +164,15 @@ module mtb_row_tree #(
   logic [7:0]  top_level;
   logic [8:0]  top_id;
   logic [7:0]  top_left;
+  logic        top_left_done;
   logic [8:0]  top_count;
   second_t     second_state;
   logic [7:0]  second_level;
   logic [8:0]  second_id;
-  logic [7:0]  second_left;
-  logic [8:0]  second_count;
+  logic [6:0]  second_count;
   logic [255:0] open_levels;
   logic [7:0]  highest_open;
   logic        any_open;
-  logic [8:0]  open_ids [256];
-  logic [7:0]  id_address_q;
-  logic [8:0]  id_read_q;
   logic        stack_enable_q;
   logic        stack_write_q;
   logic [7:0]  stack_address_q;
@@ -178,12 +181,13 @@ module mtb_row_tree #(
   logic [15:0] stack_read_q;
   logic        push_q;
   logic [7:0]  push_level_q;
-  logic [8:0]  push_id_q;
 
   // Column work
   logic        open_push;
   logic [7:0]  open_left;
+  logic        open_left_done;
   logic [8:0]  open_id;
+  logic        cover_flush;
   logic [1:0]  merge_next;
   logic [8:0]  pair0_a;
   logic [8:0]  pair0_b;
@@ -323,7 +327,8 @@ module mtb_row_tree #(
   endfunction
 
   // Columns wait in a queue of two ahead of the window, so that taking them from the buffers does not
-  // wait for the column decision
+  // wait for the column decision. The queue moves pointers and not data, to keep the store decision off
+  // its data registers.
   assign ahead_push = ahead_count != 2'd2 && atom_valid && (!has_above || map_valid) && loaded != width;
   assign atom_pop = ahead_push;
   assign map_pop = has_above && ahead_push;
@@ -345,8 +350,8 @@ module mtb_row_tree #(
 
   // Flags of this column, and of the next one as the window moves on
   assign flags_now = column_flags(left_current, middle_current, left_above, middle_above, right_above,
-    column == 8'd0, column == last_column, has_above);
-  assign flags_next = column_flags(middle_current, right_current, middle_above, right_above, ahead_above[0],
+    column_first, column == last_column, has_above);
+  assign flags_next = column_flags(middle_current, right_current, middle_above, right_above, ahead_above[ahead_head],
     1'b0, column + 8'd1 == last_column, has_above);
   assign flags_next_valid = column + 8'd1 == last_column || load_right;
 
@@ -371,8 +376,8 @@ module mtb_row_tree #(
   end
 
   // Seam entries at the stripe edges
-  assign seam_left_here = LANE > 0 && column == 8'd0;
-  assign seam_right_here = 32'(LANE) < 32'(row_lanes) - 32'd1 && column == 8'd255;
+  assign seam_left_here = LANE > 0 && column_first;
+  assign seam_right_here = 32'(LANE) < 32'(row_lanes) - 32'd1 && column_end;
   assign seam_room = (!seam_left_here || seam_left_room) && (!seam_right_here || seam_right_room);
   assign seam_entry = {row_frame, row_last, !overflow, row, value, overflow ? 9'd0 : top_id};
 
@@ -386,7 +391,7 @@ module mtb_row_tree #(
     store_now = 1'b0;
     case (state)
       R_COLUMN: begin
-        store_now = flags_valid && column != 8'd0 && flags.at_top && merge_needed == 3'd0 && seam_room;
+        store_now = flags_valid && !column_first && flags.at_top && merge_needed == 3'd0 && seam_room;
       end
       R_MERGE: begin
         store_now = !merge_any && seam_room;
@@ -409,6 +414,11 @@ module mtb_row_tree #(
   assign map_write = store_now && state != R_SKIP;
   assign map_write_column = column;
   assign map_write_id = top_id;
+
+  // A node that the new top covers keeps only its ID and a count of up to 127 in the stack. Its
+  // pixels and columns go to the node table first when the count does not fit or when the table
+  // may not yet hold its left column.
+  assign cover_flush = !column_first && (!top_left_done || top_count[8:7] != 2'd0);
 
   // Stack moves
   assign free_valid = !free_changed_1 && !free_changed_2;
@@ -436,6 +446,11 @@ module mtb_row_tree #(
         issue = slot_free && second_state == SECOND_VALID && second_level >= value;
       end
 
+      R_COVER: begin
+        issue = slot_free;
+        command_has_b_next = 1'b0;
+      end
+
       R_OPEN: begin
         if (!flags.inherit && slot_free && free_valid && free_any_q) begin
           issue = 1'b1;
@@ -451,6 +466,7 @@ module mtb_row_tree #(
         issue = slot_free;
         command_op_next = OP_CANON;
         command_a_next = open_id;
+        command_left_next = open_left;
       end
 
       R_OPEN_DONE: begin
@@ -486,6 +502,9 @@ module mtb_row_tree #(
     endcase
   end
 
+  // The row number changes only while the engine rests, so commands take it straight from the row register
+  assign command_row = row;
+
   // Command registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -499,7 +518,6 @@ module mtb_row_tree #(
       command_count <= '0;
       command_left <= '0;
       command_right <= '0;
-      command_row <= '0;
       command_limited <= 1'b0;
       command_floor <= '0;
     end else begin
@@ -517,7 +535,6 @@ module mtb_row_tree #(
         command_count <= top_count;
         command_left <= command_left_next;
         command_right <= command_right_next;
-        command_row <= row;
         command_limited <= command_limited_next;
         command_floor <= row == 10'd0 ? top_level : lower(top_level, previous_minimum);
       end
@@ -542,9 +559,11 @@ module mtb_row_tree #(
       top_level <= '0;
       top_id <= '0;
       top_left <= '0;
+      top_left_done <= 1'b0;
       top_count <= '0;
       open_push <= 1'b0;
       open_left <= '0;
+      open_left_done <= 1'b0;
       open_id <= '0;
       merge_next <= '0;
       pair0_valid <= 1'b0;
@@ -582,10 +601,10 @@ module mtb_row_tree #(
         R_COLUMN: begin
           if (flags_valid) begin
             merge_next <= '0;
-            if (column == 8'd0 || flags.above_top) begin
+            if (column_first || flags.above_top) begin
               open_push <= 1'b1;
               open_left <= column;
-              state <= R_OPEN;
+              state <= cover_flush ? R_COVER : R_OPEN;
             end else if (flags.at_top) begin
               top_count <= top_count + 9'd1;
               if (store_now) begin
@@ -607,19 +626,33 @@ module mtb_row_tree #(
         // Close the top until the stack reaches the pixel's value
         R_CLOSE_LOOP: begin
           if (second_state == SECOND_VALID && second_level >= value) begin
+            // The node table already holds the left column of a node from the stack, so any
+            // column inside its run serves for its closing.
             if (issue) begin
               top_level <= second_level;
               top_id <= second_id;
-              top_left <= second_left;
-              top_count <= second_count;
+              top_left <= command_right_next;
+              top_left_done <= 1'b1;
+              top_count <= {2'd0, second_count};
               if (second_level == value) begin
-                top_count <= second_count + 9'd1;
+                top_count <= {2'd0, second_count} + 9'd1;
                 state <= R_MERGE;
               end
             end
           end else if (second_state == SECOND_VALID || second_state == SECOND_EMPTY) begin
+            // The new node starts at this column. Its run's left column reaches it from the
+            // closing node, its child, when that node retires and folds into it.
             open_push <= 1'b0;
-            open_left <= top_left;
+            open_left <= column;
+            state <= R_OPEN;
+          end
+        end
+
+        // Move the covered top's pixels and columns to the node table
+        R_COVER: begin
+          if (issue) begin
+            top_count <= '0;
+            top_left_done <= 1'b1;
             state <= R_OPEN;
           end
         end
@@ -631,6 +664,7 @@ module mtb_row_tree #(
           end else if (slot_free && free_valid) begin
             if (free_any_q) begin
               open_id <= free_id_q;
+              open_left_done <= 1'b1;
               state <= R_OPEN_DONE;
             end else begin
               overflow <= 1'b1;
@@ -648,6 +682,7 @@ module mtb_row_tree #(
         R_CANON_WAIT: begin
           if (engine_free) begin
             open_id <= result_id;
+            open_left_done <= left_covered;
             state <= R_OPEN_DONE;
           end
         end
@@ -659,12 +694,15 @@ module mtb_row_tree #(
               top_level <= value;
               top_id <= open_id;
               top_left <= open_left;
+              top_left_done <= open_left_done;
               top_count <= 9'd1;
               state <= R_MERGE;
             end
           end else if (issue) begin
             top_level <= value;
             top_id <= open_id;
+            top_left <= open_left;
+            top_left_done <= 1'b1;
             top_count <= 9'd1;
             state <= R_MERGE;
           end
@@ -711,8 +749,8 @@ module mtb_row_tree #(
             if (second_state == SECOND_VALID) begin
               top_level <= second_level;
               top_id <= second_id;
-              top_left <= second_left;
-              top_count <= second_count;
+              top_left <= last_column;
+              top_count <= {2'd0, second_count};
             end else begin
               state <= R_ROOT;
             end
@@ -761,6 +799,20 @@ module mtb_row_tree #(
     end
   end
 
+  // Column position flags, registered beside the counter to keep the compares off the store path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_first <= 1'b1;
+      column_end <= 1'b0;
+    end else if (take_row) begin
+      column_first <= 1'b1;
+      column_end <= 1'b0;
+    end else if (advance) begin
+      column_first <= 1'b0;
+      column_end <= column == 8'd254;
+    end
+  end
+
   // Row handshakes
   assign take_row = state == R_IDLE && row_available;
   assign take_above = !meta_first;
@@ -782,6 +834,8 @@ module mtb_row_tree #(
       right_valid <= 1'b0;
       loaded <= '0;
       ahead_count <= '0;
+      ahead_head <= 1'b0;
+      ahead_tail <= 1'b0;
       flags_valid <= 1'b0;
       flags <= '0;
     end else begin
@@ -790,10 +844,16 @@ module mtb_row_tree #(
         right_valid <= 1'b0;
         loaded <= '0;
         ahead_count <= '0;
+        ahead_head <= 1'b0;
+        ahead_tail <= 1'b0;
         flags_valid <= 1'b0;
       end else begin
         if (ahead_push) begin
           loaded <= loaded + 9'd1;
+          ahead_tail <= !ahead_tail;
+        end
+        if (ahead_pop) begin
+          ahead_head <= !ahead_head;
         end
         if (ahead_push && !ahead_pop) begin
           ahead_count <= ahead_count + 2'd1;
@@ -827,32 +887,21 @@ module mtb_row_tree #(
       middle_above <= right_above;
       middle_id <= right_id;
     end else if (load_middle) begin
-      middle_current <= ahead_current[0];
-      middle_above <= ahead_above[0];
-      middle_id <= ahead_id[0];
+      middle_current <= ahead_current[ahead_head];
+      middle_above <= ahead_above[ahead_head];
+      middle_id <= ahead_id[ahead_head];
     end
     if (load_right) begin
-      right_current <= ahead_current[0];
-      right_above <= ahead_above[0];
-      right_id <= ahead_id[0];
+      right_current <= ahead_current[ahead_head];
+      right_above <= ahead_above[ahead_head];
+      right_id <= ahead_id[ahead_head];
     end
 
     // Queue ahead of the window
-    if (ahead_pop) begin
-      ahead_current[0] <= ahead_current[1];
-      ahead_above[0] <= ahead_above[1];
-      ahead_id[0] <= ahead_id[1];
-    end
     if (ahead_push) begin
-      if (ahead_count == 2'd0 || (ahead_count == 2'd1 && ahead_pop)) begin
-        ahead_current[0] <= atom_current;
-        ahead_above[0] <= atom_above;
-        ahead_id[0] <= map_id;
-      end else begin
-        ahead_current[1] <= atom_current;
-        ahead_above[1] <= atom_above;
-        ahead_id[1] <= map_id;
-      end
+      ahead_current[ahead_tail] <= atom_current;
+      ahead_above[ahead_tail] <= atom_above;
+      ahead_id[ahead_tail] <= map_id;
     end
   end
 
@@ -867,14 +916,11 @@ module mtb_row_tree #(
       second_state <= SECOND_EMPTY;
       second_level <= '0;
       second_id <= '0;
-      second_left <= '0;
       second_count <= '0;
       highest_open <= '0;
       any_open <= 1'b0;
       push_q <= 1'b0;
       push_level_q <= '0;
-      push_id_q <= '0;
-      id_address_q <= '0;
       stack_enable_q <= 1'b0;
       stack_write_q <= 1'b0;
       stack_address_q <= '0;
@@ -886,7 +932,6 @@ module mtb_row_tree #(
       stack_write_q <= 1'b0;
       push_q <= stack_push;
       push_level_q <= top_level;
-      push_id_q <= top_id;
       if (push_q) begin
         open_levels[push_level_q] <= 1'b1;
       end
@@ -897,12 +942,11 @@ module mtb_row_tree #(
         second_state <= SECOND_VALID;
         second_level <= top_level;
         second_id <= top_id;
-        second_left <= top_left;
-        second_count <= top_count;
+        second_count <= top_count[6:0];
         stack_enable_q <= 1'b1;
         stack_write_q <= 1'b1;
         stack_address_q <= top_level;
-        stack_data_q <= {top_left, 8'(top_count - 9'd1)};
+        stack_data_q <= {top_count[6:0], top_id};
       end else if (stack_pop) begin
         open_levels[second_level] <= 1'b0;
         second_state <= SECOND_FIND;
@@ -914,7 +958,6 @@ module mtb_row_tree #(
           SECOND_READ: begin
             if (any_open) begin
               second_level <= highest_open;
-              id_address_q <= highest_open;
               stack_enable_q <= 1'b1;
               stack_address_q <= highest_open;
               second_state <= SECOND_WAIT;
@@ -929,9 +972,8 @@ module mtb_row_tree #(
             second_state <= SECOND_DATA;
           end
           SECOND_DATA: begin
-            second_id <= id_read_q;
-            second_left <= stack_read_q[15:8];
-            second_count <= {1'b0, stack_read_q[7:0]} + 9'd1;
+            second_id <= stack_read_q[8:0];
+            second_count <= stack_read_q[15:9];
             second_state <= SECOND_VALID;
           end
           default: begin
@@ -939,14 +981,6 @@ module mtb_row_tree #(
         endcase
       end
     end
-  end
-
-  // Open node IDs by level, written a cycle after the push
-  always_ff @(posedge clk) begin
-    if (push_q) begin
-      open_ids[push_level_q] <= push_id_q;
-    end
-    id_read_q <= open_ids[id_address_q];
   end
 
   mtb_sram_1p_256x16 u_level_stack (
@@ -1008,6 +1042,13 @@ module mtb_row_tree #(
   // Issue only into an empty command slot, and push only onto a settled stack
   assert property (@(posedge clk) disable iff (!rst_n) !issue || slot_free);
   assert property (@(posedge clk) disable iff (!rst_n) !stack_push || (!stack_pop && !push_q));
+
+  // Position flags follow the column counter
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !store_now || (column_first == (column == 8'd0) && column_end == (column == 8'd255)));
+
+  // Push only counts that fit the stack word
+  assert property (@(posedge clk) disable iff (!rst_n) !stack_push || top_count[8:7] == 2'd0);
 
   // Allocation and retirement never meet, so one decoder serves both
   assign free_update_id = free_set ? free_set_id : free_id_q;

@@ -31,11 +31,16 @@ module mtb_seam #(
   logic [8:0]  last_left_id;
   logic [8:0]  last_right_id;
   logic [9:0]  last_left_row;
+  logic [9:0]  last_left_next;
+  logic [9:0]  last_left_prev;
   logic [9:0]  last_right_row;
+  logic [9:0]  last_right_next;
+  logic [9:0]  last_right_prev;
   logic        last_known;
-  logic [9:0]  left_gap;
-  logic [9:0]  right_gap;
-  logic        rows_near;
+  logic        left_later;
+  logic        right_later;
+  logic        left_near;
+  logic        right_near;
 
   logic        both_valid;
   logic        row_zero;
@@ -75,15 +80,17 @@ module mtb_seam #(
   // An ID names the same node only within one row of the pair sent, since a freed ID is taken again two rows
   // later at the earliest.
   assign pair_known = entry_a[27] && entry_b[27];
-  assign left_gap = entry_a[26:17] - last_left_row;
-  assign right_gap = entry_b[26:17] - last_right_row;
-  assign rows_near = (left_gap == 10'd0 || left_gap == 10'd1 || left_gap == 10'h3ff)
-                  && (right_gap == 10'd0 || right_gap == 10'd1 || right_gap == 10'h3ff);
+  // The neighbouring rows are kept in registers, so that only equality compares stand in the path.
+  assign left_later = entry_a[26:17] == last_left_next;
+  assign right_later = entry_b[26:17] == last_right_next;
+  assign left_near = left_later || entry_a[26:17] == last_left_row || entry_a[26:17] == last_left_prev;
+  assign right_near = right_later || entry_b[26:17] == last_right_row || entry_b[26:17] == last_right_prev;
   assign pair_repeat = last_known
                     && !(pair == PAIR_SAME_ROW && row_zero)
                     && entry_a[8:0] == last_left_id
                     && entry_b[8:0] == last_right_id
-                    && rows_near;
+                    && left_near
+                    && right_near;
   assign pair_send = pair == PAIR_END || (pair_known && !pair_repeat);
 
   // Move one pair a clock while the output can take a record
@@ -145,21 +152,33 @@ module mtb_seam #(
       last_left_id <= '0;
       last_right_id <= '0;
       last_left_row <= '0;
+      last_left_next <= '0;
+      last_left_prev <= '0;
       last_right_row <= '0;
+      last_right_next <= '0;
+      last_right_prev <= '0;
     end else if (emit && pair != PAIR_END) begin
       last_known <= 1'b1;
       last_left_id <= entry_a[8:0];
       last_right_id <= entry_b[8:0];
       last_left_row <= entry_a[26:17];
+      last_left_next <= entry_a[26:17] + 10'd1;
+      last_left_prev <= entry_a[26:17] - 10'd1;
       last_right_row <= entry_b[26:17];
+      last_right_next <= entry_b[26:17] + 10'd1;
+      last_right_prev <= entry_b[26:17] - 10'd1;
     end else if (step && pair == PAIR_SAME_ROW && row_zero) begin
       last_known <= 1'b0;
     end else if (step && pair_known && pair_repeat) begin
-      if (left_gap == 10'd1) begin
-        last_left_row <= entry_a[26:17];
+      if (left_later) begin
+        last_left_prev <= last_left_row;
+        last_left_row <= last_left_next;
+        last_left_next <= last_left_next + 10'd1;
       end
-      if (right_gap == 10'd1) begin
-        last_right_row <= entry_b[26:17];
+      if (right_later) begin
+        last_right_prev <= last_right_row;
+        last_right_row <= last_right_next;
+        last_right_next <= last_right_next + 10'd1;
       end
     end
   end
