@@ -1,7 +1,7 @@
 # Checks of mtb: model, cases, bench and sign-off
 
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 .PHONY: test model cases check-cases bench early signoff ci
 
@@ -21,7 +21,7 @@ check-cases:
 
 # Testbench on the RTL through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Constraints and taps on the placed layout
 early: $(EARLY_DEF)

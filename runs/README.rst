@@ -30,3 +30,14 @@ judged there. The record of each run that decided something is beside this file.
      - 3.507
      - 74.8%
      - ``p1_first_placement.rst``
+   * - P2
+     - ``3a25d92``
+     - placement
+     - +0.726
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 2.433
+     - 62.8%
+     - ``p2_ids_in_stack.rst``
