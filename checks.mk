@@ -38,4 +38,4 @@ ci: tools-check test bench place check-floorplan early
 picture: $(EARLY_DEF)
 	@mkdir -p doc/images
 	DEF=$(EARLY_DEF) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
-	PICTURE=doc/images/mtb_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+	PICTURE=doc/images/mtb_placed.jpg QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl

@@ -19,7 +19,7 @@ puts "layout_picture: read $::env(DEF)"
 # Draw cells and macros without the power grid
 set picture [file normalize $::env(PICTURE)]
 file delete -force $picture
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
 if {![file exists $picture]} {
   puts "layout_picture: no picture was written"
   exit 1

@@ -6,7 +6,7 @@ tree of one 256-column stripe each, seam recorders log the joins across stripes,
 carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros, to be closed at
 122.5 MHz and raised to 127.5 MHz by a timing ECO.
 
-![Placed layout, run P1](doc/images/mtb_placed.png)
+![Placed layout, run P2](doc/images/mtb_placed.jpg)
 
 The block is **not signed off**. It is placed at full size. Clock tree, routing, GDS and the whole sign-off
 run are still to come.
