@@ -8,28 +8,34 @@ carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM 
 
 ![Placed layout, run P2](doc/images/mtb_placed.jpg)
 
-The block is **not signed off**. It is placed at full size. Clock tree, routing, GDS and the whole sign-off
-run are still to come.
+The block is **not signed off**. It is placed at full size on its designed floorplan. Clock tree, routing,
+GDS and the whole sign-off run are still to come, and the sustained rate misses its target by a factor of
+eight.
 
 ## Targets and results
 
-Figures come from commit `b01fb91`, run P1 (`runs/p1_first_placement.rst`), and from the sign-off command's
-bench run on the same RTL.
+Layout figures come from run P2 at commit `3a25d92` (`runs/p2_ids_in_stack.rst`), bench figures from the
+sign-off command's bench run on the same RTL, and the model's figures from the specification (section
+"Measured on the model").
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV | placed WNS +0.728 ns, TNS 0 (P1, no clock tree) | open until routed |
+| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV | placed WNS +0.726 ns, TNS 0 (P2, no clock tree) | open until routed |
 | ECO clock | 7.843 ns within 4% of instances | not run | open |
-| Outline | 3.5:1, under 7 mm2 | 4947.84 x 1413.72 um, 6.995 mm2 | met |
-| Utilization | 62% | 74.8% at placement | missed, listed |
-| Cells | about 103,000 | 180,657 synthesized, 198,435 placed | over, listed with the utilization |
+| Outline | 3.5:1, under 7 mm2 | 4802.40 x 1372.14 um, 6.590 mm2 | met at placement |
+| Utilization | 62% | 62.8% at placement | met at placement |
+| Cells | about 103,000 | 130,913 synthesized, 145,467 placed | over the estimate |
 | SRAM macros | 20 | 20 | met |
 | Sustained rate | 2 pixels a clock | 0.238 pixels a clock (bench workload) | missed, listed |
 | Static IR drop | 3% a rail | not run | open |
-| Scan | ten chains, balanced within 1% | 10 chains of 3,306 to 3,307 flops, 4 lockup latches | stitched, shift simulation not run |
+| Scan | ten chains, balanced within 1% | 10 chains of 2,145 to 2,146 flops, 7 lockup latches | stitched, shift simulation not run |
+| Testbench | ten runs, self-checking | all ten pass, records equal to the model's (182 s, over the 40 s aim) | met, run time open |
+| Mutants | 26 of 30 and 14 of 20 caught | passed at `137cf52` with 4 survivors (runs/README.rst) | met, survivors open |
 
-Open items with their figures stand in `signoff/pending`. The causes are in the specification (section
-"Measured on the model") and in the run records under `runs/`.
+The sustained rate is the main open item. The node table's single port serves every open, closing, ancestor
+step and retirement of a lane, and noise makes a row node for about every 1.5 pixels. A lane needs about 21
+clocks a pixel on the workload, against the budget of 2.5. The block is therefore not signed off, and the
+miss stands in `signoff/pending` with its cause.
 
 ## Building and testing
 
