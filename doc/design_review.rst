@@ -109,7 +109,8 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - medium
      - A reference selects the record with that lane and ID whose bottom row is the smallest one not less
        than the referenced row.
-     - interface, section "Naming a node"
+     - interface, section "Naming a node", ``tests/test_stitch.py`` (whole frames stitched from the records
+       alone)
    * - S4
      - ``tlast`` could close a frame before its last seam records had left.
      - medium

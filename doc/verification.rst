@@ -74,3 +74,13 @@ The sustained workload is a synthetic inspection scene: a smooth background, bri
 low noise. Its noise is uniform in plus or minus 2 grey levels. It is 1,280 columns wide and 64 rows
 high, enough that a lane 5% slower than 2.5 clocks a pixel stalls the input. ``pixels_per_clock`` is the
 accepted pixels over the clocks from the first to the last accepted beat.
+
+Stitching
+---------
+
+``model/stitch.py`` does what software does with the output. It takes the records of one frame in any order
+between sources, resolves every reference by the naming rule and the alias records, joins the stripe trees
+through the seam records and builds the max-tree of the whole ROI. ``tests/test_stitch.py`` compares that tree
+with a brute-force max-tree of the whole ROI on random frames of two and three lanes, on shapes that cross
+the seams and on an ID that is reused in a seam column, and shows that the comparison fails when a needed
+seam record is dropped.
