@@ -138,7 +138,6 @@ module mtb_tb;
   bit          held_valid;
   config_t     core_config;
   bit          core_config_valid;
-  int          commit_count;
 
   function automatic config_t registers_config();
     config_t result;
@@ -167,7 +166,6 @@ module mtb_tb;
     if (address == REG_COMMIT) begin
       held_config = registers_config();
       held_valid = 1'b1;
-      commit_count++;
     end
   endfunction
 
@@ -891,7 +889,6 @@ module mtb_tb;
 
   // Show the outstanding records
   function automatic void show_state();
-    int source;
     $display("  s_axis_pix tvalid %b tready %b, m_axis_rec tvalid %b tready %b, %0d beats accepted, %0d taken",
              s_axis_pix_tvalid, s_axis_pix_tready, m_axis_rec_tvalid, m_axis_rec_tready, beats_accepted,
              beats_taken);
@@ -1492,7 +1489,6 @@ module mtb_tb;
     keep_going = 1'b0;
     mismatches = 0;
     last_record_cycle = 0;
-    commit_count = 0;
     clear_expected();
     registers_reset();
     case_folder = "tests/cases/";
