@@ -45,15 +45,22 @@ judged there. The record of each run that decided something is beside this file.
 Function runs
 -------------
 
-The sign-off command's ``--only lock,design,bench,mutants`` at commit ``137cf52`` (before the level stack
-change) passed. The ten runs took 182 s together, over the 40 s that keeps gate simulation and mutants quick,
-because the workload run is slow at 0.238 pixels a clock. Four mutants survived, each still without a test
-that catches it:
+The sign-off command's ``--only lock,design,bench,mutants`` passed at commit ``3470a28``, in a clean clone
+run of ``.ci/run`` (bench 188 s, mutants 722 s at twelve jobs). The ten runs took 225 s together, over the
+40 s that keeps gate simulation and mutants quick, because the workload run is slow at 0.2377 pixels a
+clock. Six mutants survived, each still without a test that catches it:
 
 .. code-block:: text
 
    survivor 13 (all): rtl/mtb_clock_gate.sv:10: gen_lane[2].u_lane.u_clock_gate.enable stuck at 1
-   survivor 21 (all): rtl/mtb_row_tree.sv:752: bit 1 of the value after 'state <= R_RELEASE_ABOVE;' inverted
-   survivor 99 (control): rtl/mtb_retire.sv:343: gen_lane[1].u_lane.u_retire.entry_valid is never reset
-   survivor 108 (control): rtl/mtb_ring.sv:272: u_ring.launch_commit inverted as the condition of
+   survivor 22 (all): rtl/mtb_row_tree.sv:790: bit 1 of the value after 'state <= R_RELEASE_ABOVE;' inverted
+   survivor 26 (all): rtl/mtb_row_tree.sv:488: gen_lane[4].u_lane.u_row_tree.state[2] inverted in
+     'R_END_CLOSE: begin', in the logic of gen_lane[4].u_lane.u_row_tree.command_right_next
+   survivor 91 (control): rtl/mtb_merge.sv:552: 'command_valid && command_op != OP_CREATE' stuck at 0
+     as the condition of 'if (command_valid && command_op != OP_CREATE) begin'
+   survivor 100 (control): rtl/mtb_retire.sv:341: gen_lane[1].u_lane.u_retire.entry_valid is never reset
+   survivor 109 (control): rtl/mtb_ring.sv:272: u_ring.launch_commit inverted as the condition of
      'end else if (launch_commit) begin', in the logic of u_ring.held_height
+
+The same clean run placed the design with the figures of P2 (setup WNS +0.726 ns, 17 of 17 floorplan checks)
+and passed the early sign-off run (lock, sdc, constrained, exceptions) on the placed DEF.

@@ -29,8 +29,8 @@ sign-off command's bench run on the same RTL, and the model's figures from the s
 | Sustained rate | 2 pixels a clock | 0.238 pixels a clock (bench workload) | missed, listed |
 | Static IR drop | 3% a rail | not run | open |
 | Scan | ten chains, balanced within 1% | 10 chains of 2,145 to 2,146 flops, 7 lockup latches | stitched, shift simulation not run |
-| Testbench | ten runs, self-checking | all ten pass, records equal to the model's (182 s, over the 40 s aim) | met, run time open |
-| Mutants | 26 of 30 and 14 of 20 caught | passed at `137cf52` with 4 survivors (runs/README.rst) | met, survivors open |
+| Testbench | ten runs, self-checking | all ten pass at `3470a28`, records equal to the model's (225 s, over the 40 s aim) | met, run time open |
+| Mutants | 26 of 30 and 14 of 20 caught | passed at `3470a28` with 6 survivors (runs/README.rst) | met, survivors open |
 
 The sustained rate is the main open item. The node table's single port serves every open, closing, ancestor
 step and retirement of a lane, and noise makes a row node for about every 1.5 pixels. A lane needs about 21
@@ -43,7 +43,8 @@ The test command is
 
     make ci
 
-It runs the model's tests and checks the committed cases against the model, the testbench through the
+It runs the model's tests (including whole frames stitched from the records alone) and checks the
+committed cases against the model, the testbench through the
 sign-off command (`signoff run signoff/mtb.toml --only lock,design,bench`), synthesis, floorplan and
 placement, the floorplan check and the early sign-off run on the placed layout. `make synth`, `make floorplan`
 and `make place` run one stage each, and a stage is redone only when the content of its inputs changes.
