@@ -56,12 +56,13 @@ Testbench runs
      - gaps on the input and random ``tready`` on the output, each alone and both
    * - ``test=resets``
      - a core reset and a ring reset, each alone in mid-traffic, with an access in the first cycle after
-       each, and a width-then-height update across a start of frame
+       each, a width-then-height update across a start of frame, and an uncommitted height across the
+       reload after a core reset
    * - ``test=shapes``
      - nested runs, a full-range ramp, a widening disc, a ring around a blob, plus or minus one grey level
        of noise
    * - ``test=overflow``
-     - node table exhaustion in one lane
+     - node table exhaustion in one lane, and a frame that exhausts lane 1's IDs between two seams
    * - ``test=seams``
      - shapes across every seam
    * - ``test=frames``

@@ -64,3 +64,11 @@ clock. Six mutants survived, each still without a test that catches it:
 
 The same clean run placed the design with the figures of P2 (setup WNS +0.726 ns, 17 of 17 floorplan checks)
 and passed the early sign-off run (lock, sdc, constrained, exceptions) on the placed DEF.
+
+Survivors 22 and 109 now have checks: the overflow run adds a frame that exhausts lane 1's IDs between two
+seams, and the resets run leaves an uncommitted height in the staging set across the reload. Each check was
+seen to fail on its mutant, edited into a scratch copy of the RTL, and to pass on the design. Survivors 13,
+26, 91 and 100 change nothing that the ports can show. 13 holds a lane's clock gate open while the lane is
+idle. 26 and 91 change an assignment that always repeats a value the register already holds, and 100 drops
+the reset of sort-buffer flags that are cleared before any read. These four were argued from the RTL and
+simulated together in one build, not one at a time.

@@ -28,6 +28,18 @@ module mtb_tb;
   localparam int CONSTANT_INSIDE = 90;
   localparam int CONSTANT_OUTSIDE = 200;
 
+  // Frame plans that the bench builds itself
+  localparam int PLAN_CONSTANT = -1;
+  localparam int PLAN_COLUMNS = -2;
+
+  // Rising columns
+  // Every fourth column of one stripe rises by one level a row. Each row adds 63 nodes that the
+  // closings keep reached, so the lane runs out of IDs in ROI row 9 without sending a record.
+  localparam int COLUMNS_LANE = 1;
+  localparam int COLUMNS_SPACING = 4;
+  localparam int COLUMNS_OFFSET = 2;
+  localparam int COLUMNS_END = 252;
+
   logic         clk;
   logic         rst_n;
   logic         ring_clk;
@@ -470,7 +482,9 @@ module mtb_tb;
 
   // Expect a constant frame
   // An ROI of one grey level gives one node a stripe, and one seam record at each stripe edge from row 0.
-  function automatic void expect_constant_frame(int tag, config_t configuration);
+  // A lane that runs out of IDs sends its lane end record alone, and its seams keep their record from
+  // row 0, because its stripe edges hold node 0 until the overflow.
+  function automatic void expect_constant_frame(int tag, config_t configuration, int overflow_lane = -1);
     int lanes;
     int width;
     int height;
@@ -478,15 +492,21 @@ module mtb_tb;
     height = int'(configuration.height);
     for (int lane = 0; lane < lanes; lane++) begin
       width = lane_width(configuration, lane);
+      if (lane == overflow_lane) begin
+        expect_record(lane, lane_end_record(tag, lane, height - 1, 1, lanes));
+        records_expected += 1;
+        continue;
+      end
       expect_record(lane, node_record(tag, lane, 0, CONSTANT_INSIDE, width * height, 0, height - 1,
                                            256 * lane, 256 * lane + width - 1));
       expect_record(lane, lane_end_record(tag, lane, height - 1, 0, lanes));
+      records_expected += 2;
     end
     for (int seam = 0; seam + 1 < lanes; seam++) begin
       expect_record(NUM_LANES + seam, seam_record(tag, seam, 0, 0, CONSTANT_INSIDE, 0, 0, CONSTANT_INSIDE));
       expect_record(NUM_LANES + seam, seam_end_record(tag, seam));
     end
-    records_expected += 2 * lanes + 2 * (lanes - 1);
+    records_expected += 2 * (lanes - 1);
   endfunction
 
   // Start a frame at its tuser beat
@@ -515,8 +535,10 @@ module mtb_tb;
     frame.overflow = '0;
     frames_open.push_back(frame);
     count = records_expected;
-    if (plan < 0) begin
+    if (plan == PLAN_CONSTANT) begin
       expect_constant_frame(frame_tag, core_config);
+    end else if (plan == PLAN_COLUMNS) begin
+      expect_constant_frame(frame_tag, core_config, COLUMNS_LANE);
     end else begin
       if (core_config != case_config)
         fail($sformatf("frame %0d of case %0s would run with another configuration than its case", plan, case_name));
@@ -747,10 +769,12 @@ module mtb_tb;
 
   // Build a constant frame
   // The ROI holds one grey level and the rest of the frame another, so a wrong crop changes the records.
-  function automatic int build_constant_frame(config_t configuration);
+  function automatic int build_constant_frame(config_t configuration, bit rising = 0);
     int  index;
     bit  in_roi [2];
     int  column;
+    int  level [2];
+    int  stripe_column;
     index = 0;
     for (int row = 0; row < CONSTANT_ISP_HEIGHT; row++) begin
       for (int word = 0; word < CONSTANT_ISP_WIDTH / 2; word++) begin
@@ -758,20 +782,25 @@ module mtb_tb;
           column = 2 * word + half;
           in_roi[half] = row >= int'(configuration.y0) && row < int'(configuration.y0) + int'(configuration.height) &&
                          column >= int'(configuration.x0) && column < int'(configuration.x0) + int'(configuration.width);
+          level[half] = in_roi[half] ? CONSTANT_INSIDE : CONSTANT_OUTSIDE;
+
+          // Raise the rising columns by the ROI row
+          stripe_column = column - int'(configuration.x0) - 256 * COLUMNS_LANE;
+          if (rising && in_roi[half] && stripe_column >= 0 && stripe_column < COLUMNS_END &&
+              stripe_column % COLUMNS_SPACING == COLUMNS_OFFSET)
+            level[half] += row - int'(configuration.y0);
         end
-        stim_memory[index] = {row == 0 && word == 0, word == CONSTANT_ISP_WIDTH / 2 - 1,
-                              8'(in_roi[1] ? CONSTANT_INSIDE : CONSTANT_OUTSIDE),
-                              8'(in_roi[0] ? CONSTANT_INSIDE : CONSTANT_OUTSIDE)};
+        stim_memory[index] = {row == 0 && word == 0, word == CONSTANT_ISP_WIDTH / 2 - 1, 8'(level[1]), 8'(level[0])};
         index++;
       end
     end
     return index;
   endfunction
 
-  task automatic send_constant_frame(config_t configuration);
+  task automatic send_constant_frame(config_t configuration, bit rising = 0);
     int count;
-    count = build_constant_frame(configuration);
-    frame_plan.push_back(-1);
+    count = build_constant_frame(configuration, rising);
+    frame_plan.push_back(rising ? PLAN_COLUMNS : PLAN_CONSTANT);
     send_beats(0, count);
   endtask
 
@@ -1286,6 +1315,10 @@ module mtb_tb;
     load_case(names[0]);
     configure_case();
 
+    // Leave a height in the staging set uncommitted
+    // The reload after the core reset takes the held set, so the frames after it keep the case's height.
+    ring_write(REG_ROI_HEIGHT, case_config.height == 11'd1 ? 32'd2 : 32'd1);
+
     // Reset the core in mid-frame
     // Two frames go back to back, and the reset comes once the second has started and half the first
     // frame's records have left, or the second frame's input is nearly done. Records that left before
@@ -1420,6 +1453,23 @@ module mtb_tb;
     check_status();
   endtask
 
+  // Overflow run
+  // The case runs out of IDs in lane 0. A frame of rising columns then does so in lane 1, which has a
+  // seam on each side, and a constant frame shows that the lane recovers.
+  task automatic run_overflow();
+    config_t columns;
+    run_case_list("overflow");
+    columns = make_config(1, 34, 1, 640, 12);
+    write_config(columns);
+    commit_and_wait();
+    send_constant_frame(columns, 1);
+    wait_drained();
+    check_status();
+    send_constant_frame(columns);
+    wait_drained();
+    check_status();
+  endtask
+
   // Workload run
   // Mismatches do not stop this run, so that the figure is measured on every design.
   task automatic run_workload();
@@ -1506,7 +1556,7 @@ module mtb_tb;
       "backpressure": run_backpressure();
       "resets": run_resets();
       "shapes": run_case_list("shapes");
-      "overflow": run_case_list("overflow");
+      "overflow": run_overflow();
       "seams": run_case_list("seams");
       "frames": run_case_list("frames");
       "workload": run_workload();
