@@ -38,6 +38,10 @@ RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB := $(RESULTS)/3_place.odb
+CTS_DB := $(RESULTS)/4_cts.odb
+GLOBAL_ROUTE_DB := $(RESULTS)/5_1_grt.odb
+ROUTE_DB := $(RESULTS)/5_route.odb
+GDS := $(RESULTS)/6_final.gds
 EARLY_DEF := $(BUILD)/early/$(DESIGN_NAME).def
 
 # Stage inputs
@@ -47,6 +51,15 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) flow/config.mk tools/tools.mk flow/wri
                    $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(TAPCELL_TCL) $(PDN_TCL)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(RESULTS)/2_floorplan.sdc flow/config.mk tools/tools.mk flow/write_def.tcl \
                $(POST_GLOBAL_PLACE_TCL) flow/read_flops.tcl flow/scan_stitch.tcl $(POST_RESIZE_TCL) $(POST_DETAIL_PLACE_TCL)
+CTS_INPUTS = $(PLACE_DB) $(RESULTS)/3_place.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
+             flow/write_def.tcl $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_arrival.tcl flow/modes.tcl flow/stage_report.tcl \
+             scripts/clock_report.tcl
+GLOBAL_ROUTE_INPUTS = $(CTS_DB) $(RESULTS)/4_cts.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
+                      flow/write_def.tcl flow/modes.tcl \
+                      $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/stage_report.tcl scripts/clock_report.tcl
+ROUTE_INPUTS = $(GLOBAL_ROUTE_DB) $(RESULTS)/5_1_grt.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
+               flow/write_def.tcl $(POST_FILLCELL_TCL) flow/modes.tcl flow/stage_report.tcl scripts/clock_report.tcl
+GDS_INPUTS = $(ROUTE_DB) $(RESULTS)/5_route.sdc flow/config.mk tools/tools.mk
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
 # Make then redoes a stage after a change of content, never after a mere change of date.
@@ -56,7 +69,7 @@ define stamp
 	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@; echo "stamp: $(notdir $@) inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place early-def check-floorplan clean FORCE
+.PHONY: synth floorplan place cts global-route route gds early-def check-floorplan clean FORCE
 FORCE:
 
 # Synthesis
@@ -94,6 +107,55 @@ $(PLACE_DB): $(STAMPS)/place
 	$(ORFS) do-place
 	ODB=$(PLACE_DB) DEF=$(RESULTS)/3_place.def $(PNR_RUN) flow/write_def.tcl
 
+# Clock tree, SRAM clock branches, constraints on the tree and repair at both corners
+cts: $(CTS_DB)
+
+$(STAMPS)/cts: $(PLACE_DB) FORCE
+	$(call stamp,$(CTS_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+
+$(CTS_DB): $(STAMPS)/cts
+	$(ORFS) do-cts
+	ODB=$(CTS_DB) DEF=$(RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl
+
+# Global route and its congestion picture
+global-route: $(GLOBAL_ROUTE_DB) $(BUILD)/congestion.png
+
+$(STAMPS)/global-route: $(CTS_DB) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+
+$(GLOBAL_ROUTE_DB): $(STAMPS)/global-route
+	$(ORFS) do-5_1_grt
+	ODB=$(GLOBAL_ROUTE_DB) DEF=$(RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl
+
+$(STAMPS)/congestion: $(GLOBAL_ROUTE_DB) FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.def scripts/congestion_picture.tcl $(PRE_GLOBAL_ROUTE_TCL),)
+
+$(BUILD)/congestion.png: $(STAMPS)/congestion
+	DEF=$(RESULTS)/5_1_grt.def TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	PICTURE=$(BUILD)/congestion.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/congestion_picture.tcl
+
+# Detailed route with antenna repair, then fill cells
+route: $(ROUTE_DB)
+
+$(STAMPS)/route: $(GLOBAL_ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+
+$(ROUTE_DB): $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(RESULTS)/5_2_route.odb DEF=$(RESULTS)/5_2_route.def $(PNR_RUN) flow/write_def.tcl
+	ODB=$(ROUTE_DB) DEF=$(RESULTS)/5_route.def $(PNR_RUN) flow/write_def.tcl
+
+# Final report, netlist and merged GDS
+gds: $(GDS)
+
+$(STAMPS)/gds: $(ROUTE_DB) FORCE
+	$(call stamp,$(GDS_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+
+$(GDS): $(STAMPS)/gds
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 # Placed layout for the early sign-off run
 early-def: $(EARLY_DEF)
 
@@ -114,5 +176,5 @@ check-floorplan: $(CHECK_DEF)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/results $(BUILD)/logs $(BUILD)/objects \
-	       $(BUILD)/reports $(BUILD)/early $(STAMPS)
+	       $(BUILD)/reports $(BUILD)/early $(BUILD)/congestion.png $(STAMPS)
 include checks.mk

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test model cases check-cases bench early signoff ci
+.PHONY: test model cases check-cases bench early routed signoff ci
 
 # Model tests and the committed cases against the model
 test: check-cases
@@ -27,12 +27,16 @@ bench:
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# Routing and timing of the routed layout
+routed: $(GDS)
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/routed
+
 # Whole sign-off
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Everything that continuous integration runs
-ci: tools-check test bench place check-floorplan early
+ci: tools-check test bench place check-floorplan early routed
 
 # Layout picture of the placed design, committed for the README
 picture: $(EARLY_DEF)

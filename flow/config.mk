@@ -72,3 +72,40 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # Hold into the SRAMs needs a margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too. A bound on skew keeps the builder from spending skew on timing.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export PROJECT_DIR
+
+# SRAM clock branches
+# Each SRAM's clock leads the registers around it, which gives its read path the time and its inputs the hold.
+export SRAM_CLOCK_OFFSET = 0.8
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+
+# Port buffers that the stitched scan inputs lack
+export PORT_BUFFER = sg13g2_buf_2
+
+# Constraints after the tree
+# The flow's own repair is skipped, since the port budgets must first follow the built tree. The flow drops SDC_FILE
+# by then, so the hooks read each mode's constraints under names of their own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+
+# Setup margin after the tree
+# Sign-off extracts the slow corner with maximum RC, about 11% over the flow's estimates, which cost a 3 mm reset path
+# 0.3 ns. The repairs after the tree keep that much in hand; the stages before it keep the flow's own margin.
+export TREE_SETUP_MARGIN = 0.3
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+
+# Detailed route, antennas and fill
+# Decap cells break Metal1 spacing here, so the rows are filled with plain fill cells only.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(FLOW_DIR)/route_post.tcl

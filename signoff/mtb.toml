@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/mtb.v"
-def = "build/flow/results/ihp-sg13g2/mtb/base/3_place.def"
+def = "build/flow/results/ihp-sg13g2/mtb/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/mtb/base/6_final.gds"
 
 [[mode]]
