@@ -77,8 +77,10 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - SRAM input hold at the slow corner (up to 1.05 ns) cannot be met by registers beside the pins on a
        balanced tree.
      - medium
-     - SRAM clock pins on an early branch about 0.8 ns ahead.
-     - first clock tree and routed runs (open until the clock tree is built)
+     - SRAM clock pins on an early branch about 0.8 ns ahead. The branches hang on each lane's gate output,
+       the earliest legal point, so the lead is 0.50 to 1.03 ns at the slow corner (mean 0.71).
+     - run P3: the sign-off slack check on the routed layout passes with +0.065 ns of hold. The lead below
+       0.8 ns is open.
    * - R11
      - The north macro row left 27 um a slot, too little for a 40 um halo.
      - low
@@ -88,7 +90,8 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - A centre-fed trunk put 0.6 ns of skew between lane gates.
      - low
      - Every lane gate and the formatter gate get branches balanced to one delay.
-     - skew and insertion-delay script on the first clock tree run (open until then)
+     - run P3, ``scripts/clock_report.tcl``: the registers below the five lane gates arrive within 2.349 to
+       2.384 ns at the slow corner. The formatter's arrive 0.2 ns early (open)
    * - S1
      - A row starting 10, 50, 20 under level-30 pixels made the merge walk from node 50 before its parent was
        known, and the closing write then replaced the link to node 30.

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow from a clean build at the named commit, at the slow corner with 5% derates and
 0.24 ns of setup uncertainty. Slack is in ns, area in mm2. Placement has no clock tree yet, so hold is not
-judged there. The record of each run that decided something is beside this file.
+judged there. From P3 on, the figures in brackets come from the sign-off command's slack check on the
+extracted layout. The record of each run that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,17 @@ judged there. The record of each run that decided something is beside this file.
      - 2.433
      - 62.8%
      - ``p2_ids_in_stack.rst``
+   * - P3
+     - ``0b7e53a``
+     - detailed route and GDS
+     - +0.260 (sign-off +0.029)
+     - 0
+     - +0.082 (sign-off +0.065)
+     - 13 tracks on 11 gcells over the adjusted capacity, none over the real tracks
+     - 0
+     - 2.518
+     - 64.1%
+     - ``p3_first_route.rst``
 
 Function runs
 -------------

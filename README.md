@@ -8,27 +8,31 @@ carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM 
 
 ![Placed layout, run P2](doc/images/mtb_placed.jpg)
 
-The block is **not signed off**. It is placed at full size on its designed floorplan. Clock tree, routing,
-GDS and the whole sign-off run are still to come, and the sustained rate misses its target by a factor of
+The block is **not signed off**. It is routed at full size on its designed floorplan, with no router
+violation and positive setup and hold slack in the sign-off command's timing check. The whole sign-off run,
+the ECO and the hand-off views are still to come, and the sustained rate misses its target by a factor of
 eight.
 
 ## Targets and results
 
-Layout figures come from run P2 at commit `3a25d92` (`runs/p2_ids_in_stack.rst`), bench figures from the
+Layout figures come from run P2 at commit `3a25d92` (`runs/p2_ids_in_stack.rst`) and, where they are
+routed figures, from run P3 at commit `0b7e53a` (`runs/p3_first_route.rst`), bench figures from the
 sign-off command's bench run on the same RTL, and the model's figures from the specification (section
 "Measured on the model").
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV | placed WNS +0.726 ns, TNS 0 (P2, no clock tree) | open until routed |
+| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV | routed, sign-off slack check: setup +0.029 ns, hold +0.065 ns (P3) | met in the slack check, whole sign-off not run |
 | ECO clock | 7.843 ns within 4% of instances | not run | open |
 | Outline | 3.5:1, under 7 mm2 | 4802.40 x 1372.14 um, 6.590 mm2 | met at placement |
-| Utilization | 62% | 62.8% at placement | met at placement |
-| Cells | about 103,000 | 130,913 synthesized, 145,467 placed | over the estimate |
+| Utilization | 62% | 62.8% at placement, 64.1% routed | met |
+| Cells | about 103,000 | 130,913 synthesized, 151,418 routed | over the estimate |
 | SRAM macros | 20 | 20 | met |
 | Sustained rate | 2 pixels a clock | 0.238 pixels a clock (bench workload) | missed, listed |
 | Static IR drop | 3% a rail | not run | open |
 | Scan | ten chains, balanced within 1% | 10 chains of 2,145 to 2,146 flops, 7 lockup latches | stitched, shift simulation not run |
+| Clock tree | lane gates balanced, SRAM clocks 0.8 ns early | lane registers within 2.345 to 2.371 ns, SRAM lead 0.50 to 1.03 ns (P3) | SRAM lead and formatter balance open |
+| Routing | no overflow, no router violation | 0 router violations; global route 13 tracks on 11 gcells over the adjusted capacity, none over the real tracks (P3) | router clean, global overflow open |
 | Testbench | ten runs, self-checking | all ten pass at `3470a28`, records equal to the model's (225 s, over the 40 s aim) | met, run time open |
 | Mutants | 26 of 30 and 14 of 20 caught | passed at `3470a28` with 6 survivors (runs/README.rst) | met, survivors open |
 
@@ -44,10 +48,11 @@ The test command is
     make ci
 
 It runs the model's tests (including whole frames stitched from the records alone) and checks the
-committed cases against the model, the testbench through the
-sign-off command (`signoff run signoff/mtb.toml --only lock,design,bench`), synthesis, floorplan and
-placement, the floorplan check and the early sign-off run on the placed layout. `make synth`, `make floorplan`
-and `make place` run one stage each, and a stage is redone only when the content of its inputs changes.
+committed cases against the model, the testbench and its mutants through the sign-off command
+(`signoff run signoff/mtb.toml --only lock,design,bench,mutants`), synthesis, floorplan and placement, the
+floorplan check, the early sign-off run on the placed layout, the clock tree, routing and GDS, and the
+sign-off command's routing and slack checks on the routed layout. `make synth`, `make floorplan`,
+`make place`, `make cts`, `make global-route`, `make route` and `make gds` run one stage each, and a stage is redone only when the content of its inputs changes.
 `make model` runs the brute-force comparison and prints the model's workload figures, and `make cases`
 writes `tests/cases/` again.
 
