@@ -84,3 +84,15 @@ seen to fail on its mutant, edited into a scratch copy of the RTL, and to pass o
 idle. 26 and 91 change an assignment that always repeats a value the register already holds, and 100 drops
 the reset of sort-buffer flags that are cleared before any read. These four were argued from the RTL and
 simulated together in one build, not one at a time.
+
+A clean clone run of ``.ci/run`` at commit ``0b7e53a`` took 36 minutes and passed: bench 176 s, mutants 565 s
+with the four survivors above (22 and 109 are now caught), placement as in P2, floorplan check 17 of 17, the
+early run, the flow to GDS, and the sign-off command's slack (42 of 42, setup +0.029 ns, hold +0.065 ns) and
+routing (6 of 6) checks on the routed layout.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 565 s
+   PASS  slack        42 of 42 items passed, 398 s
+   PASS  routing      6 of 6 items passed, 773 s
+   figures: wire_length_um=8.8711e+06 period_ns=8.163 setup_slack_ns=0.028978 hold_slack_ns=0.0647

@@ -32,9 +32,9 @@ sign-off command's bench run on the same RTL, and the model's figures from the s
 | Static IR drop | 3% a rail | not run | open |
 | Scan | ten chains, balanced within 1% | 10 chains of 2,145 to 2,146 flops, 7 lockup latches | stitched, shift simulation not run |
 | Clock tree | lane gates balanced, SRAM clocks 0.8 ns early | lane registers within 2.345 to 2.371 ns, SRAM lead 0.50 to 1.03 ns (P3) | SRAM lead and formatter balance open |
-| Routing | no overflow, no router violation | 0 router violations; global route 13 tracks on 11 gcells over the adjusted capacity, none over the real tracks (P3) | router clean, global overflow open |
-| Testbench | ten runs, self-checking | all ten pass at `3470a28`, records equal to the model's (225 s, over the 40 s aim) | met, run time open |
-| Mutants | 26 of 30 and 14 of 20 caught | passed at `3470a28` with 6 survivors (runs/README.rst) | met, survivors open |
+| Routing | no overflow, no router violation | sign-off routing check 6 of 6 (no violation, open or short); global route 13 tracks on 11 gcells over the adjusted capacity, none over the real tracks (P3) | router clean, global overflow open |
+| Testbench | ten runs, self-checking | all ten pass at `0b7e53a`, records equal to the model's (over 170 s, against the 40 s aim) | met, run time open |
+| Mutants | 26 of 30 and 14 of 20 caught | passed at `0b7e53a` with 4 survivors that the ports cannot show (runs/README.rst) | met |
 
 The sustained rate is the main open item. The node table's single port serves every open, closing, ancestor
 step and retirement of a lane, and noise makes a row node for about every 1.5 pixels. A lane needs about 21
