@@ -1,5 +1,5 @@
 # Sign-off configuration of mtb
-include = "signoff/mtb.limits.toml"
+include = ["signoff/mtb.limits.toml", "signoff/mtb.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -34,3 +34,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next; they open only in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_rec_tkeep[0]", "m_axis_rec_tkeep[1]", "m_axis_rec_tkeep[2]", "m_axis_rec_tkeep[3]",
+         "m_axis_rec_tkeep[4]", "m_axis_rec_tkeep[5]", "m_axis_rec_tkeep[6]", "m_axis_rec_tkeep[7]",
+         "m_axis_rec_tkeep[8]", "m_axis_rec_tkeep[9]", "m_axis_rec_tkeep[10]", "m_axis_rec_tkeep[11]",
+         "m_axis_rec_tkeep[12]", "m_axis_rec_tkeep[13]", "m_axis_rec_tkeep[14]", "m_axis_rec_tkeep[15]"]
+reason = "every beat carries its first record, so the lower half of tkeep is always set (interface, Record output)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+reason = "the core reset is asserted at once and released through two clk stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_reset_sync_ring.stage1", "u_reset_sync_ring.stage2"]
+reason = "the ring reset is asserted at once and released through two ring_clk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_toggle", "u_ring.status_seen", "u_ring.settle[2]",
+        "u_config_sync.commit_taken", "u_config_sync.reload_request", "u_config_sync.status_toggle"]
+reason = "single-bit toggles and levels of the register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_enable", "u_ring.held_x0", "u_ring.held_y0", "u_ring.held_width", "u_ring.held_height"]
+to = ["u_config_sync.pending_enable", "u_config_sync.pending_x0", "u_config_sync.pending_y0",
+      "u_config_sync.pending_width", "u_config_sync.pending_height"]
+reason = "the held set stays still until the core acknowledges it; the core copies it when the synchronized commit toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_frames", "u_config_sync.status_overflow"]
+to = ["u_ring.frames_sent", "u_ring.overflow_last"]
+reason = "the status words stay still until the ring acknowledges them; the ring copies them when the synchronized status toggle changes"
+
+# Decks
+[decks]
+extra_rules = false
