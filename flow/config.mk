@@ -33,6 +33,8 @@ export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fas
 # The placed design may stray from the target by the tolerance in points, which covers port buffers and repair.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FLOORPLAN_UTILIZATION = 62
+# From the scan netlist to the routed layout, run P3 grew the cell area by 6.47% (2,364,688 to 2,517,645 um2).
+export FLOORPLAN_GROWTH_PERCENT = 6.47
 export FLOORPLAN_UTILIZATION_TOLERANCE = 3
 export FLOORPLAN_ASPECT_RATIO = 3.5
 export FLOORPLAN_MAX_DIE_AREA = 7000000
@@ -84,6 +86,7 @@ export PROJECT_DIR
 # Each SRAM's clock leads the registers around it, which gives its read path the time and its inputs the hold.
 export SRAM_CLOCK_OFFSET = 0.8
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_GATE = sg13g2_slgcp_1
 
 # Port buffers that the stitched scan inputs lack
 export PORT_BUFFER = sg13g2_buf_2

@@ -75,15 +75,20 @@ dict for {net_name entries} $::sram_clock_nets {
     lappend arrivals [expr {$pin eq "" ? 0.0 : [clock_arrival $pin slow clk]}]
   }
   set macros [dict create]
+  set served [dict create]
   foreach entry $entries {
     dict lappend macros [lindex $entry 0] [lindex $entry 1]
+    dict set served [lindex $entry 0] [expr {[llength $entry] > 2 ? [lindex $entry 2] : [lindex $entry 0]}]
   }
   dict for {instance_name pin_names} $macros {
     set inst [$block findInst $instance_name]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set around [mean_arrival [registers_around [get_cells $instance_name]] slow clk]
+
+    # Time the macro itself, also where a copied gate stands in front of it
+    set macro_name [dict get $served $instance_name]
+    set around [mean_arrival [registers_around [get_cells $macro_name]] slow clk]
 
     # Join the pins to the first pick and buffer them there
     lassign [pick_point $points $arrivals [expr {$around - $offset - $branch_guess}] $x $y] point tap_arrival
@@ -96,6 +101,11 @@ dict for {net_name entries} $::sram_clock_nets {
       -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
     estimate_parasitics -placement
     set sram_pin [get_pins "$instance_name/[lindex $pin_names 0]"]
+    if {$macro_name ne $instance_name} {
+      set sram_pin [lindex [lmap pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
+        expr {[sta::is_clock $pin] ? $pin : [continue]}
+      }] 0]
+    }
     set branch [expr {[clock_arrival $sram_pin slow clk] - $tap_arrival}]
 
     # Move the buffer's input to a better point once the branch delay is known
@@ -111,7 +121,7 @@ dict for {net_name entries} $::sram_clock_nets {
       set tap_pin $new_pin
     }
     set lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
-    puts [format "clock tree: %-55s from %-45s leads its registers by %.3f ns" $instance_name $tap_pin $lead]
+    puts [format "clock tree: %-55s from %-45s leads its registers by %.3f ns" $macro_name $tap_pin $lead]
     incr index
   }
 }

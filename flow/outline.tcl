@@ -34,9 +34,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Allow for the cells that the flow adds
+# The clock tree, repair, taps and antenna cells add a share of the scan netlist's cell area by the end of routing.
+set growth [expr {($cell_area + $scan_growth) * $::env(FLOORPLAN_GROWTH_PERCENT) / 100.0}]
+
 # Derive the core from the utilization
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set filled_area [expr {$cell_area + $scan_growth + $macro_area}]
+set filled_area [expr {$cell_area + $scan_growth + $growth + $macro_area}]
 set core_area [expr {$filled_area / $utilization}]
 
 # Solve the die height
@@ -74,9 +78,10 @@ set reached [expr {100.0 * $filled_area / ($core_width * $core_height)}]
 set lines {}
 lappend lines [format "standard cells   %12.0f um2  (%d flops)" $cell_area $flop_count]
 lappend lines [format "scan growth      %12.0f um2" $scan_growth]
+lappend lines [format "flow growth      %12.0f um2  (%s%%)" $growth $::env(FLOORPLAN_GROWTH_PERCENT)]
 lappend lines [format "macros           %12.0f um2  (%d)" $macro_area $macro_count]
 lappend lines [format "core at %.0f%%    %12.0f um2" [expr {100 * $utilization}] $core_area]
-lappend lines [format "core             %9.2f x %7.2f um  (%.2f%% filled)" $core_width $core_height $reached]
+lappend lines [format "core             %9.2f x %7.2f um  (%.2f%% filled when routed)" $core_width $core_height $reached]
 lappend lines [format "die              %9.2f x %7.2f um  (%.3f mm2, aspect %.3f)" $die_width $die_height [expr {$die_um2 / 1e6}] [expr {$die_width / $die_height}]]
 lappend lines [format "lane slot        %9.2f um" [expr {$core_width / max(1, $macro_count / 4)}]]
 file mkdir $::env(REPORTS_DIR)

@@ -61,6 +61,10 @@ foreach scene [sta::scenes] {
         continue
       }
       set below [lmap pin [get_fanout -from $output -endpoints_only] { expr {[register_clock_pin $pin] ? $pin : [continue]} }]
+      if {![llength $below]} {
+        lappend lines [format "%-5s %-9s gate %-45s at %.3f ns, no register below" $corner $clock [get_full_name $cell] $at]
+        continue
+      }
       lappend lines [format "%-5s %-9s gate %-45s at %.3f ns, %5d registers below at %.3f ns" $corner $clock \
         [get_full_name $cell] $at [llength $below] [mean_arrival $below $corner $clock]]
     }
