@@ -37,6 +37,7 @@ module mtb_lane #(
 
   logic         clk_engine;
   logic         gate_enable;
+  logic         reset_done;
 
   logic         row_available;
   logic         meta_first;
@@ -116,9 +117,20 @@ module mtb_lane #(
   logic [1:0]   right_tail;
   logic [2:0]   right_count;
 
-  // Run the engine clock while there is work or output. It also runs during reset, so that every engine
-  // register sees the reset even where a simulator gives it no edge.
-  assign gate_enable = !rst_n || row_available || tree_busy || !retire_idle || rec_valid || left_count != 3'd0
+  // Note the end of reset
+  // The clock gate's enable takes this register and not the reset net, whose tree arrives too late for the
+  // gate and would make the reset a data input of the gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  // Run the engine clock while there is work or output. It also runs during reset and one cycle after, so
+  // that every engine register sees the reset even where a simulator gives it no edge.
+  assign gate_enable = !reset_done || row_available || tree_busy || !retire_idle || rec_valid || left_count != 3'd0
     || right_count != 3'd0;
 
   mtb_clock_gate u_clock_gate (
