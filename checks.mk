@@ -3,6 +3,8 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 
+include tools/checks.mk
+
 .PHONY: test model cases check-cases bench early routed signoff ci
 
 # Model tests and the committed cases against the model
