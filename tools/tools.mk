@@ -25,4 +25,3 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; \
 	  echo "tools-check: $$tool found"; \
 	done
-include tools/eqcheck.mk
