@@ -86,6 +86,7 @@ export PROJECT_DIR
 # Each SRAM's clock leads the registers around it, which gives its read path the time and its inputs the hold.
 export SRAM_CLOCK_OFFSET = 0.8
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_TOLERANCE = 0.1
 export SRAM_CLOCK_GATE = sg13g2_slgcp_1
 
 # Port buffers that the stitched scan inputs lack

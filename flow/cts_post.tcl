@@ -66,6 +66,7 @@ set offset $::env(SRAM_CLOCK_OFFSET)
 set branch_cell $::env(SRAM_CLOCK_BUFFER)
 set branch_guess 0.25
 set index 0
+set branches {}
 dict for {net_name entries} $::sram_clock_nets {
   set net [$block findNet $net_name]
   set points [tree_points $net]
@@ -102,9 +103,11 @@ dict for {net_name entries} $::sram_clock_nets {
     estimate_parasitics -placement
     set sram_pin [get_pins "$instance_name/[lindex $pin_names 0]"]
     if {$macro_name ne $instance_name} {
-      set sram_pin [lindex [lmap pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
-        expr {[sta::is_clock $pin] ? $pin : [continue]}
-      }] 0]
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[$iterm getInst] getName] eq [[$block findInst $macro_name] getName]} {
+          set sram_pin [get_pins "$macro_name/[[$iterm getMTerm] getName]"]
+        }
+      }
     }
     set branch [expr {[clock_arrival $sram_pin slow clk] - $tap_arrival}]
 
@@ -122,6 +125,7 @@ dict for {net_name entries} $::sram_clock_nets {
     }
     set lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
     puts [format "clock tree: %-55s from %-45s leads its registers by %.3f ns" $macro_name $tap_pin $lead]
+    lappend branches [list sram_clock_buffer_$index $sram_pin $macro_name $x $y $points]
     incr index
   }
 }
@@ -136,6 +140,52 @@ set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# Move a branch that the repair left late
+# Branches that share a tree point load it for each other, and the constraints move the arrivals, so a macro can
+# end below its lead. Its buffer then takes an earlier point. An earlier SRAM clock gives its read path and the
+# hold at its inputs more time and takes it from input setup, which has nanoseconds to spare.
+set moved 0
+foreach branch $branches {
+  lassign $branch buffer_name sram_pin macro_name x y points
+  set around [mean_arrival [registers_around [get_cells $macro_name]] slow clk]
+  set lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
+  if {$lead >= $offset - $::env(SRAM_CLOCK_TOLERANCE)} {
+    continue
+  }
+  set buffer_inst [$block findInst $buffer_name]
+  set input [$buffer_inst findITerm A]
+  set branch_delay [expr {[clock_arrival $sram_pin slow clk] - [clock_arrival [get_pins $buffer_name/A] slow clk]}]
+  set arrivals [lmap point $points {
+    set pin [get_pins -quiet [lindex $point 0]]
+    expr {$pin eq "" ? 0.0 : [clock_arrival $pin slow clk]}
+  }]
+  lassign [pick_point $points $arrivals [expr {$around - $offset - $branch_delay}] $x $y] point tap_arrival
+  lassign $point new_pin new_net new_x new_y
+  set old_net [$input getNet]
+  set old_location [$buffer_inst getLocation]
+  $input disconnect
+  $input connect $new_net
+  $buffer_inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
+  estimate_parasitics -placement
+  set new_lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
+
+  # Keep the old point where the new one is no better
+  if {$new_lead <= $lead} {
+    $input disconnect
+    $input connect $old_net
+    $buffer_inst setLocation {*}$old_location
+    estimate_parasitics -placement
+    puts [format "clock tree: %-55s kept at %.3f ns, no earlier point found" $macro_name $lead]
+    continue
+  }
+  puts [format "clock tree: %-55s moved to %-45s leads by %.3f ns, was %.3f ns" $macro_name $new_pin $new_lead $lead]
+  incr moved
+}
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Report the tree and the stage
 set ::clock_report_name cts_clock
