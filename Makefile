@@ -69,7 +69,7 @@ define stamp
 	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@; echo "stamp: $(notdir $@) inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route gds early-def check-floorplan clean FORCE
+.PHONY: synth floorplan place cts global-route route gds views early-def check-floorplan clean FORCE
 FORCE:
 
 # Synthesis
@@ -155,6 +155,25 @@ $(STAMPS)/gds: $(ROUTE_DB) FORCE
 $(GDS): $(STAMPS)/gds
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# Hand-off views
+# The timing models come from a copy of the functional constraints without the port drivers, which would
+# otherwise enter every arc of the model. The functional SDC is the one that the flow writes with every budget
+# resolved on the routed tree.
+VIEWS := build/views
+views: $(GDS)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FUNC_SDC_FILE) > $(VIEWS)/view_func.sdc
+	VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/view_func.sdc \
+	VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_NAME=$(DESIGN_NAME)_slow VIEW_LIB=$(VIEWS)/$(DESIGN_NAME)_slow.lib \
+	VIEW_LEF=$(VIEWS)/$(DESIGN_NAME).lef $(PNR_RUN) flow/views.tcl
+	VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/view_func.sdc \
+	VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_NAME=$(DESIGN_NAME)_fast VIEW_LIB=$(VIEWS)/$(DESIGN_NAME)_fast.lib \
+	$(PNR_RUN) flow/views.tcl
+	cp $(GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN_NAME)_func.sdc
+	cp $(SHIFT_SDC_FILE) $(VIEWS)/$(DESIGN_NAME)_shift.sdc
+	@ls -l $(VIEWS)
 
 # Placed layout for the early sign-off run
 early-def: $(EARLY_DEF)

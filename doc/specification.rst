@@ -273,6 +273,117 @@ held set, the ring-reset level and the reload request. The crossings back are th
 status toggle with its held status. Every toggle and level passes a two-stage synchronizer, and the data
 that goes with it is held stable from before the toggle until its acknowledgement.
 
+Floorplan
+---------
+
+The outline is a 3.5:1 rectangle between the ISP to the north and the video encoder to the south. The long
+edges carry no signal pin. The flow derives the outline from each synthesis (``flow/outline.tcl``): the
+synthesized cells, the growth of their flops into scan flops, the growth that the clock tree, repair, taps
+and antenna cells bring by the end of routing, and the macros, fill 62% of the core. The core lies 21 sites
+(10.08 um) inside the die at the west and east and three rows (11.34 um) at the north and south.
+
+Outline from the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run P3 (commit ``0b7e53a``) routed 2,517,645 um2 of standard cells, fill aside, beside 1,621,158 um2 of
+macros, 4,138,803 um2 in all. The scan netlist of that run held 2,364,688 um2 of cells, so the flow added
+6.47%, which the outline now takes as its growth term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Cells and macros of the routed design
+     - 4,138,803 um2
+   * - Core at 62%
+     - 4,138,803 / 0.62 = 6,675,489 um2
+   * - Die height ``h`` from (3.5 ``h`` - 20.16)(``h`` - 22.68) = core, on whole rows
+     - 1,398.60 um
+   * - Die width, 3.5 ``h`` on whole sites
+     - 4,895.04 um
+   * - Die area
+     - 6.846 mm2, under the 7 mm2 limit
+
+The flow repeats this derivation from its own synthesis at every run. The outline of each run is in its
+record. ``scripts/measure_targets.tcl`` holds the routed layout to 62% plus or minus 1.5 points, counting
+every placed cell but fill, and reports the placed layout's figure beside it.
+
+Macro and cell placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/macros.tcl`` places the macros by query, lane by lane from west to east, each lane in a slot of a
+fifth of the core's width.
+
+- The north row holds each lane's stripe buffer and row map side by side, unrotated (R0), pins facing south.
+- The south row holds each lane's node table, mirrored about the x axis (MX), pins facing north.
+- The level stack stands as an island in the band below its lane's stripe buffer, unrotated, with a channel
+  of whole rows, at least 40 um, in front of the north row's pins.
+- A hard blockage one row (3.78 um) wide surrounds every macro, and the rows stop one row clear of it.
+
+The band between the macro rows holds the logic. The spine along its middle carries the pixel bus, the
+record chain and the ring. Pins are placed by ``flow/pins.tcl``: pixel input, ring input and scan inputs on
+the west edge, records, ring output and scan outputs on the east edge, all inside the band, alternating
+between Metal3 and Metal5 three tracks apart. The clock enters at the west end of the spine. The floorplan
+check (``scripts/check_floorplan.tcl``) holds the placed layout to these rules.
+
+Clock tree
+----------
+
+``clk`` enters at the west edge and is built by the tree builder with the sinks of each gate clustered
+(eight at most, the Liberty fanout limit) and a skew bound of 0.15 ns below each gate. The five lane gates
+and the formatter gate are sinks of the ungated tree, and the builder balances the registers below them, so
+a gate with a shallower tree below it, such as the formatter's, is fed later than the others.
+The plan's bounds, which ``scripts/measure_targets.tcl`` measures at the slow corner on the routed layout,
+are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - Mean arrival of the registers below each of the six clock gates
+     - within 0.10 ns of each other
+   * - Skew of the registers below one gate, or of the ungated registers
+     - 0.25 ns
+   * - Insertion delay at the registers, mean
+     - 2.5 ns, for ``clk`` and ``ring_clk``
+   * - Lead of each SRAM clock pin over the mean of its lane's registers
+     - 0.6 to 1.0 ns, aiming at 0.8 ns
+
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
+Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off their nets, so that the
+builder does not balance them with the registers. A macro behind a lane's clock gate gets a copy of that
+gate (``sram_clock_gate_N``, the same enable and test enable) beside its pins, and the copy's clock input
+stands in for the macro's pins. After the tree, ``flow/cts_post.tcl`` hangs each of these inputs on the
+point of the ungated tree that gives the planned lead, through a buffer of its own, and corrects the choice
+once the branch's own delay is known. After the repair that follows, a branch left more than 0.1 ns short of
+its lead moves to an earlier point. A lane's gate drives the root of the lane's tree, so a macro hung
+below it leads by 0.5 to 0.74 ns at most (run P3); the copies remove that limit.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid. Metal1 rails follow the rows. TopMetal1 straps, 2.2 um wide, run north to
+south across the core at a pitch of 75.6 um for each net, and are the block's supply pins. Metal5 straps,
+3 um wide at a pitch of 30.24 um, run along each macro row across every SRAM's Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins and climb to TopMetal1. ``VDDARRAY!`` joins ``VDD``. The core grid carries
+no Metal5, which the spine's signals use. The chip feeds the block from its TopMetal2 grid as the
+integration notes say, and the sign-off IR drop analysis feeds the grid at those points
+(``signoff/mtb.sources.toml``, written by ``scripts/power_sources.py``).
+
+Scan
+----
+
+After the floorplan every flop is swapped for its scan twin (``flow/scan_swap.tcl``). After the first global
+placement ``flow/scan_stitch.tcl`` orders the flops into ten chains by location, from ``scan_in[k]`` on the
+west edge to ``scan_out[k]`` on the east edge, within one flop of each other in length. Where a chain passes
+from one clock tree to another it passes a lockup latch (``sg13g2_dllrq_1``, ``scan_lockup_*``). No chain
+ends on the first stage of a synchronizer. In ``shift`` mode ``test_mode`` opens every clock gate and
+bypasses both reset synchronizers, and ``scan_en`` reaches the flops through a buffer tree.
+
 Budgets
 -------
 

@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+These notes tell you, as the chip's integrator, what the block ``mtb`` needs from the chip and what it
+gives. The ports and their behaviour are in the interface document, and the floorplan, clock tree, power
+grid and scan structure in the specification. Figures name the run that gave them (see the runs table).
+
+Placement in the chip
+---------------------
+
+The block is one flat level. Place it in the channel between the ISP to the north and the video encoder to
+the south, unrotated, with its west edge toward the ISP's output port. The outline is a 3.5:1 rectangle; the
+run record gives each run's die size. The north and south edges carry no signal pin. Every signal pin lies
+on Metal3 or Metal5 within the logic band, on the west edge for the pixel input, the ring input, the clocks,
+resets, ``scan_en``, ``test_mode`` and ``scan_in``, and on the east edge for the records, the ring output and
+``scan_out``. Signals of the block use Metal1 to Metal5. TopMetal1 holds the block's supply straps, and
+TopMetal2 is free for the chip.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps: ``VDD`` and ``VSS``, each 2.2 um wide, run north to south
+at a pitch of 75.6 um for each net. The chip must feed them from its TopMetal2 grid as follows.
+
+- TopMetal2 straps run east to west across the whole block, one ``VDD`` and one ``VSS`` strap in each
+  150 um of height. The ``VDD`` straps are centred 75 um, 225 um, 375 um and so on above the block's south
+  edge, and the ``VSS`` straps 150 um, 300 um, 450 um and so on.
+- Each strap joins every TopMetal1 strap of its net that it crosses, through a full TopVia2 array.
+
+The sign-off IR drop analysis feeds the grid at exactly these crossings (``signoff/mtb.sources.toml``, from
+``scripts/power_sources.py``). The static drop limit of 3% for each rail covers the block's grid from these
+points down to the cells. The drop of the chip's own grid and bumps up to the crossings is the chip's, and
+the chip's budget must leave the block its 3%.
+
+Clocks
+------
+
+``clk`` (122.5 MHz, 127.5 MHz after the timing ECO) and ``ring_clk`` (25 MHz) are asynchronous to each
+other. Each enters at the west edge into a port buffer and the block's own tree. The port budgets of the
+interface count from the mean clock arrival at the registers that the port meets, so the chip's clock at
+the block's pin has to be balanced against the chip's registers at the ports by the block's insertion
+delay, which the run record gives per corner. In ``shift`` mode the tester drives both clocks with the same
+25 MHz waveform.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low and independent. Each is asserted at once inside
+the block and released through a two-stage synchronizer of its own clock, so the chip may release them at
+any time. Hold each for at least three edges of its clock.
+
+Test
+----
+
+Scan has ten chains from ``scan_in[k]`` to ``scan_out[k]``, within one flop of each other in length (the run
+record gives the lengths). Set ``test_mode`` to 1 for every scan pattern: it opens every clock gate and
+connects ``rst_n`` and ``ring_rst_n`` straight to the flops' resets. Hold both resets inactive while
+shifting. Set ``scan_en`` to 1 to shift and to 0 to capture. In functional mode both inputs are 0.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/`` from the routed layout: the GDS, the LEF
+abstract, Liberty timing models for the slow and the fast corner, each written in a session of its own,
+the netlist, the SPEF and the SDC of each mode. The timing models are written from the block's flat timing,
+which is also its sign-off timing, and from the functional constraints without their port drivers. The
+functional SDC (``mtb_func.sdc``) has every port budget resolved against the routed tree. The shift SDC is
+the project's source, which computes its budgets from the mean clock arrival when it is read.
