@@ -48,6 +48,11 @@ proc pick_point {points arrivals wanted x y} {
     if {$arrival eq ""} {
       continue
     }
+
+    # Skip a point whose net already drives as many pins as Liberty allows
+    if {[llength [[lindex $point 1] getITerms]] > $::env(CLOCK_MAX_FANOUT)} {
+      continue
+    }
     set miss [expr {abs($arrival - $wanted)}]
     set distance [expr {abs([lindex $point 2] - $x) + abs([lindex $point 3] - $y)}]
     set score [expr {$miss <= $tolerance ? $distance / 1e4 : 1.0 + $miss}]
@@ -100,6 +105,7 @@ dict for {net_name entries} $::sram_clock_nets {
     set loads [lmap pin_name $pin_names { get_pins "$instance_name/$pin_name" }]
     set buffer [insert_buffer -buffer_cell $branch_cell -load_pins $loads -location [list $tap_x $tap_y] \
       -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
+
     estimate_parasitics -placement
     set sram_pin [get_pins "$instance_name/[lindex $pin_names 0]"]
     if {$macro_name ne $instance_name} {
@@ -125,7 +131,10 @@ dict for {net_name entries} $::sram_clock_nets {
     }
     set lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
     puts [format "clock tree: %-55s from %-45s leads its registers by %.3f ns" $macro_name $tap_pin $lead]
-    lappend branches [list sram_clock_buffer_$index $sram_pin $macro_name $x $y $points]
+    lappend branches [list [get_full_name $buffer] $sram_pin $macro_name $x $y $points]
+
+    # Keep the repairs off the branch, which this script places and moves itself
+    set_dont_touch $buffer
     incr index
   }
 }
@@ -164,6 +173,7 @@ foreach branch $branches {
   lassign $point new_pin new_net new_x new_y
   set old_net [$input getNet]
   set old_location [$buffer_inst getLocation]
+  unset_dont_touch [get_cells $buffer_name]
   $input disconnect
   $input connect $new_net
   $buffer_inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
@@ -177,8 +187,10 @@ foreach branch $branches {
     $buffer_inst setLocation {*}$old_location
     estimate_parasitics -placement
     puts [format "clock tree: %-55s kept at %.3f ns, no earlier point found" $macro_name $lead]
+    set_dont_touch [get_cells $buffer_name]
     continue
   }
+  set_dont_touch [get_cells $buffer_name]
   puts [format "clock tree: %-55s moved to %-45s leads by %.3f ns, was %.3f ns" $macro_name $new_pin $new_lead $lead]
   incr moved
 }

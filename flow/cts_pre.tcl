@@ -81,3 +81,30 @@ foreach port [all_inputs] {
   incr port_buffers
 }
 puts "clock tree: $port_buffers input ports buffered"
+
+# Buffer each output that logic drives directly
+# Scan stitching also drives each scan output from its chain's last flop, whose output feeds logic as well. A
+# buffer of its own between that net and the port keeps the port off the logic.
+set output_buffers 0
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach port [all_outputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [regexp {_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    set_dont_touch [get_cells [[$driver getInst] getName]]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master output_buffer_$output_buffers]
+  set port_net [odb::dbNet_create $block output_net_$output_buffers]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  incr output_buffers
+}
+puts "clock tree: $output_buffers output ports buffered"
