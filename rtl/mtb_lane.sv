@@ -36,6 +36,10 @@ module mtb_lane #(
   localparam int SEAM_DEPTH = 4;
 
   logic         clk_engine;
+  logic         clk_stripe_memory;
+  logic         clk_stack_memory;
+  logic         clk_node_table;
+  logic         clk_row_map;
   logic         gate_enable;
   logic         reset_done;
 
@@ -140,9 +144,41 @@ module mtb_lane #(
     .clk_gated   (clk_engine)
   );
 
+  // Gate each engine SRAM's clock on its own
+  // Each macro behind the engine gate has a gate of its own with the same enable. The layout hangs it on an
+  // earlier point of the clock tree than the engine gate, so that the macro's clock leads the engine's registers.
+  mtb_clock_gate u_stripe_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .clk_gated   (clk_stripe_memory)
+  );
+
+  mtb_clock_gate u_stack_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .clk_gated   (clk_stack_memory)
+  );
+
+  mtb_clock_gate u_node_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .clk_gated   (clk_node_table)
+  );
+
+  mtb_clock_gate u_map_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .clk_gated   (clk_row_map)
+  );
+
   mtb_stripe_buffer u_stripe_buffer (
     .clk           (clk),
     .clk_engine    (clk_engine),
+    .clk_memory    (clk_stripe_memory),
     .rst_n         (rst_n),
     .pix_write     (pix_write),
     .pix_word      (pix_word),
@@ -173,6 +209,7 @@ module mtb_lane #(
     .LANE (LANE)
   ) u_row_tree (
     .clk              (clk_engine),
+    .clk_memory       (clk_stack_memory),
     .rst_n            (rst_n),
     .row_available    (row_available),
     .meta_first       (meta_first),
@@ -234,6 +271,8 @@ module mtb_lane #(
 
   mtb_merge u_merge (
     .clk              (clk_engine),
+    .clk_node_table   (clk_node_table),
+    .clk_row_map      (clk_row_map),
     .rst_n            (rst_n),
     .command_valid    (command_valid),
     .command_op       (command_op),

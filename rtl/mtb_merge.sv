@@ -2,6 +2,8 @@
 
 module mtb_merge (
   input  logic        clk,
+  input  logic        clk_node_table,
+  input  logic        clk_row_map,
   input  logic        rst_n,
 
   // Node operations from the row tree builder
@@ -792,7 +794,7 @@ module mtb_merge (
   end
 
   mtb_sram_1p_512x64 u_node_table (
-    .clk        (clk),
+    .clk        (clk_node_table),
     .enable     (port_enable_q),
     .write      (port_write_q),
     .address    (port_address_q),
@@ -940,11 +942,11 @@ module mtb_merge (
   assign map_id = map_fifo[map_head];
 
   mtb_sram_2p_256x16 u_row_map (
-    .write_clk     (clk),
+    .write_clk     (clk_row_map),
     .write_enable  (map_write_q),
     .write_address (map_write_address_q),
     .write_data    ({7'd0, map_write_data_q}),
-    .read_clk      (clk),
+    .read_clk      (clk_row_map),
     .read_enable   (map_read_q),
     .read_address  (map_read_address_q),
     .read_data     (map_read_data)

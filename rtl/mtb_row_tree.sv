@@ -4,6 +4,7 @@ module mtb_row_tree #(
   parameter int LANE = 0
 ) (
   input  logic         clk,
+  input  logic         clk_memory,
   input  logic         rst_n,
 
   // Row slots
@@ -984,7 +985,7 @@ module mtb_row_tree #(
   end
 
   mtb_sram_1p_256x16 u_level_stack (
-    .clk        (clk),
+    .clk        (clk_memory),
     .enable     (stack_enable_q),
     .write      (stack_write_q),
     .address    (stack_address_q),

@@ -3,6 +3,7 @@
 module mtb_stripe_buffer (
   input  logic        clk,
   input  logic        clk_engine,
+  input  logic        clk_memory,
   input  logic        rst_n,
 
   // Row writes from the distributor
@@ -224,7 +225,7 @@ module mtb_stripe_buffer (
     .write_enable  (write_enable_q),
     .write_address (write_address_q),
     .write_data    (write_data_q),
-    .read_clk      (clk_engine),
+    .read_clk      (clk_memory),
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
     .read_data     (read_data)
