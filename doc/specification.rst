@@ -354,14 +354,16 @@ are these:
 SRAM clock branches
 ~~~~~~~~~~~~~~~~~~~
 
-Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off their nets, so that the
-builder does not balance them with the registers. A macro behind a lane's clock gate gets a copy of that
-gate (``sram_clock_gate_N``, the same enable and test enable) beside its pins, and the copy's clock input
-stands in for the macro's pins. After the tree, ``flow/cts_post.tcl`` hangs each of these inputs on the
-point of the ungated tree that gives the planned lead, through a buffer of its own, and corrects the choice
-once the branch's own delay is known. After the repair that follows, a branch left more than 0.1 ns short of
-its lead moves to an earlier point. A lane's gate drives the root of the lane's tree, so a macro hung
-below it leads by 0.5 to 0.74 ns at most (run P3); the copies remove that limit.
+Each macro behind a lane's engine clock gate has a clock gate of its own in the RTL (``u_stripe_clock_gate``,
+``u_stack_clock_gate``, ``u_node_clock_gate`` and ``u_map_clock_gate`` in each lane), with the engine gate's
+enable and test enable. Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off their
+nets, so that the builder does not balance them with the registers, and moves each macro's own gate beside
+its pins; that gate's clock input stands in for the macro's gated pins. After the tree,
+``flow/cts_post.tcl`` hangs each of these inputs on the point of the ungated tree that gives the planned
+lead, through a buffer of its own on a tree net that drives fewer than eight pins, and corrects the choice
+once the branch's own delay is known. After the repair that follows, a branch left more than 0.1 ns short
+of its lead moves to an earlier point. Behind the engine gate, which drives the root of the lane's tree, the
+macros led by 0.50 to 0.74 ns at most (run P3).
 
 Power grid
 ----------

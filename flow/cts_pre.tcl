@@ -5,57 +5,53 @@ source $::env(FLOW_DIR)/clock_arrival.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give each gated SRAM a clock gate of its own
-# A lane's gate drives the root of the lane's tree, so a macro behind it cannot lead the lane's registers by the
-# planned offset. A copy of the gate with the same enable and test enable stands beside the macro, and its clock
-# input is hung on the ungated tree like an SRAM clock pin.
+# Find each gated SRAM's own clock gate
+# A lane's engine gate drives the root of the lane's tree, so a macro behind it could not lead the lane's
+# registers by the planned offset. Each such macro has a gate of its own, which drives its clock pins and
+# nothing else. The gate stands beside the macro, and its clock input is hung on the ungated tree like an SRAM
+# clock pin.
 set ::sram_gates [dict create]
-set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
 foreach pin [sram_clock_pins] {
   regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> instance_name pin_name
   set inst [$block findInst $instance_name]
-  set iterm [$inst findITerm $pin_name]
-  set driver [[$iterm getNet] getFirstOutput]
+  set net [[$inst findITerm $pin_name] getNet]
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(SRAM_CLOCK_GATE)} {
     continue
   }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]} }]
+  if {[llength [lsort -unique [lmap load $loads { $load getName }]]] != 1} {
+    error "the clock gate [[$driver getInst] getName] of $instance_name drives more than that macro"
+  }
   set gate [$driver getInst]
   if {![dict exists $::sram_gates $instance_name]} {
-    set index [dict size $::sram_gates]
-    set copy [odb::dbInst_create $block $gate_master sram_clock_gate_$index]
-    foreach input {GATE SCE CLK} {
-      [$copy findITerm $input] connect [[$gate findITerm $input] getNet]
-    }
-    [$copy findITerm GCLK] connect [odb::dbNet_create $block sram_gated_clock_$index]
     set box [$inst getBBox]
     set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + 5 * $dbu : [$box yMin] - 8 * $dbu}]
-    $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
-    $copy setPlacementStatus PLACED
-    dict set ::sram_gates $instance_name $copy
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+    $gate setPlacementStatus PLACED
+    dict set ::sram_gates $instance_name $gate
   }
-  set copy [dict get $::sram_gates $instance_name]
-  $iterm disconnect
-  $iterm connect [[$copy findITerm GCLK] getNet]
 }
-puts "clock tree: [dict size $::sram_gates] SRAM clock gates copied from their lanes' gates"
+puts "clock tree: [dict size $::sram_gates] SRAMs behind clock gates of their own"
 
 # Take the SRAM clock pins off their nets
 # The tree builder would balance them with the registers. They are hung on earlier points of the tree after it is
-# built, so the net that each pin came from is kept. A copied gate's clock input stands in for its macro's pins.
+# built, so the net that each pin came from is kept. A macro's own gate's clock input stands in for its pins.
 set ::sram_clock_nets [dict create]
 foreach pin [sram_clock_pins] {
   regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> instance_name pin_name
   set iterm [[$block findInst $instance_name] findITerm $pin_name]
   set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match sram_clock_gate_* [[$driver getInst] getName]]} {
+  if {[dict exists $::sram_gates $instance_name] && $driver ne "NULL"
+      && [[$driver getInst] getName] eq [[dict get $::sram_gates $instance_name] getName]} {
     continue
   }
   dict lappend ::sram_clock_nets [[$iterm getNet] getName] [list $instance_name $pin_name]
   $iterm disconnect
 }
-dict for {instance_name copy} $::sram_gates {
-  set iterm [$copy findITerm CLK]
-  dict lappend ::sram_clock_nets [[$iterm getNet] getName] [list [$copy getName] CLK $instance_name]
+dict for {instance_name gate} $::sram_gates {
+  set iterm [$gate findITerm CLK]
+  dict lappend ::sram_clock_nets [[$iterm getNet] getName] [list [$gate getName] CLK $instance_name]
   $iterm disconnect
 }
 puts "clock tree: [llength [concat {*}[dict values $::sram_clock_nets]]] SRAM clock inputs taken off [dict size $::sram_clock_nets] nets"
