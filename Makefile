@@ -55,7 +55,7 @@ CTS_INPUTS = $(PLACE_DB) $(RESULTS)/3_place.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FIL
              flow/write_def.tcl $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_arrival.tcl flow/modes.tcl flow/stage_report.tcl \
              scripts/clock_report.tcl
 GLOBAL_ROUTE_INPUTS = $(CTS_DB) $(RESULTS)/4_cts.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
-                      flow/write_def.tcl flow/modes.tcl \
+                      flow/write_def.tcl flow/modes.tcl flow/grt_layers.tcl \
                       $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/stage_report.tcl scripts/clock_report.tcl
 ROUTE_INPUTS = $(GLOBAL_ROUTE_DB) $(RESULTS)/5_1_grt.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
                flow/write_def.tcl $(POST_FILLCELL_TCL) flow/modes.tcl flow/stage_report.tcl scripts/clock_report.tcl
@@ -128,11 +128,11 @@ $(GLOBAL_ROUTE_DB): $(STAMPS)/global-route
 	ODB=$(GLOBAL_ROUTE_DB) DEF=$(RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl
 
 $(STAMPS)/congestion: $(GLOBAL_ROUTE_DB) FORCE
-	$(call stamp,$(RESULTS)/5_1_grt.def scripts/congestion_picture.tcl $(PRE_GLOBAL_ROUTE_TCL),)
+	$(call stamp,$(RESULTS)/5_1_grt.def scripts/congestion_picture.tcl flow/grt_layers.tcl,)
 
 $(BUILD)/congestion.png: $(STAMPS)/congestion
 	DEF=$(RESULTS)/5_1_grt.def TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
-	PICTURE=$(BUILD)/congestion.png QT_QPA_PLATFORM=offscreen \
+	GRT_LAYERS_TCL=flow/grt_layers.tcl PICTURE=$(BUILD)/congestion.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/congestion_picture.tcl
 
 # Detailed route with antenna repair, then fill cells

@@ -1,6 +1,6 @@
 # Congestion picture
 
-foreach name {DEF TECH_LEF SC_LEF ADDITIONAL_LEFS PICTURE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL} {
+foreach name {DEF TECH_LEF SC_LEF ADDITIONAL_LEFS PICTURE MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYERS_TCL} {
   if {![info exists ::env($name)]} {
     puts "congestion_picture: $name is not set"
     exit 1
@@ -19,7 +19,7 @@ puts "congestion_picture: read $::env(DEF)"
 # Route it globally with the flow's layers and adjustments
 # The picture's router is not the flow's, so it shows where the demand lies rather than the flow's own overflow.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(GRT_LAYERS_TCL)
 global_route -allow_congestion
 puts "congestion_picture: routed"
 
