@@ -361,9 +361,9 @@ nets, so that the builder does not balance them with the registers, and moves ea
 its pins; that gate's clock input stands in for the macro's gated pins. After the tree,
 ``flow/cts_post.tcl`` hangs each of these inputs on the point of the ungated tree that gives the planned
 lead, through a buffer of its own on a tree net that drives fewer than eight pins, and corrects the choice
-once the branch's own delay is known. After the repair that follows, a branch left more than 0.1 ns short
-of its lead moves to an earlier point. Behind the engine gate, which drives the root of the lane's tree, the
-macros led by 0.50 to 0.74 ns at most (run P3).
+once the branch's own delay is known. After the repair that follows, a branch left more than 0.1 ns off
+its lead tries up to three other points and keeps the one that comes nearest. Behind the engine gate, which
+drives the root of the lane's tree, the macros led by 0.50 to 0.74 ns at most (run P3).
 
 Power grid
 ----------

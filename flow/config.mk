@@ -87,6 +87,7 @@ export PROJECT_DIR
 export SRAM_CLOCK_OFFSET = 0.8
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_TOLERANCE = 0.1
+export SRAM_CLOCK_DELAY_BUFFER = sg13g2_buf_1
 export CLOCK_MAX_FANOUT = 8
 export SRAM_CLOCK_GATE = sg13g2_slgcp_1
 

@@ -150,48 +150,70 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
-# Move a branch that the repair left late
+# Move a branch that the repair left off its lead
 # Branches that share a tree point load it for each other, and the constraints move the arrivals, so a macro can
-# end below its lead. Its buffer then takes an earlier point. An earlier SRAM clock gives its read path and the
-# hold at its inputs more time and takes it from input setup, which has nanoseconds to spare.
+# end away from its lead. Its buffer then tries up to three other points, each picked with the branch delay
+# measured at the last, and keeps the one whose lead comes nearest the offset. An earlier SRAM clock gives its
+# read path and the hold at its inputs more time and takes it from input setup, which has nanoseconds to spare.
 set moved 0
 foreach branch $branches {
   lassign $branch buffer_name sram_pin macro_name x y points
   set around [mean_arrival [registers_around [get_cells $macro_name]] slow clk]
   set lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
-  if {$lead >= $offset - $::env(SRAM_CLOCK_TOLERANCE)} {
+  if {abs($lead - $offset) <= $::env(SRAM_CLOCK_TOLERANCE)} {
     continue
   }
   set buffer_inst [$block findInst $buffer_name]
   set input [$buffer_inst findITerm A]
-  set branch_delay [expr {[clock_arrival $sram_pin slow clk] - [clock_arrival [get_pins $buffer_name/A] slow clk]}]
-  set arrivals [lmap point $points {
-    set pin [get_pins -quiet [lindex $point 0]]
-    expr {$pin eq "" ? 0.0 : [clock_arrival $pin slow clk]}
-  }]
-  lassign [pick_point $points $arrivals [expr {$around - $offset - $branch_delay}] $x $y] point tap_arrival
-  lassign $point new_pin new_net new_x new_y
-  set old_net [$input getNet]
-  set old_location [$buffer_inst getLocation]
+  set best [list $lead [$input getNet] [$buffer_inst getLocation] ""]
+  set first_lead $lead
   unset_dont_touch [get_cells $buffer_name]
-  $input disconnect
-  $input connect $new_net
-  $buffer_inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
-  estimate_parasitics -placement
-  set new_lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
-
-  # Keep the old point where the new one is no better
-  if {$new_lead <= $lead} {
+  for {set try 0} {$try < 3 && abs([lindex $best 0] - $offset) > $::env(SRAM_CLOCK_TOLERANCE)} {incr try} {
+    set branch_delay [expr {[clock_arrival $sram_pin slow clk] - [clock_arrival [get_pins $buffer_name/A] slow clk]}]
+    set arrivals [lmap point $points {
+      set pin [get_pins -quiet [lindex $point 0]]
+      expr {$pin eq "" ? 0.0 : [clock_arrival $pin slow clk]}
+    }]
+    lassign [pick_point $points $arrivals [expr {$around - $offset - $branch_delay}] $x $y] point tap_arrival
+    lassign $point new_pin new_net new_x new_y
     $input disconnect
-    $input connect $old_net
-    $buffer_inst setLocation {*}$old_location
+    $input connect $new_net
+    $buffer_inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
     estimate_parasitics -placement
-    puts [format "clock tree: %-55s kept at %.3f ns, no earlier point found" $macro_name $lead]
-    set_dont_touch [get_cells $buffer_name]
-    continue
+    set new_lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
+    if {abs($new_lead - $offset) < abs([lindex $best 0] - $offset)} {
+      set best [list $new_lead $new_net [$buffer_inst getLocation] $new_pin]
+    }
+  }
+
+  # Keep the best point found
+  lassign $best best_lead best_net best_location best_pin
+  $input disconnect
+  $input connect $best_net
+  $buffer_inst setLocation {*}$best_location
+  estimate_parasitics -placement
+
+  # Delay a branch that still leads too far
+  # Where the tree has no point between two levels, small buffers in front of the branch take up the rest.
+  set delays 0
+  while {$best_lead > $offset + $::env(SRAM_CLOCK_TOLERANCE) && $delays < 6} {
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_BUFFER) -load_pins [get_pins $buffer_name/A] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
+    set best_lead [expr {$around - [clock_arrival $sram_pin slow clk]}]
+    incr delays
   }
   set_dont_touch [get_cells $buffer_name]
-  puts [format "clock tree: %-55s moved to %-45s leads by %.3f ns, was %.3f ns" $macro_name $new_pin $new_lead $lead]
+  if {$delays} {
+    puts [format "clock tree: %-55s %d delay buffers, leads by %.3f ns" $macro_name $delays $best_lead]
+    incr moved
+    continue
+  }
+  if {$best_pin eq ""} {
+    puts [format "clock tree: %-55s kept at %.3f ns, no nearer point found" $macro_name $first_lead]
+    continue
+  }
+  puts [format "clock tree: %-55s moved to %-45s leads by %.3f ns, was %.3f ns" $macro_name $best_pin $best_lead $first_lead]
   incr moved
 }
 if {$moved} {
