@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 
 include tools/checks.mk
+include scripts/targets.mk
 
 .PHONY: test model cases check-cases bench early routed signoff ci
 
@@ -21,27 +22,29 @@ cases:
 check-cases:
 	$(PYTHON) model/gen_cases.py --check
 
-# Testbench on the RTL through the sign-off command
+# Testbench, coverage and mutants on the RTL through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Constraints and taps on the placed layout
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Routing and timing of the routed layout
+# Routing, timing, electrical limits, structure and crossings of the routed layout
 routed: $(GDS)
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack,electrical,structure,crossings -j $(SIGNOFF_JOBS) --out build/signoff/routed
 
 # Whole sign-off
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Everything that continuous integration runs
-ci: tools-check test bench place check-floorplan early routed
+# The project's own checks on the layout follow the flow to GDS, each beside the run that shows it failing.
+ci: tools-check test bench reset-x reset-x-broken place check-floorplan early global-route routed reset-x-netlist \
+    scan-shift scan-shift-broken eqcheck eqcheck-broken targets targets-broken
 
-# Layout picture of the placed design, committed for the README
-picture: $(EARLY_DEF)
+# Layout picture of the routed design, committed for the README
+picture: $(GDS)
 	@mkdir -p doc/images
-	DEF=$(EARLY_DEF) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
-	PICTURE=doc/images/mtb_placed.jpg QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+	DEF=$(RESULTS)/6_final.def TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	PICTURE=doc/images/mtb_routed.jpg QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
