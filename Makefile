@@ -117,8 +117,8 @@ $(CTS_DB): $(STAMPS)/cts
 	$(ORFS) do-cts
 	ODB=$(CTS_DB) DEF=$(RESULTS)/4_cts.def $(PNR_RUN) flow/write_def.tcl
 
-# Global route and its congestion picture
-global-route: $(GLOBAL_ROUTE_DB) $(BUILD)/congestion.png
+# Global route
+global-route: $(GLOBAL_ROUTE_DB)
 
 $(STAMPS)/global-route: $(CTS_DB) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
@@ -126,14 +126,6 @@ $(STAMPS)/global-route: $(CTS_DB) FORCE
 $(GLOBAL_ROUTE_DB): $(STAMPS)/global-route
 	$(ORFS) do-5_1_grt
 	ODB=$(GLOBAL_ROUTE_DB) DEF=$(RESULTS)/5_1_grt.def $(PNR_RUN) flow/write_def.tcl
-
-$(STAMPS)/congestion: $(GLOBAL_ROUTE_DB) FORCE
-	$(call stamp,$(RESULTS)/5_1_grt.def scripts/congestion_picture.tcl flow/grt_layers.tcl,)
-
-$(BUILD)/congestion.png: $(STAMPS)/congestion
-	DEF=$(RESULTS)/5_1_grt.def TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
-	GRT_LAYERS_TCL=flow/grt_layers.tcl PICTURE=$(BUILD)/congestion.png QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/congestion_picture.tcl
 
 # Detailed route with antenna repair, then fill cells
 route: $(ROUTE_DB)
@@ -195,5 +187,5 @@ check-floorplan: $(CHECK_DEF)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/results $(BUILD)/logs $(BUILD)/objects \
-	       $(BUILD)/reports $(BUILD)/early $(BUILD)/congestion.png $(STAMPS)
+	       $(BUILD)/reports $(BUILD)/early $(STAMPS)
 include checks.mk

@@ -40,7 +40,7 @@ signoff:
 
 # Everything that continuous integration runs
 # The project's own checks on the layout follow the flow to GDS, each beside the run that shows it failing.
-ci: tools-check test bench reset-x reset-x-broken place check-floorplan early global-route routed reset-x-netlist \
+ci: tools-check test bench reset-x reset-x-broken place check-floorplan early routed reset-x-netlist \
     scan-shift scan-shift-broken eqcheck eqcheck-broken targets targets-broken
 
 # Layout picture of the routed design, committed for the README
