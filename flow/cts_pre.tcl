@@ -95,6 +95,12 @@ foreach port [all_outputs] {
   set port_net [odb::dbNet_create $block output_net_$output_buffers]
   $bterm disconnect
   $bterm connect $port_net
+
+  # Rename the inner net where it bears the port's name
+  # A netlist reader would otherwise take it for the port and join the buffer's input to its output.
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename output_source_$output_buffers
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
