@@ -77,10 +77,11 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - SRAM input hold at the slow corner (up to 1.05 ns) cannot be met by registers beside the pins on a
        balanced tree.
      - medium
-     - SRAM clock pins on an early branch about 0.8 ns ahead. The branches hang on each lane's gate output,
-       the earliest legal point, so the lead is 0.50 to 1.03 ns at the slow corner (mean 0.71).
-     - run P3: the sign-off slack check on the routed layout passes with +0.065 ns of hold. The lead below
-       0.8 ns is open.
+     - SRAM clock pins on an early branch about 0.8 ns ahead. A macro behind a lane's engine gate has a clock
+       gate of its own in the RTL, hung on the ungated tree beside the macro, since the engine gate drives
+       the root of the lane's tree and allowed only 0.50 to 0.74 ns (P3).
+     - run P7, ``scripts/measure_targets.tcl``: every SRAM clock leads its lane's registers by 0.661 to
+       0.992 ns at the slow corner; the sign-off slack check holds hold at every macro input.
    * - R11
      - The north macro row left 27 um a slot, too little for a 40 um halo.
      - low
@@ -89,9 +90,10 @@ or the reason for none, and the test or run that covers it. Rows marked open are
    * - R12
      - A centre-fed trunk put 0.6 ns of skew between lane gates.
      - low
-     - Every lane gate and the formatter gate get branches balanced to one delay.
-     - run P3, ``scripts/clock_report.tcl``: the registers below the five lane gates arrive within 2.349 to
-       2.384 ns at the slow corner. The formatter's arrive 0.2 ns early (open)
+     - The lane gates and the formatter gate are sinks of the ungated tree, which balances the registers
+       below them; a gate with a shallower tree below it is fed later.
+     - run P7, ``scripts/measure_targets.tcl``: the mean arrival of the registers below the six gates
+       spreads over 0.078 ns at the slow corner (2.137 to 2.215 ns); the gate inputs spread over 0.168 ns.
    * - S1
      - A row starting 10, 50, 20 under level-30 pixels made the merge walk from node 50 before its parent was
        known, and the closing write then replaced the link to node 30.

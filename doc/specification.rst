@@ -305,9 +305,12 @@ macros, 4,138,803 um2 in all. The scan netlist of that run held 2,364,688 um2 of
    * - Die area
      - 6.846 mm2, under the 7 mm2 limit
 
-The flow repeats this derivation from its own synthesis at every run. The outline of each run is in its
-record. ``scripts/measure_targets.tcl`` holds the routed layout to 62% plus or minus 1.5 points, counting
-every placed cell but fill, and reports the placed layout's figure beside it.
+The flow repeats this derivation from its own synthesis at every run, with the growth term above. From run
+P4 on, with the RTL that is now frozen, it gives a core of 4,861.92 x 1,372.14 um and a die of 4,882.08 x
+1,394.82 um (6.810 mm2, aspect 3.500), and the routed design fills 61.98% of the core (run P7). That
+outline is frozen with the RTL, and the sign-off configuration holds it as goals.
+``scripts/measure_targets.tcl`` holds the routed layout to 62% plus or minus 1.5 points, counting every
+placed cell but fill, and reports the placed layout's figure beside it.
 
 Macro and cell placement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,3 +528,13 @@ all through the one node table port. Peak live IDs come within 16 of the 512 tha
 
 Noise of 8 grey levels and uniform noise overflow because the true tree that reaches row 1 already holds
 243 and 412 nodes, which is a limit of the node table's size and not a leak.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c0b96ec``. The last changes before it came from the sign-off runs: the lane's
+engine gate takes its enable from a register (the crossings check and the worst setup path of run P3), and
+each SRAM behind the engine gate has a clock gate of its own (the rtl check of run P5). From this commit on,
+an RTL change needs a reason from a report, a review or a failing test, given in its commit and in a run
+record. The sustained rate (review row L7) and a frame shorter than the ROI (row L8) stay open at the
+freeze; the interface requires the ISP's frame to contain the ROI.

@@ -85,3 +85,33 @@ through the seam records and builds the max-tree of the whole ROI. ``tests/test_
 with a brute-force max-tree of the whole ROI on random frames of two and three lanes, on shapes that cross
 the seams and on an ID that is reused in a seam column, and shows that the comparison fails when a needed
 seam record is dropped.
+
+Checks beyond the testbench
+---------------------------
+
+The sign-off command runs the testbench on the RTL and on the synthesized and routed netlists, and measures
+coverage and mutants. The project's own checks cover what it does not. Each has a run that must fail on a
+broken input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Failing run
+   * - ``make reset-x``, ``make reset-x-netlist``
+     - From unknown values, with either reset released first, no control output (``tready``, ``tvalid``,
+       ``tlast``, ``tkeep``, ``ring_out_valid``) is unknown after reset, nor after one ring access and one
+       frame; the SRAM enables and clock gate enables are known whenever the core runs
+     - ``make reset-x-broken``: a formatter or distributor register without its reset
+   * - ``make scan-shift``
+     - A pattern three times the longest chain shifts through each of the ten chains of the routed netlist
+       and comes out after exactly the chain's length
+     - ``make scan-shift-broken``: one chain cut
+   * - ``make eqcheck``
+     - The routed netlist equals the RTL in functional mode
+     - ``make eqcheck-broken``: one NAND turned into an AND
+   * - ``make targets``
+     - Utilization, insertion delay, skew, the balance below the clock gates and the SRAM clock lead against
+       the specification's bounds
+     - ``make targets-broken``: one SRAM clock pin taken off its net

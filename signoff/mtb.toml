@@ -86,3 +86,20 @@ reason = "the status words stay still until the ring acknowledges them; the ring
 # Decks
 [decks]
 extra_rules = false
+
+# Outline at RTL freeze
+# The die that the specification derives (section "Floorplan"), and the utilization that it aims at.
+[[goal]]
+figure = "die_width_um"
+min = 4882.0
+max = 4882.2
+
+[[goal]]
+figure = "die_height_um"
+min = 1394.7
+max = 1394.9
+
+[[goal]]
+figure = "utilisation_pct"
+min = 60.5
+max = 63.5
