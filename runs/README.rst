@@ -53,6 +53,61 @@ extracted layout. The record of each run that decided something is beside this f
      - 2.518
      - 64.1%
      - ``p3_first_route.rst``
+   * - P4
+     - ``8acce09``
+     - detailed route and GDS
+     - +0.453
+     - 0
+     - +0.077
+     - 2 tracks on 2 edges over the adjusted capacity, none over the real tracks
+     - 0
+     - 2.514
+     - 62.0%
+     - ``p4_p5_sram_branches.rst``
+   * - P5
+     - ``6bdf176``
+     - whole sign-off
+     - +0.637 (sign-off +0.427)
+     - 0
+     - +0.063 (sign-off +0.063)
+     - 7 tracks on 5 edges over the adjusted capacity, none over the real tracks
+     - 0 (sign-off deck 0)
+     - 2.514
+     - 62.0%
+     - ``p4_p5_sram_branches.rst``
+   * - P6
+     - ``2fb500c``
+     - detailed route and GDS
+     - +0.654 (sign-off +0.433)
+     - 0
+     - +0.072 (sign-off +0.081)
+     - 7 tracks on 5 edges over the adjusted capacity, none over the real tracks
+     - 0
+     - 2.513
+     - 62.0%
+     - ``p4_p5_sram_branches.rst``
+   * - P7
+     - ``f2b0e0c``
+     - whole sign-off, stopped
+     - +0.428 (sign-off slack 42 of 42)
+     - 0
+     - +0.068
+     - none
+     - 0
+     - 2.514
+     - 62.0%
+     - ``p7_rtl_sram_gates.rst``
+   * - P8
+     - ``8a7ecfa``
+     - whole sign-off
+     - +0.428 (sign-off +0.440)
+     - 0
+     - +0.068 (sign-off +0.034)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.514
+     - 62.0%
+     - ``p7_rtl_sram_gates.rst``
 
 Function runs
 -------------

@@ -3,43 +3,56 @@
 `mtb` is the block of a smart-camera SoC that turns the ISP's 8-bit monochrome stream into the max-tree of
 every frame, as a stream of 128-bit node records for on-chip area and shape filtering. Five lanes build the
 tree of one 256-column stripe each, seam recorders log the joins across stripes, and a 256-bit AXI4-Stream
-carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros, to be closed at
-122.5 MHz and raised to 127.5 MHz by a timing ECO.
+carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros, closed at
+122.5 MHz, to be raised to 127.5 MHz by a timing ECO.
 
-![Placed layout, run P2](doc/images/mtb_placed.jpg)
+![Routed layout, run P8](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. It is routed at full size on its designed floorplan, with no router
-violation and positive setup and hold slack in the sign-off command's timing check. The whole sign-off run,
-the ECO and the hand-off views are still to come, and the sustained rate misses its target by a factor of
-eight.
+The block is **not signed off**: the whole sign-off run on the routed full-size layout of run P8 ends
+`SIGNOFF FAIL`, with 27 checks passed, the sustained rate open as a listed miss, and the `rtl` check failed
+(it cannot pair the pixel bus registers of the RTL and the netlist; `make eqcheck` proves the routed netlist
+equal to the RTL, and the check is run again with those registers listed). Timing, DRC, LVS, IR drop, power,
+gate simulation, crossings and equivalence with the synthesized netlist pass in both modes at every corner.
 
 ## Targets and results
 
-Layout figures come from run P2 at commit `3a25d92` (`runs/p2_ids_in_stack.rst`) and, where they are
-routed figures, from run P3 at commit `0b7e53a` (`runs/p3_first_route.rst`), bench figures from the
-sign-off command's bench run on the same RTL, and the model's figures from the specification (section
-"Measured on the model").
+Layout figures come from run P8 at commit `8a7ecfa` (`runs/p7_rtl_sram_gates.rst`), sign-off figures from
+the whole run `signoff run signoff/mtb.toml` on that layout, the project's own checks from `make targets`,
+`make scan-shift`, `make eqcheck` and `make reset-x` on the same build, and the model's figures from the
+specification (section "Measured on the model"). The block is one flat level, so the sign-off command's
+timing is its flat timing. The RTL is frozen at commit `c0b96ec` (specification, section "RTL freeze").
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV | routed, sign-off slack check: setup +0.029 ns, hold +0.065 ns (P3) | met in the slack check, whole sign-off not run |
+| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV, hold at slow and fast | setup WNS +0.440 ns slow, +1.027 typical, +1.268 fast; hold WNS +0.150 slow, +0.103 typical, +0.034 fast; TNS 0 (func, P8) | met |
+| Shift mode | 25 MHz, every clock gate open | setup WNS +2.630 ns slow; hold WNS +0.034 ns fast; TNS 0 (P8) | met |
 | ECO clock | 7.843 ns within 4% of instances | not run | open |
-| Outline | 3.5:1, under 7 mm2 | 4802.40 x 1372.14 um, 6.590 mm2 | met at placement |
-| Utilization | 62% | 62.8% at placement, 64.1% routed | met |
-| Cells | about 103,000 | 130,913 synthesized, 151,418 routed | over the estimate |
+| Outline | 3.5:1, under 7 mm2 | 4882.08 x 1394.82 um, 6.810 mm2, aspect 3.500 (P8) | met |
+| Utilization | 62% | 60.89% placed, 61.98% routed (P8; sign-off 61.98%) | met |
+| Cells | about 103,000 | 131,012 synthesized, 151,077 routed (P8) | over the estimate |
 | SRAM macros | 20 | 20 | met |
 | Sustained rate | 2 pixels a clock | 0.238 pixels a clock (bench workload) | missed, listed |
-| Static IR drop | 3% a rail | not run | open |
-| Scan | ten chains, balanced within 1% | 10 chains of 2,145 to 2,146 flops, 7 lockup latches | stitched, shift simulation not run |
-| Clock tree | lane gates balanced, SRAM clocks 0.8 ns early | lane registers within 2.345 to 2.371 ns, SRAM lead 0.50 to 1.03 ns (P3) | SRAM lead and formatter balance open |
-| Routing | no overflow, no router violation | sign-off routing check 6 of 6 (no violation, open or short); global route 13 tracks on 11 gcells over the adjusted capacity, none over the real tracks (P3) | router clean, global overflow open |
-| Testbench | ten runs, self-checking | all ten pass at `0b7e53a`, records equal to the model's (over 170 s, against the 40 s aim) | met, run time open |
-| Mutants | 26 of 30 and 14 of 20 caught | passed at `0b7e53a` with 4 survivors that the ports cannot show (runs/README.rst) | met |
+| Static IR drop | 3% a rail | VDD 0.162% (1.94 mV), VSS 0.134% (1.61 mV), fed at the chip's TopMetal2 crossings (P8) | met |
+| Power | reported | 163.4 mW on the workload at the typical corner, 45.7 mW of it clock (P8) | reported |
+| DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release), LVS 13 of 13 items, 0 opens and shorts (P8) | met |
+| Routing | no overflow, no router violation | global route 0 edges over the adjusted capacity; router 0 violations; sign-off routing 6 of 6 (P8) | met |
+| Scan | ten chains within 1%, lockup latches | 10 chains of 2,146 flops, 5 lockup latches; shift simulation 10 of 10 chains (P8) | met |
+| Clock tree | gates balanced, SRAM clocks about 0.8 ns early | registers below the six gates within 0.078 ns; skew 0.064 to 0.208 ns; insertion 2.168 ns; SRAM lead 0.661 to 0.992 ns (P8, `make targets`) | met |
+| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved (4,068 points); sign-off equiv 6 of 6; sign-off rtl failed on unpaired registers | proved by eqcheck, rtl check open |
+| Reset | no control output unknown after reset | `make reset-x` and `reset-x-netlist`: 0 unknown in both release orders | met |
+| Testbench | ten runs, self-checking | 14 of 14 items on the RTL, gate simulation 20 of 20 on the synthesized and routed netlists (147 s for the ten runs, against the 40 s aim) | met, run time open |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors, runs/README.rst) | met |
 
 The sustained rate is the main open item. The node table's single port serves every open, closing, ancestor
 step and retirement of a lane, and noise makes a row node for about every 1.5 pixels. A lane needs about 21
-clocks a pixel on the workload, against the budget of 2.5. The block is therefore not signed off, and the
-miss stands in `signoff/pending` with its cause.
+clocks a pixel on the workload, against the budget of 2.5. The miss stands in `signoff/pending` with its
+cause, and it keeps the block from being signed off.
+
+Also open: the timing ECO to 127.5 MHz; a congestion map (OpenROAD's routing heat map stays empty without a
+window, so only the global route's report per layer is kept); an independent review of the per-SRAM clock
+gates added at the freeze; review rows L6 (node table capacity), L7 (throughput), L8 (a frame shorter than
+the ROI hangs the block) and L9 (no directed test for commits during a core reset).
 
 ## Building and testing
 
@@ -47,31 +60,36 @@ The test command is
 
     make ci
 
-It runs the model's tests (including whole frames stitched from the records alone) and checks the
-committed cases against the model, the testbench and its mutants through the sign-off command
-(`signoff run signoff/mtb.toml --only lock,design,bench,mutants`), synthesis, floorplan and placement, the
-floorplan check, the early sign-off run on the placed layout, the clock tree, routing and GDS, and the
-sign-off command's routing and slack checks on the routed layout. `make synth`, `make floorplan`,
-`make place`, `make cts`, `make global-route`, `make route` and `make gds` run one stage each, and a stage is redone only when the content of its inputs changes.
-`make model` runs the brute-force comparison and prints the model's workload figures, and `make cases`
-writes `tests/cases/` again.
+It runs the model's tests (including whole frames stitched from the records alone) and checks the committed
+cases against the model; the testbench, coverage and mutants through the sign-off command (`signoff run
+signoff/mtb.toml --only lock,design,bench,coverage,mutants`); the four-state reset check on the RTL and on
+the synthesized netlist; synthesis, floorplan and placement, the floorplan check and the early sign-off run
+on the placed layout; the clock tree, routing and GDS; the sign-off command's routing, slack, electrical,
+structure and crossings checks on the routed layout; and the scan shift simulation, the equivalence proof of
+the routed netlist against the RTL, and the utilization and clock target check, each beside a run that must
+fail on a broken input. `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
+`make route` and `make gds` run one stage each, and a stage is redone only when the content of its inputs
+changes. `make views` writes the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
+SPEF and SDC) into `build/views/`, and `make signoff` runs the whole sign-off. `make model` runs the
+brute-force comparison and prints the model's workload figures, and `make cases` writes `tests/cases/` again.
 
-The project needs the machine's sign-off command `signoff`, the team's synthesis and place-and-route tools (see
-`tools/README.rst`), OpenROAD and its flow scripts with the `ihp-sg13g2` platform, Verilator, Yosys and
-Python 3 with pytest. Only `SIGNOFF PASS` from `signoff run signoff/mtb.toml` signs the block off.
+The project needs the machine's sign-off command `signoff`, the team's synthesis, place-and-route,
+simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow scripts with the
+`ihp-sg13g2` platform, Verilator, Yosys, KLayout and Python 3 with pytest. Only `SIGNOFF PASS` from
+`signoff run signoff/mtb.toml` signs the block off.
 
 ## Contents
 
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, the scan shift bench and the four-state reset bench |
 | `model/` | Python reference model, brute-force check, case generator, workload figures |
-| `tests/` | model tests and the generated cases |
+| `tests/` | model tests, the generated cases and the reset check's patches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and the floorplan, macro, pin, grid, scan and placement scripts |
-| `tools/` | the binding to the team's tools |
-| `scripts/` | the floorplan check and the layout picture |
-| `signoff/` | sign-off configuration, locked limits and the open items |
-| `doc/` | specification, interface, verification plan and design review |
-| `runs/` | runs table and run records |
+| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock tree, routing and view scripts |
+| `tools/` | the binding to the team's tools and the checks that run them |
+| `scripts/` | the floorplan check, the target check, the scan check, the feed point writer and the layout picture |
+| `signoff/` | sign-off configuration, locked limits, feed points and the open items |
+| `doc/` | specification, interface, integration notes, verification plan and design review |
+| `runs/` | runs table, run records and the recorded sign-off figures |
