@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 include tools/checks.mk
 include scripts/targets.mk
 
-.PHONY: test model cases check-cases bench early routed signoff ci
+.PHONY: test model cases check-cases bench early routed signoff ci congestion picture
 
 # Model tests and the committed cases against the model
 test: check-cases
@@ -42,6 +42,16 @@ signoff:
 # The project's own checks on the layout follow the flow to GDS, each beside the run that shows it failing.
 ci: tools-check test bench reset-x reset-x-broken place check-floorplan early routed reset-x-netlist \
     scan-shift scan-shift-broken eqcheck eqcheck-broken targets targets-broken
+
+# Congestion map of the global route, committed for the run records
+# The heat map is filled only with the graphical interface, which runs off screen.
+CONGESTION_DIR := build/congestion
+congestion: $(GLOBAL_ROUTE_DB)
+	@mkdir -p $(CONGESTION_DIR) doc/images
+	DEF=$(RESULTS)/5_1_grt.def TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	GRT_LAYERS_TCL=flow/grt_layers.tcl HEATMAP=$(CONGESTION_DIR)/heatmap.csv QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_init -threads $(NUM_CORES) scripts/congestion_dump.tcl
+	$(PYTHON_EXE) scripts/congestion_picture.py $(CONGESTION_DIR)/heatmap.csv -o doc/images/mtb_congestion.png
 
 # Layout picture of the routed design, committed for the README
 picture: $(GDS)

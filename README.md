@@ -35,7 +35,7 @@ timing is its flat timing. The RTL is frozen at commit `c0b96ec` (specification,
 | Static IR drop | 3% a rail | VDD 0.162% (1.94 mV), VSS 0.134% (1.61 mV), fed at the chip's TopMetal2 crossings (P8) | met |
 | Power | reported | 163.4 mW on the workload at the typical corner, 45.7 mW of it clock (P8) | reported |
 | DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release), LVS 13 of 13 items, 0 opens and shorts (P8) | met |
-| Routing | no overflow, no router violation | global route 0 edges over the adjusted capacity; router 0 violations; sign-off routing 6 of 6 (P8) | met |
+| Routing | no overflow, no router violation | global route 0 edges over the adjusted capacity (map in `doc/images/mtb_congestion.png`); router 0 violations; sign-off routing 6 of 6 (P8) | met |
 | Scan | ten chains within 1%, lockup latches | 10 chains of 2,146 flops, 5 lockup latches; shift simulation 10 of 10 chains (P8) | met |
 | Clock tree | gates balanced, SRAM clocks about 0.8 ns early | registers below the six gates within 0.078 ns; skew 0.064 to 0.208 ns; insertion 2.168 ns; SRAM lead 0.661 to 0.992 ns (P8, `make targets`) | met |
 | Equivalence | routed netlist equal to the RTL | `make eqcheck` proved (4,068 points); sign-off equiv 6 of 6; sign-off rtl failed on unpaired registers | proved by eqcheck, rtl check open |
@@ -49,8 +49,7 @@ step and retirement of a lane, and noise makes a row node for about every 1.5 pi
 clocks a pixel on the workload, against the budget of 2.5. The miss stands in `signoff/pending` with its
 cause, and it keeps the block from being signed off.
 
-Also open: the timing ECO to 127.5 MHz; a congestion map (OpenROAD's routing heat map stays empty without a
-window, so only the global route's report per layer is kept); an independent review of the per-SRAM clock
+Also open: the timing ECO to 127.5 MHz; an independent review of the per-SRAM clock
 gates added at the freeze; review rows L6 (node table capacity), L7 (throughput), L8 (a frame shorter than
 the ROI hangs the block) and L9 (no directed test for commits during a core reset).
 
@@ -69,7 +68,7 @@ structure and crossings checks on the routed layout; and the scan shift simulati
 the routed netlist against the RTL, and the utilization and clock target check, each beside a run that must
 fail on a broken input. `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
 `make route` and `make gds` run one stage each, and a stage is redone only when the content of its inputs
-changes. `make views` writes the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
+changes. `make congestion` draws the global route's congestion map into `doc/images/`, and `make views` writes the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
 SPEF and SDC) into `build/views/`, and `make signoff` runs the whole sign-off. `make model` runs the
 brute-force comparison and prints the model's workload figures, and `make cases` writes `tests/cases/` again.
 
@@ -89,7 +88,7 @@ simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock tree, routing and view scripts |
 | `tools/` | the binding to the team's tools and the checks that run them |
-| `scripts/` | the floorplan check, the target check, the scan check, the feed point writer and the layout picture |
+| `scripts/` | the floorplan check, the target check, the scan check, the feed point writer, the layout picture and the congestion map |
 | `signoff/` | sign-off configuration, locked limits, feed points and the open items |
 | `doc/` | specification, interface, integration notes, verification plan and design review |
 | `runs/` | runs table, run records and the recorded sign-off figures |
