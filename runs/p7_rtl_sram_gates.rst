@@ -45,8 +45,8 @@ Flow figures
 The global route ends with no gcell edge over its adjusted capacity; its fullest area is at 91% of what
 detailed routing can fill. The router ends at 0 violations. ``make congestion`` redraws the map from
 OpenROAD's routing heat map of the same placement (``doc/images/mtb_congestion.png``, P8): no gcell is over
-its adjusted capacity, the macros show full, and the busiest logic lies in the channels beside each lane's
-level stack island and north of the node tables.
+its adjusted capacity, the macros show full, and the busiest areas lie below the north row in the east half
+of lanes 1 and 3 and at the east end of lane 4.
 
 .. image:: ../doc/images/mtb_congestion.png
 
