@@ -151,3 +151,15 @@ routing (6 of 6) checks on the routed layout.
    PASS  slack        42 of 42 items passed, 398 s
    PASS  routing      6 of 6 items passed, 773 s
    figures: wire_length_um=8.8711e+06 period_ns=8.163 setup_slack_ns=0.028978 hold_slack_ns=0.0647
+
+A clean clone run of ``.ci/run`` at commit ``bf0ab46``, with an empty HOME, took 32.5 minutes and passed:
+bench 14 of 14, coverage 3 of 3, mutants 2 of 2 (481 s at twelve jobs), the reset checks and their failing
+runs, placement and the floorplan check, the early run, the flow to GDS, the sign-off command's structure,
+crossings, electrical, slack and routing checks, the scan shift simulation, the equivalence proof and the
+target check, each with its failing run. It rebuilt the layout of P8 bit for bit (the same routed DEF), and
+the slack check gave P8's figures (setup +0.440 ns, hold +0.034 ns). Later commits add the congestion map,
+documents and [[retimed]] entries of the sign-off configuration, none of which CI's runs read but for the
+configuration's syntax.
+
+The whole run on P8 (48 minutes at eight jobs) caught 29 of 30 mutants and 18 of 20 in control logic; the
+three survivors are 26, 91 and 100 above (13 is no longer drawn).
