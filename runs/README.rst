@@ -99,7 +99,7 @@ extracted layout. The record of each run that decided something is beside this f
      - ``p7_rtl_sram_gates.rst``
    * - P8
      - ``8a7ecfa``
-     - whole sign-off
+     - whole sign-off, open on the listed rate
      - +0.428 (sign-off +0.440)
      - 0
      - +0.068 (sign-off +0.034)

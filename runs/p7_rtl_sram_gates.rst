@@ -130,3 +130,13 @@ comparison cannot hold with the other registers free. ``make eqcheck`` proves th
 the RTL as a whole, so these too are listed under [[retimed]], as the sign-off command provides for. The
 third rtl run passed 7 of 7 items in 19 minutes, with 70 of 68,365 compare points resting on 20,000
 random cycles.
+
+The last whole run on P8 (``-j 12``, 42 minutes), with both lists in place, ended open on the listed rate
+alone, and its main figures agreed with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed
+   OPEN  goals        bench_pixels_per_clock 0.2377 (at least 2), listed
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN mtb (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults

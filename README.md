@@ -8,16 +8,17 @@ carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM 
 
 ![Routed layout, run P8](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**: the whole sign-off run on the routed full-size layout of run P8 ends
-`SIGNOFF FAIL`, with 27 checks passed, the sustained rate open as a listed miss, and the `rtl` check failed
-(it cannot pair the pixel bus registers of the RTL and the netlist; `make eqcheck` proves the routed netlist
-equal to the RTL, and the check is run again with those registers listed). Timing, DRC, LVS, IR drop, power,
-gate simulation, crossings and equivalence with the synthesized netlist pass in both modes at every corner.
+The block is **not signed off**. The whole sign-off run on the routed full-size layout of run P8 passes
+every check in both modes at every corner but one goal: the sustained rate, 0.238 pixels a clock against 2.0,
+which stands in `signoff/pending` with its cause, so the verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`.
+The last whole run (`signoff run signoff/mtb.toml -j 12`, 42 minutes, after the commit that lists the
+registers that the rtl check cannot hold one by one) ended `SIGNOFF OPEN mtb (not signed off): 29 passed;
+open: goals`, and its figures agree with `runs/signoff.csv`.
 
 ## Targets and results
 
 Layout figures come from run P8 at commit `8a7ecfa` (`runs/p7_rtl_sram_gates.rst`), sign-off figures from
-the whole run `signoff run signoff/mtb.toml` on that layout, the project's own checks from `make targets`,
+the whole runs `signoff run signoff/mtb.toml` on that layout (runs/README.rst), the project's own checks from `make targets`,
 `make scan-shift`, `make eqcheck` and `make reset-x` on the same build, and the model's figures from the
 specification (section "Measured on the model"). The block is one flat level, so the sign-off command's
 timing is its flat timing. The RTL is frozen at commit `c0b96ec` (specification, section "RTL freeze").
@@ -38,7 +39,7 @@ timing is its flat timing. The RTL is frozen at commit `c0b96ec` (specification,
 | Routing | no overflow, no router violation | global route 0 edges over the adjusted capacity (map in `doc/images/mtb_congestion.png`); router 0 violations; sign-off routing 6 of 6 (P8) | met |
 | Scan | ten chains within 1%, lockup latches | 10 chains of 2,146 flops, 5 lockup latches; shift simulation 10 of 10 chains (P8) | met |
 | Clock tree | gates balanced, SRAM clocks about 0.8 ns early | registers below the six gates within 0.078 ns; skew 0.064 to 0.208 ns; insertion 2.168 ns; SRAM lead 0.661 to 0.992 ns (P8, `make targets`) | met |
-| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved (4,068 points); sign-off equiv 6 of 6; sign-off rtl failed on unpaired registers | proved by eqcheck, rtl check open |
+| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved (4,068 points); sign-off equiv 6 of 6 and rtl 7 of 7, with the registers that it cannot pair one by one listed under [[retimed]] and 70 of 68,365 points resting on random cycles | met |
 | Reset | no control output unknown after reset | `make reset-x` and `reset-x-netlist`: 0 unknown in both release orders | met |
 | Testbench | ten runs, self-checking | 14 of 14 items on the RTL, gate simulation 20 of 20 on the synthesized and routed netlists (147 s for the ten runs, against the 40 s aim) | met, run time open |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | met |
