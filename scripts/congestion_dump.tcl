@@ -1,20 +1,8 @@
 # Congestion of the global route
 
-foreach name {DEF TECH_LEF SC_LEF ADDITIONAL_LEFS HEATMAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYERS_TCL} {
-  if {![info exists ::env($name)]} {
-    puts "congestion_dump: $name is not set"
-    exit 1
-  }
-}
-
 # Read the layout
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF)
-puts "congestion_dump: read $::env(DEF)"
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+read_layout congestion_dump {HEATMAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYERS_TCL}
 
 # Route it globally with the flow's layers and adjustments
 # OpenROAD's global router stands in for the flow's, so the map shows where the demand lies, not the flow's

@@ -1,20 +1,8 @@
 # Layout picture
 
-foreach name {DEF TECH_LEF SC_LEF ADDITIONAL_LEFS PICTURE} {
-  if {![info exists ::env($name)]} {
-    puts "layout_picture: $name is not set"
-    exit 1
-  }
-}
-
 # Read the layout
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF)
-puts "layout_picture: read $::env(DEF)"
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+read_layout layout_picture {PICTURE}
 
 # Draw cells and macros without the power grid
 set picture [file normalize $::env(PICTURE)]
