@@ -90,7 +90,7 @@ load_ff = 10
 figure = "bench_pixels_per_clock"
 min = 2.0
 
-# Outline including SRAMs
+# Outline including SRAMs: 62% utilization of the design at RTL freeze (run P8), under the 7 mm2 limit
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6810000
