@@ -29,7 +29,8 @@ export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slo
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # Outline
-# The core is sized from the synthesized area at the target utilization, under the outline limit in um2.
+# The core was sized from the synthesized area at the target utilization, under the outline limit in um2, and the
+# die is held at that size since the RTL freeze (run P8, 62% routed utilization).
 # The placed design may stray from the target by the tolerance in points, which covers port buffers and repair.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FLOORPLAN_UTILIZATION = 62
@@ -37,7 +38,8 @@ export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_GROWTH_PERCENT = 6.47
 export FLOORPLAN_UTILIZATION_TOLERANCE = 3
 export FLOORPLAN_ASPECT_RATIO = 3.5
-export FLOORPLAN_MAX_DIE_AREA = 7000000
+export FLOORPLAN_MAX_DIE_AREA = 6810000
+export FLOORPLAN_DIE_SIZE = 4882.08 1394.82
 
 # Floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

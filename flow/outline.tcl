@@ -60,12 +60,24 @@ set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2.0 * $margin_x}]
 
+# Hold the outline of the RTL freeze
+# Once the outline is frozen, the die keeps its size whatever the synthesis gives, and the derivation above only
+# reports what the utilization target alone would ask for.
+set wanted_um2 [expr {$die_width * $die_height}]
+if {[info exists ::env(FLOORPLAN_DIE_SIZE)] && $::env(FLOORPLAN_DIE_SIZE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE_SIZE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin_x}]
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+  puts [format "outline: the utilization target alone would ask for %.3f mm2; the die stays at its frozen size" \
+    [expr {$wanted_um2 / 1e6}]]
+}
+
 # Cap the die at the outline limit
 # The outline limit is a sign-off goal. Where the utilization target would need a larger die, the die stays at the
 # limit and the core fills more, which the floorplan check then reports as a miss.
-set wanted_um2 [expr {$die_width * $die_height}]
 set limit $::env(FLOORPLAN_MAX_DIE_AREA)
-if {$wanted_um2 > $limit} {
+set capped [expr {$die_width * $die_height > $limit}]
+if {$capped} {
   set core_height [expr {floor((sqrt($limit / $aspect) - 2.0 * $margin_y) / $row_height) * $row_height}]
   set die_height [expr {$core_height + 2.0 * $margin_y}]
   set die_width [expr {floor($aspect * $die_height / $site_width) * $site_width}]
@@ -93,7 +105,7 @@ foreach line $lines {
 close $record
 
 # Tell a capped outline, and stop where the cells cannot fit
-if {$wanted_um2 > $limit} {
+if {$capped} {
   puts [format "outline: the die at %.0f%% would take %.3f mm2, so it is held at the %.3f mm2 limit and the core fills %.2f%%" \
     [expr {100 * $utilization}] [expr {$wanted_um2 / 1e6}] [expr {$limit / 1e6}] $reached]
 }
