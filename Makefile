@@ -48,7 +48,7 @@ EARLY_DEF := $(BUILD)/early/$(DESIGN_NAME).def
 SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(SDC_FILE) $(SYNTH_SCRIPT_FILE) tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) flow/config.mk tools/tools.mk flow/write_def.tcl \
                    $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) \
-                   $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(TAPCELL_TCL) $(PDN_TCL)
+                   $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(PIN_ORDER_FILE) $(TAPCELL_TCL) $(PDN_TCL)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(RESULTS)/2_floorplan.sdc flow/config.mk tools/tools.mk flow/write_def.tcl \
                $(POST_GLOBAL_PLACE_TCL) flow/read_flops.tcl flow/scan_stitch.tcl $(POST_RESIZE_TCL) $(POST_DETAIL_PLACE_TCL)
 CTS_INPUTS = $(PLACE_DB) $(RESULTS)/3_place.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
@@ -69,7 +69,7 @@ define stamp
 	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@; echo "stamp: $(notdir $@) inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route gds views early-def check-floorplan clean FORCE
+.PHONY: synth floorplan place cts global-route route gds views early-def check-floorplan pin-order clean FORCE
 FORCE:
 
 # Synthesis
@@ -184,6 +184,11 @@ CHECK_DEF ?= $(EARLY_DEF)
 check-floorplan: $(CHECK_DEF)
 	DEF=$(CHECK_DEF) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Pin order from the logic band of the floorplan
+# The table is committed and read by the floorplan. Write it again only when the macro rows move.
+pin-order: $(FLOORPLAN_DB)
+	ODB=$(RESULTS)/2_2_floorplan_macro.odb PIN_ORDER=$(PIN_ORDER_FILE) $(PNR_RUN) scripts/pin_order.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/results $(BUILD)/logs $(BUILD)/objects \

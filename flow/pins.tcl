@@ -4,92 +4,39 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Find the logic band between the macro rows
-# The band runs from the top of the south row to the bottom of the north row, less a keep-out at each side.
-set core [$block getCoreArea]
-set band_bottom [$core yMin]
-set band_top [$core yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+# Read the pin order
+# The table gives each pin's edge, order, layer and height above the die's south edge. scripts/pin_order.tcl
+# derives it from the logic band between the macro rows: the functional pins centred on the band's spine, the
+# scan pins spread above and below them, Metal3 and Metal5 alternating three tracks apart.
+set table [open $::env(PIN_ORDER_FILE)]
+set rows {}
+while {[gets $table line] >= 0} {
+  if {[string match "#*" $line] || $line eq "edge,order,pin,layer,offset_um"} {
     continue
   }
-  set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
-    set band_bottom [expr {max($band_bottom, [$box yMax])}]
-  } elseif {[$core yMax] - [$box yMax] < round(3.78 * $dbu)} {
-    set band_top [expr {min($band_top, [$box yMin])}]
+  set fields [split $line ","]
+  if {[llength $fields] != 5 || [lindex $fields 0] ni {west east}} {
+    error "pin order line not understood: $line"
   }
+  lappend rows $fields
 }
-set keep_out [expr {round(20.0 * $dbu)}]
-set band_bottom [expr {$band_bottom + $keep_out}]
-set band_top [expr {$band_top - $keep_out}]
-set spine [expr {($band_bottom + $band_top) / 2}]
-puts [format "pins: band %.2f to %.2f um, spine at %.2f um" [expr {$band_bottom / double($dbu)}] \
-  [expr {$band_top / double($dbu)}] [expr {$spine / double($dbu)}]]
+close $table
 
-# Pin order
-# Each list runs south to north. The clock enters at the west end of the spine, and the record bus is centred on it at the east end.
-proc bus {name high} {
-  set bits {}
-  for {set bit $high} {$bit >= 0} {incr bit -1} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-set west [concat [bus s_axis_pix_tdata 15] s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser s_axis_pix_tready \
-  clk rst_n ring_clk ring_rst_n ring_in_valid [bus ring_in_data 7] scan_en test_mode]
-set east [concat [bus m_axis_rec_tdata 255] [bus m_axis_rec_tkeep 31] m_axis_rec_tlast m_axis_rec_tvalid \
-  m_axis_rec_tready ring_out_valid [bus ring_out_data 7]]
-set chains $::env(SCAN_CHAINS)
-
-# Pitch and layers
-# Pins alternate between Metal3 and Metal5, three tracks apart, so each layer carries one every six tracks.
-set track [expr {round(0.42 * $dbu)}]
-set pitch [expr {3 * $track}]
-set layers {Metal3 Metal5}
-
-# Place one pin
-proc put_pin {name x y layer} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# Place each pin on its edge
+set placed {}
+foreach row $rows {
+  lassign $row edge order name layer offset
   if {[$block findBTerm $name] eq "NULL"} {
-    error "the pin list names $name, which the design lacks"
+    error "the pin order names $name, which the design lacks"
   }
-  place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -force_to_die_boundary
-}
-
-# Centre the functional pins on the spine
-# Both edges take the east block's span, so that the scan pins above and below it line up across the die.
-set span [expr {[llength $east] * $pitch}]
-set block_bottom [expr {($spine - $span / 2) / $track * $track}]
-foreach {edge names x} [list west $west [$die xMin] east $east [$die xMax]] {
-  set start [expr {(($spine - [llength $names] * $pitch / 2) / $track) * $track}]
-  set index 0
-  foreach name $names {
-    put_pin $name $x [expr {$start + $index * $pitch}] [lindex $layers [expr {$index % 2}]]
-    incr index
+  if {$name in $placed} {
+    error "the pin order names $name twice"
   }
-  puts "pins: [llength $names] functional pins on the $edge edge"
+  set x [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]
+  place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] $offset] -force_to_die_boundary
+  lappend placed $name
 }
-
-# Spread the scan pins over the rest of the band
-# Chain k enters and leaves at the same height, half of the chains below the functional pins and half above.
-set below [expr {$chains / 2}]
-set above [expr {$chains - $below}]
-set gap_bottom [expr {$block_bottom - 4 * $pitch}]
-set gap_top [expr {$block_bottom + $span + 4 * $pitch}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  if {$chain < $below} {
-    set y [expr {$band_bottom + ($chain + 0.5) * ($gap_bottom - $band_bottom) / $below}]
-  } else {
-    set y [expr {$gap_top + ($chain - $below + 0.5) * ($band_top - $gap_top) / $above}]
-  }
-  set y [expr {round($y / $track) * $track}]
-  put_pin "scan_in\[$chain\]" [$die xMin] $y [lindex $layers [expr {$chain % 2}]]
-  put_pin "scan_out\[$chain\]" [$die xMax] $y [lindex $layers [expr {$chain % 2}]]
-}
-puts "pins: $chains scan chains enter on the west edge and leave on the east edge"
+puts "pins: [llength $placed] pins placed from $::env(PIN_ORDER_FILE)"
 
 # Leave no signal pin unplaced
 foreach bterm [$block getBTerms] {
