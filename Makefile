@@ -69,7 +69,7 @@ define stamp
 	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@; echo "stamp: $(notdir $@) inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route gds views early-def check-floorplan pin-order clean FORCE
+.PHONY: synth floorplan place cts global-route route gds views early-def check-floorplan pin-order floorplan-report clean FORCE
 FORCE:
 
 # Synthesis
@@ -189,6 +189,10 @@ check-floorplan: $(CHECK_DEF)
 # The table is committed and read by the floorplan. Write it again only when the macro rows move.
 pin-order: $(FLOORPLAN_DB)
 	ODB=$(RESULTS)/2_2_floorplan_macro.odb PIN_ORDER=$(PIN_ORDER_FILE) $(PNR_RUN) scripts/pin_order.tcl
+
+# Readable description of the floorplan, committed in doc/
+floorplan-report: $(FLOORPLAN_DB)
+	ODB=$(FLOORPLAN_DB) FLOORPLAN_RST=doc/floorplan.rst $(PNR_RUN) scripts/floorplan_report.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/results $(BUILD)/logs $(BUILD)/objects \
