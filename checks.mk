@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/checks.mk
 include scripts/targets.mk
+include scripts/timing.mk
 
 .PHONY: test model cases check-cases bench early routed signoff ci congestion picture
 
