@@ -44,6 +44,7 @@
       "+test=overflow",
       "+test=seams",
       "+test=frames",
+      "+test=short",
       "+test=workload"
     ]
   },

@@ -183,8 +183,11 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - An ISP frame shorter than the ROI (a 960-row sensor with the reset height of 1,024) never finishes, and
        every later frame waits behind it.
      - medium
-     - None yet. The interface requires the frame to contain the ROI.
-     - open
+     - A ``tuser`` beat before the ROI's last row is complete cuts the frame. Each lane ends its stripe
+       after the last row that it received in full and retires what is left, the seams pair rows only
+       while both lanes have them, and the end records and ``STATUS`` carry a short flag (interface,
+       "Short frames"). The ``tuser`` beat starts the next frame clean.
+     - ``test=short``, ``tests/test_model.py`` (short frames)
    * - L9
      - Commits written during a core reset, with staging writes between them, had no stated outcome.
      - medium

@@ -64,7 +64,7 @@ Every signal is active high unless its name ends in ``_n``.
      - out
      - 1
      - ``clk``
-     - beat accepted when valid and ready are both 1
+     - beat accepted when valid and ready are both 1, driven by a flip-flop
    * - ``m_axis_rec_tdata``
      - out
      - 256
@@ -136,11 +136,12 @@ Pixel input
 
 A frame starts with the beat that has ``tuser`` set. Lines end with ``tlast``. Columns count from 0 at the
 start of each line, two a beat, and rows count from 0 at the start of the frame. The ROI covers columns
-``x0`` to ``x0 + width - 1`` and rows ``y0`` to ``y0 + height - 1``. The ISP's frame must contain the
-ROI. Beats outside the ROI are accepted and dropped. Every ROI beat goes to lane ``(column - x0) / 256``.
-The frame's ROI is cut into stripes of 256 columns, and stripe ``s`` belongs to lane ``s``. The number of
-active lanes is ``ceil(width / 256)``. The last active lane can be narrower than 256 columns, and lanes
-beyond it receive nothing in that frame.
+``x0`` to ``x0 + width - 1`` and rows ``y0`` to ``y0 + height - 1``. Every line that reaches the ROI's
+rows must hold all of the ROI's columns, except the line that a short frame ends in (section "Short
+frames"). Beats outside the ROI are accepted and dropped. Every ROI beat goes to lane
+``(column - x0) / 256``. The frame's ROI is cut into stripes of 256 columns, and stripe ``s`` belongs to
+lane ``s``. The number of active lanes is ``ceil(width / 256)``. The last active lane can be narrower than
+256 columns, and lanes beyond it receive nothing in that frame.
 
 A frame is processed only if, at its ``tuser`` beat, the block is enabled, the core holds a configuration
 from a commit, and no ring reset has happened since that commit. Otherwise every beat up to the next
@@ -148,10 +149,36 @@ from a commit, and no ring reset has happened since that commit. Otherwise every
 ``tuser`` beat. Each processed frame gets the next value of a 4-bit frame tag, which starts at 0 after a
 core reset.
 
-``tready`` is 0 during a core reset. Otherwise it is 0 only when the beat belongs to the ROI and its lane
-has no free row buffer. A lane holds four rows. It needs its current row and the row above it, so it can
-take up to two rows ahead of the row that it is building. Beats are accepted in order, so a full lane
-stalls the whole input.
+``tready`` comes straight from a flip-flop, so it depends on no input in the same clock. The block takes
+every beat into an input register of two entries. A beat waits in the first entry while it starts a row of
+a lane that has no free row buffer. A ``tuser`` beat that ends a short frame waits one clock, or longer
+while a lane that misses rows has not yet ended its stripe of an earlier short frame. While a beat waits,
+the next beat is still accepted into the second entry. ``tready`` falls in the clock after a beat is
+accepted behind a waiting one, and rises in the clock after the waiting beat moves on. So ``tready``
+depends only on the beats that the block holds, the lanes' free row buffers and the cuts that the lanes
+still hold, as they stood a clock earlier. It is 0 during a core reset. A lane holds four rows. It needs its current row and the row above it, so it can take up to
+two rows ahead of the row that it is building. Beats are taken in order, so a full lane stalls the whole
+input.
+
+Short frames
+~~~~~~~~~~~~
+
+A ``tuser`` beat that arrives before the ROI's last row is complete ends the frame early, and the frame is
+short. The last row is complete once the beat with the ROI's last column in that row has been accepted.
+The ``tuser`` beat is the first beat of the next frame and is not lost. The next frame starts clean with
+it and gives exactly the records that it would give alone. Any number of short frames may follow each
+other. Note that only the next ``tuser`` beat ends a short frame, so its last records wait for that beat,
+which may belong to a frame that is dropped.
+
+Each active lane ends its stripe after the last ROI row whose columns of that lane it has received in
+full. When the frame ends in the middle of an ROI row, the lanes to the left of the cut hold that row and
+the others do not, so a lane can hold one row more than its right neighbor. A lane that has received all
+its rows finishes as in any frame. Every other lane's stripe is short: the lane retires all its nodes with
+its own last row as the bottom row, and its lane end record has the short bit set and gives that row. A
+lane that has received no row of the frame sends its lane end record alone, with 1023 as its last row.
+Each seam pairs rows only while both of its lanes have them and drops the extra row of the longer side.
+Its seam end record has the short bit set when the stripe of either lane is short. The rules of the
+section "Record output" hold for a short frame as for any other.
 
 Record output
 -------------
@@ -242,11 +269,14 @@ two levels.
    * - 119:117
      - lane
    * - 116:107
-     - last row of the frame (``height - 1``)
+     - last row of the lane's stripe: ``height - 1``, or in a short stripe the last row that the lane
+       received, 1023 if it received none
    * - 106
      - overflow: the lane ran out of node IDs and its records of this frame are incomplete
    * - 105:103
      - number of active lanes in the frame
+   * - 102
+     - short: the frame ended before the lane received its last ROI row
 
 .. list-table:: Seam end record, type 5
    :header-rows: 1
@@ -255,6 +285,8 @@ two levels.
      - Field
    * - 119:117
      - seam index
+   * - 116
+     - short: the stripe of lane ``k`` or lane ``k + 1`` is short
 
 Naming a node
 ~~~~~~~~~~~~~
@@ -389,7 +421,12 @@ Where requests meet
        finds no slot waits, and so does the lane behind a full FIFO.
    * - stripe buffer
      - a new row for a lane that already holds four
-     - ``tready`` is 0 until the lane frees a row.
+     - The beat waits in the input register until the lane frees a row, and ``tready`` falls once a
+       second beat is held.
+   * - stripe buffer
+     - the end of a short frame and the next frame's rows
+     - A lane builds every row that it received before the end, then ends its stripe. Rows of the next
+       frame that arrive meanwhile wait in the buffer.
    * - record chain at a frame boundary
      - records of frame N+1 while frame N is still open
      - A source holds its first record of frame N+1 until the beat with frame N's ``tlast`` has been taken.

@@ -70,6 +70,25 @@ Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a wrappe
 ``A_DLY`` and ``B_DLY`` to 1. A lane holds four macros, so five lanes hold 20. The sizing parameter
 ``NUM_LANES`` (3 to 6, default 5) sets the widest ROI to 256 x ``NUM_LANES`` columns.
 
+Input distributor
+~~~~~~~~~~~~~~~~~
+
+The distributor takes every beat into an input register of two entries before it looks at it, so that
+``s_axis_pix_tready`` leaves from a flip-flop. The first entry holds the beat that the distributor works
+on. The second takes a beat that arrives while the first waits, and ``tready`` is the registered inverse of
+its valid bit. The distributor counts columns and rows from the ROI's corner and keeps four credits for each
+lane, one for each row slot of its stripe buffer. A beat that starts a lane's row takes a credit, and the
+lane gives it back when it frees the row. Each beat goes east on the pixel bus, one register stage a lane.
+
+A ``tuser`` beat that reaches the first entry before the frame in progress has completed the ROI's last row
+cuts that frame. In that clock the distributor sends a cut on the pixel bus to the active lanes from the
+first one that misses a row, returns the credit of a row that a lane had begun, and closes the frame. The
+``tuser`` beat starts the next frame in the clock after. A lane's stripe buffer holds the cut behind the
+rows that came before it, so the lane takes it only after it has built those rows (section "Short
+stripes"), while rows of the next frame may already arrive behind it. A lane holds one cut at a time and
+reports back when its row tree builder takes it, so a cut whose lanes still hold the one before waits, and
+the ``tuser`` beat with it.
+
 Lane algorithm
 --------------
 
@@ -233,6 +252,20 @@ its overflow flag, stops all column work and retirement for the rest of the fram
 gives seam entries without a node (the seam recorders skip them), frees every ID at the end of the frame
 without records and sends its lane end record with the overflow bit set.
 
+Short stripes
+~~~~~~~~~~~~~
+
+A stripe that a cut ends before the ROI's last row is short. Its rows, the last one ``k`` included, are
+built and retired as inner rows. The lane then makes a second retirement pass as after the last row of a
+frame, with ``k`` as the row and ``mk`` as its minimum. Every node that is left after row ``k``'s own pass
+reaches row ``k``, because it is stamped or lies below ``mk`` without being an alias. So every live node is
+a candidate, each one gets ``k`` as its bottom row, and the candidates retire in order of decreasing level,
+and by increasing ID at equal level. Each record equals the one that the frame would give if row ``k`` were
+its last, but the nodes that row ``k`` does not reach leave first. A lane that has overflowed frees its IDs
+without records. The lane end record carries the short bit and ``k``, or 1023 when the lane built no row
+of the frame, which no short stripe can end at because the ROI holds at most 1,024 rows. Before the second
+pass the lane sends a cut entry to each of its seam recorders and frees the row buffer of row ``k``.
+
 Seams
 ~~~~~
 
@@ -244,6 +277,11 @@ is a repeat. The seam skips it and moves each remembered row on to the later of 
 gives a seam record and becomes the remembered pair. An ID can name another node two rows later, after it
 has been freed and taken again, so a repeat is judged only within one row. After the last row it sends its seam end record. A seam is active
 in a frame only if lane ``k + 1`` is active.
+
+In a short frame the seam pairs only the rows that both lanes built. It works through the rows as usual
+until the entry from one side is a cut entry. A row entry facing a cut entry is dropped, unless it comes
+from the lane's last ROI row, because lane ``k`` can hold one row more than lane ``k + 1``. Once both
+sides have reached their end, the seam sends its seam end record with the short bit set.
 
 Control and clocks
 ------------------
@@ -401,6 +439,15 @@ the wire, so read data goes straight into a flip-flop beside the macro's pins wi
 SRAM clock pins hang on an early branch about 0.8 ns ahead of the registers around them, which adds 0.8 ns
 to every read path. At 7.843 ns the read path keeps about 1.1 ns less 0.32 ns.
 
+Pixel input port
+~~~~~~~~~~~~~~~~
+
+The ISP's output gives the pixel inputs 3.1 ns of input delay and takes 3.1 ns of output delay on
+``tready``. A path from ``tuser`` through the block to ``tready`` would keep 8.163 - 3.1 - 3.1 = 1.96 ns,
+1.64 ns at 7.843 ns, before the uncertainty and the wires along the west edge. So the inputs go straight
+into the input register, and ``tready`` leaves from a flip-flop. Each side then keeps 8.163 - 3.1 - 0.24 =
+4.82 ns for its wire and flip-flop, and 4.50 ns at 7.843 ns.
+
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
@@ -536,5 +583,6 @@ The RTL is frozen at commit ``c0b96ec``. The last changes before it came from th
 engine gate takes its enable from a register (the crossings check and the worst setup path of run P3), and
 each SRAM behind the engine gate has a clock gate of its own (the rtl check of run P5). From this commit on,
 an RTL change needs a reason from a report, a review or a failing test, given in its commit and in a run
-record. The sustained rate (review row L7) and a frame shorter than the ROI (row L8) stay open at the
-freeze; the interface requires the ISP's frame to contain the ROI.
+record. The sustained rate (review row L7) stays open at the freeze. A frame shorter than the ROI (row L8)
+was closed after it by the frame cut, and ``tready`` was moved onto a flip-flop for the pixel input's port
+budget.

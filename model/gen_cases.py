@@ -225,6 +225,44 @@ def case_frames():
     yield "frames", config, frames
 
 
+def cut_frame(frame, lines, pixels=0):
+    """Keep the first lines of an ISP frame, and the first pixels of the next line without its tlast."""
+    kept = [list(line) for line in frame[:lines]]
+    if pixels:
+        kept.append(mtb_model.CutLine(frame[lines][:pixels]))
+    return kept
+
+
+def case_short():
+    rng = random.Random(707)
+    x0, y0, width, height = 2, 1, 1000, 5
+    isp_width, isp_height = 1010, 7
+    config = mtb_model.Config(x0, y0, width, height)
+
+    # Fill every frame with levels that give records in every lane and seam
+    # Uniform noise in lane 0 runs out of its IDs within four rows.
+    def frame(noisy=False):
+        roi = random_levels(rng, width, height, [10, 11, 12, 40, 200])
+        if noisy:
+            for line in roi:
+                line[:256] = [rng.randint(0, 255) for _ in range(256)]
+        return embed(roi, x0, y0, isp_width, isp_height, rng)
+
+    # Cut frames between normal ones. Lines count from the ISP frame's first line, pixels from its first
+    # column, so ROI row r is line r + 1 and ROI column c is pixel c + 2.
+    yield "short", config, [
+        cut_frame(frame(), 4, x0 + 600),   # row 3 inside lane 2, so lanes 0 and 1 hold a row more
+        frame(),
+        cut_frame(frame(), 4),             # after row 2
+        cut_frame(frame(), 5, x0 + 768),   # last row at lane 3's first column
+        cut_frame(frame(), 1, x0 + 520),   # row 0 inside lane 2, so lanes 2 and 3 hold no row
+        cut_frame(frame(), 1, x0),         # row 0 before the ROI's first column
+        cut_frame(frame(), 3, x0 + 700),   # row 2 inside lane 2, the third row that lane 2 had begun
+        cut_frame(frame(True), 4, x0 + 300),   # row 3 inside lane 1, after lane 0 ran out of IDs
+        frame(),
+    ]
+
+
 def case_workload():
     yield "workload", mtb_model.Config(0, 0, 1280, 64), workload_frames()
 
@@ -237,6 +275,7 @@ CASES = {
     "overflow": case_overflow,
     "seams": case_seams,
     "frames": case_frames,
+    "short": case_short,
     "workload": case_workload,
 }
 
@@ -283,8 +322,9 @@ def summary(name, config, frames, results, counters):
 README = """Generated test cases
 ====================
 
-Every file in this folder is written by ``model/gen_cases.py`` from the reference model in
-``model/mtb_model.py``. Do not edit them. Run ``python3 model/gen_cases.py`` to write them again, and
+Every file at the top of this folder is written by ``model/gen_cases.py`` from the reference model in
+``model/mtb_model.py``. Do not edit them. The subfolder ``reset_x`` holds hand-written patches, each of which
+breaks one reset in a copy of the RTL so that the four-state reset check is seen to fail. Run ``python3 model/gen_cases.py`` to write them again, and
 ``python3 model/gen_cases.py --check`` to confirm that they match the model. The line formats are given in
 the verification plan, section "Case files". The first line of every ``.hex`` file is a comment, which
 ``$readmemh`` skips, so the line numbers in ``NAME.meta.hex`` count records from 0.

@@ -7,6 +7,7 @@ STRIPE_WIDTH = 256
 DEFAULT_LANES = 5
 MAX_HEIGHT = 1024
 TAG_MODULO = 16
+NO_ROW = 1023
 
 TYPE_NODE = 1
 TYPE_ALIAS = 2
@@ -169,16 +170,17 @@ def seam_record(tag, seam, id_a, row_a, level_a, id_b, row_b, level_b):
     return record
 
 
-def lane_end_record(tag, lane, last_row, overflow, active_lanes):
+def lane_end_record(tag, lane, last_row, overflow, active_lanes, short=False):
     record = header(TYPE_LANE_END, tag, lane)
     record |= field(last_row, 116, 107)
     record |= field(1 if overflow else 0, 106, 106)
     record |= field(active_lanes, 105, 103)
+    record |= field(1 if short else 0, 102, 102)
     return record
 
 
-def seam_end_record(tag, seam):
-    return header(TYPE_SEAM_END, tag, seam)
+def seam_end_record(tag, seam, short=False):
+    return header(TYPE_SEAM_END, tag, seam) | field(1 if short else 0, 116, 116)
 
 
 def bits(record, high, low):
@@ -223,9 +225,10 @@ def decode(record):
             last_row=bits(record, 116, 107),
             overflow=bits(record, 106, 106),
             active_lanes=bits(record, 105, 103),
+            short=bits(record, 102, 102),
         )
     elif record_type == TYPE_SEAM_END:
-        pass
+        result.update(short=bits(record, 116, 116))
     else:
         raise ModelError(f"unknown record type {record_type}")
     return result
@@ -628,12 +631,13 @@ class Lane:
 
     # Frame
 
-    def run(self, image):
+    def run(self, image, short=False):
+        """Run one stripe. A short stripe ends early, after the rows of ``image``, which may be none."""
         height = len(image)
-        if height == 0 or height > MAX_HEIGHT:
+        if height > MAX_HEIGHT or (height == 0 and not short):
             raise ModelError("stripe height out of range")
-        width = len(image[0])
-        if width == 0 or width > STRIPE_WIDTH:
+        width = len(image[0]) if image else 0
+        if image and (width == 0 or width > STRIPE_WIDTH):
             raise ModelError("stripe width out of range")
         seam_entries = []
         row_map = None
@@ -647,8 +651,17 @@ class Lane:
                     entries[1] = (None, pixels[STRIPE_WIDTH - 1], row)
             else:
                 above = image[row - 1] if row > 0 else None
-                entries, row_map = self.process_row(row, pixels, above, row_map, row == height - 1)
+                entries, row_map = self.process_row(row, pixels, above, row_map, row == height - 1 and not short)
             seam_entries.append(tuple(entries))
+
+        # End a short stripe
+        # Its last row was retired as an inner row. A second pass as after a last row retires every node
+        # left, all of which reach that row.
+        if short and height > 0 and not self.overflow:
+            first = len(self.records)
+            self.retire(height - 1, self.previous_minimum, True)
+            if any(bits(record, 60, 51) != height - 1 for record in self.records[first:]):
+                raise ModelError("a node left after the last row of a short stripe does not reach that row")
 
         # End the frame
         if self.overflow:
@@ -657,22 +670,26 @@ class Lane:
             self.live_count = 0
         if self.live_count != 0:
             raise ModelError(f"{self.live_count} IDs stay live after the frame")
-        self.records.append(lane_end_record(self.tag, self.lane, height - 1, self.overflow, self.active_lanes))
+        last_row = height - 1 if height > 0 else NO_ROW
+        self.records.append(lane_end_record(self.tag, self.lane, last_row, self.overflow, self.active_lanes, short))
         return LaneResult(self.records, seam_entries, self.overflow, self.history)
 
 
-def run_lane(image, lane=0, tag=0, active_lanes=1, counters=None, rules=SPECIFIED):
+def run_lane(image, lane=0, tag=0, active_lanes=1, counters=None, rules=SPECIFIED, short=False):
     """Run one lane on one stripe image and return its records, seam entries and overflow flag."""
-    return Lane(lane, counters, tag, active_lanes, rules).run(image)
+    return Lane(lane, counters, tag, active_lanes, rules).run(image, short)
 
 
 # Seams
 
-def run_seam(seam, tag, left_entries, right_entries):
-    """Return the records of seam ``seam`` from lane entries at column 255 (left) and column 0 (right)."""
+def run_seam(seam, tag, left_entries, right_entries, short=False):
+    """Return the records of seam ``seam`` from lane entries at column 255 (left) and column 0 (right).
+
+    After a short frame the seam pairs only the rows that both lanes built.
+    """
     records = []
     last = None
-    for row in range(len(left_entries)):
+    for row in range(min(len(left_entries), len(right_entries))):
         pairs = [(left_entries[row], right_entries[row])]
         if row > 0:
             pairs.append((left_entries[row], right_entries[row - 1]))
@@ -688,7 +705,7 @@ def run_seam(seam, tag, left_entries, right_entries):
                 continue
             last = (entry_a[0], entry_b[0], entry_a[2], entry_b[2])
             records.append(seam_record(tag, seam, entry_a[0], entry_a[2], entry_a[1], entry_b[0], entry_b[2], entry_b[1]))
-    records.append(seam_end_record(tag, seam))
+    records.append(seam_end_record(tag, seam, short))
     return records
 
 
@@ -737,6 +754,10 @@ class Config:
 
 # Pixel stream
 
+class CutLine(list):
+    """The last line of a frame that the next start of frame cuts. Its last beat has no tlast."""
+
+
 def beats_from_frames(frames):
     """Return the input beats of ISP frames as (tuser, tlast, tdata) tuples."""
     beats = []
@@ -747,20 +768,20 @@ def beats_from_frames(frames):
                 raise ModelError("ISP lines must hold an even number of pixels")
             for column in range(0, len(line), 2):
                 data = line[column] | (line[column + 1] << 8)
-                last = column + 2 == len(line)
+                last = column + 2 == len(line) and not isinstance(line, CutLine)
                 beats.append((first, last, data))
                 first = False
     return beats
 
 
 def frames_from_beats(beats):
-    """Rebuild ISP frames from the input beats."""
+    """Rebuild ISP frames from the input beats. A line without tlast becomes a CutLine."""
     frames = []
     line = []
     for tuser, tlast, data in beats:
         if tuser:
             if line:
-                frames[-1].append(line)
+                frames[-1].append(CutLine(line))
                 line = []
             frames.append([])
         if not frames:
@@ -771,18 +792,27 @@ def frames_from_beats(beats):
             frames[-1].append(line)
             line = []
     if line and frames:
-        frames[-1].append(line)
+        frames[-1].append(CutLine(line))
     return frames
 
 
 def crop(frame, config):
-    """Return the ROI of one ISP frame as taken by the distributor."""
+    """Return the ROI rows of one ISP frame as taken by the distributor.
+
+    A frame that ends early gives fewer rows than the ROI's height, and its last row can be cut short.
+    """
     roi = []
-    for row in range(config.y0, config.y0 + config.height):
-        if row >= len(frame) or config.x0 + config.width > len(frame[row]):
-            raise ModelError("the ISP frame does not contain the ROI")
-        roi.append(frame[row][config.x0:config.x0 + config.width])
+    for row in range(config.y0, min(len(frame), config.y0 + config.height)):
+        line = frame[row]
+        if config.x0 + config.width > len(line) and not (isinstance(line, CutLine) and row == len(frame) - 1):
+            raise ModelError("an ISP line ends inside the ROI")
+        roi.append(line[config.x0:config.x0 + config.width])
     return roi
+
+
+def is_short(roi, config):
+    """Tell whether a cropped frame ended before the ROI's last row was complete."""
+    return len(roi) < config.height or len(roi[-1]) < config.width
 
 
 # Block
@@ -796,17 +826,22 @@ def run_roi(roi, config, tag, results, counters=None, rules=SPECIFIED):
     active = config.active_lanes()
     entries = []
     overflow = []
+    short = []
     for lane in range(active):
-        stripe = [line[lane * STRIPE_WIDTH:lane * STRIPE_WIDTH + config.lane_width(lane)] for line in roi]
+        # Take the rows whose columns of this lane came in full
+        first = lane * STRIPE_WIDTH
+        end = first + config.lane_width(lane)
+        stripe = [line[first:end] for line in roi if len(line) >= end]
+        short.append(len(stripe) < config.height)
         lane_counters = counters[lane] if counters is not None else None
-        result = run_lane(stripe, lane, tag, active, lane_counters, rules)
+        result = run_lane(stripe, lane, tag, active, lane_counters, rules, short[lane])
         results[("lane", lane)].extend(result.records)
         entries.append(result.seam_entries)
         overflow.append(result.overflow)
     for seam in range(active - 1):
         left = [pair[1] for pair in entries[seam]]
         right = [pair[0] for pair in entries[seam + 1]]
-        results[("seam", seam)].extend(run_seam(seam, tag, left, right))
+        results[("seam", seam)].extend(run_seam(seam, tag, left, right, short[seam] or short[seam + 1]))
     return overflow
 
 
@@ -814,10 +849,14 @@ def run_stream(beats, config, counters=None, rules=SPECIFIED):
     """Run the block on a beat stream and return each source's records over all frames."""
     results = {source: [] for source in sources(config.num_lanes)}
     tag = 0
-    for frame in frames_from_beats(beats):
+    frames = frames_from_beats(beats)
+    for index, frame in enumerate(frames):
         if not config.enable:
             continue
-        run_roi(crop(frame, config), config, tag, results, counters, rules)
+        roi = crop(frame, config)
+        if index == len(frames) - 1 and is_short(roi, config):
+            raise ModelError("the last frame ends before the ROI's last row, and no start of frame ends it")
+        run_roi(roi, config, tag, results, counters, rules)
         tag = (tag + 1) % TAG_MODULO
     return results
 

@@ -55,6 +55,7 @@ module mtb #(
   // Pixel bus, one register stage a lane along the spine
   logic                 bus_write [NUM_LANES];
   logic                 bus_done [NUM_LANES];
+  logic                 bus_cut [NUM_LANES];
   logic [2:0]           bus_lane [NUM_LANES];
   logic [6:0]           bus_word [NUM_LANES];
   logic [15:0]          bus_data [NUM_LANES];
@@ -64,16 +65,17 @@ module mtb #(
   logic [3:0]           bus_frame [NUM_LANES];
   logic [2:0]           bus_lanes [NUM_LANES];
   logic [NUM_LANES-1:0] row_release_west;
+  logic [NUM_LANES-1:0] cut_release_west;
 
   // Lane records and seam entries
   logic                 lane_rec_valid [NUM_LANES];
   logic [127:0]         lane_rec_data [NUM_LANES];
   logic                 lane_rec_ready [NUM_LANES];
   logic                 seam_left_valid [NUM_LANES];
-  logic [32:0]          seam_left_data [NUM_LANES];
+  logic [33:0]          seam_left_data [NUM_LANES];
   logic                 seam_left_ready [NUM_LANES];
   logic                 seam_right_valid [NUM_LANES];
-  logic [32:0]          seam_right_data [NUM_LANES];
+  logic [33:0]          seam_right_data [NUM_LANES];
   logic                 seam_right_ready [NUM_LANES];
 
   // Record chain, two slots a stage
@@ -169,8 +171,10 @@ module mtb #(
     .pending_width     (pending_width),
     .pending_height    (pending_height),
     .row_release       (row_release_west),
+    .cut_release       (cut_release_west),
     .pix_write         (bus_write[0]),
     .pix_done          (bus_done[0]),
+    .pix_cut           (bus_cut[0]),
     .pix_lane          (bus_lane[0]),
     .pix_word          (bus_word[0]),
     .pix_data          (bus_data[0]),
@@ -184,6 +188,7 @@ module mtb #(
   // Lanes from west to east
   for (genvar k = 0; k < NUM_LANES; k++) begin : gen_lane
     logic [k:0] release_delay;
+    logic [k:0] cut_release_delay;
 
     // Pass the pixel bus on to the next lane
     if (k > 0) begin : gen_bus_stage
@@ -191,9 +196,11 @@ module mtb #(
         if (!core_rst_n) begin
           bus_write[k] <= 1'b0;
           bus_done[k] <= 1'b0;
+          bus_cut[k] <= 1'b0;
         end else begin
           bus_write[k] <= bus_write[k - 1];
           bus_done[k] <= bus_done[k - 1];
+          bus_cut[k] <= bus_cut[k - 1];
         end
       end
 
@@ -219,12 +226,14 @@ module mtb #(
       .pix_word         (bus_word[k]),
       .pix_data         (bus_data[k]),
       .row_done         (bus_done[k] && bus_lane[k] == 3'(k)),
+      .row_cut          (bus_cut[k] && bus_lane[k] <= 3'(k) && 3'(k) < bus_lanes[k]),
       .row_first        (bus_first[k]),
       .row_last         (bus_last[k]),
       .row_width        ({bus_beats[k], 1'b0}),
       .row_frame        (bus_frame[k]),
       .row_lanes        (bus_lanes[k]),
       .row_release      (release_delay[k]),
+      .cut_release      (cut_release_delay[k]),
       .rec_valid        (lane_rec_valid[k]),
       .rec_data         (lane_rec_data[k]),
       .rec_ready        (lane_rec_ready[k]),
@@ -241,13 +250,16 @@ module mtb #(
       always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           release_delay[k - 1:0] <= '0;
+          cut_release_delay[k - 1:0] <= '0;
         end else begin
           release_delay[k - 1:0] <= release_delay[k:1];
+          cut_release_delay[k - 1:0] <= cut_release_delay[k:1];
         end
       end
     end
 
     assign row_release_west[k] = release_delay[0];
+    assign cut_release_west[k] = cut_release_delay[0];
 
     // Pass the formatter's frame tag westward
     if (k == NUM_LANES - 1) begin : gen_frame_end

@@ -16,8 +16,10 @@ module mtb_distributor #(
   input  logic [10:1]          pending_width,
   input  logic [10:0]          pending_height,
   input  logic [NUM_LANES-1:0] row_release,
+  input  logic [NUM_LANES-1:0] cut_release,
   output logic                 pix_write,
   output logic                 pix_done,
+  output logic                 pix_cut,
   output logic [2:0]           pix_lane,
   output logic [6:0]           pix_word,
   output logic [15:0]          pix_data,
@@ -30,7 +32,19 @@ module mtb_distributor #(
 
   localparam int CREDITS = 4;
 
-  logic                 input_open;
+  // Input register, with a second entry that takes the beat accepted while the first waits
+  logic                 hold_valid;
+  logic                 hold_tuser;
+  logic                 hold_tlast;
+  logic [15:0]          hold_data;
+  logic                 skid_valid;
+  logic                 skid_tuser;
+  logic                 skid_tlast;
+  logic [15:0]          skid_data;
+  logic                 port_accept;
+  logic                 hold_load;
+  logic                 skid_valid_next;
+
   logic                 frame_on;
   logic [3:0]           frame_tag;
   logic [3:0]           next_tag;
@@ -68,7 +82,17 @@ module mtb_distributor #(
   logic                 continue_start;
   logic                 block_start;
   logic                 block_continue;
+  logic                 beat_ready;
   logic                 accept;
+
+  // Frame cut by an early start of frame
+  logic                 frame_complete;
+  logic                 cut_wanted;
+  logic                 cut;
+  logic [2:0]           cut_lane;
+  logic [NUM_LANES-1:0] cut_targets;
+  logic [NUM_LANES-1:0] cut_free;
+  logic [NUM_LANES-1:0] credit_refund;
 
   logic                 beat_inside;
   logic                 beat_end;
@@ -99,6 +123,40 @@ module mtb_distributor #(
   logic [2:0]           next_column_flags;
   logic [3:0]           next_row_flags;
 
+  // Take beats into the input register
+  // tready is a flip-flop of its own, so that no input reaches it in the same clock. It stays 1 while the
+  // second entry is empty, and a beat that arrives behind a waiting one goes there.
+  assign port_accept = s_axis_pix_tvalid && s_axis_pix_tready;
+  assign hold_load = !hold_valid || accept;
+  assign skid_valid_next = hold_load ? 1'b0 : (skid_valid || port_accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      s_axis_pix_tready <= 1'b0;
+    end else begin
+      if (hold_load) begin
+        hold_valid <= skid_valid || port_accept;
+      end
+      skid_valid <= skid_valid_next;
+      s_axis_pix_tready <= !skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_tuser <= skid_valid ? skid_tuser : s_axis_pix_tuser;
+      hold_tlast <= skid_valid ? skid_tlast : s_axis_pix_tlast;
+      hold_data <= skid_valid ? skid_data : s_axis_pix_tdata;
+    end
+    if (!skid_valid) begin
+      skid_tuser <= s_axis_pix_tuser;
+      skid_tlast <= s_axis_pix_tlast;
+      skid_data <= s_axis_pix_tdata;
+    end
+  end
+
   // Split the width into lanes
   // A lane takes 128 beats, and low bits of 0 mean that the last lane is full.
   assign pending_lanes = pending_width[10:8] + 3'(pending_width[7:1] != 7'd0);
@@ -124,16 +182,45 @@ module mtb_distributor #(
     end
   end
 
+  // Cut the frame at a start of frame that comes before the ROI's last row is complete
+  // The waiting first beat stays for a clock in which the cut goes to the lanes that miss rows. Lanes
+  // left of the column in the last row already have all their rows. A lane holds one cut at a time, so
+  // the cut waits until each of its lanes has taken the one before.
+  assign frame_complete = row_past || (row_inside && row_is_last && column_past);
+  assign cut_wanted = hold_valid && hold_tuser && frame_on && !frame_complete;
+  assign cut_lane = (row_inside && row_is_last && column_inside) ? column[9:7] : 3'd0;
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      cut_targets[lane] = 3'(lane) >= cut_lane && 3'(lane) < active_lanes;
+    end
+  end
+
+  assign cut = cut_wanted && (cut_targets & ~cut_free) == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_free <= '1;
+    end else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (cut && cut_targets[lane]) begin
+          cut_free[lane] <= 1'b0;
+        end else if (cut_release[lane]) begin
+          cut_free[lane] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Stall only a beat that starts a row in a full lane
-  // Both cases come from registers alone. Only one multiplexer lies between tuser and tready.
   assign block_start = start_inside && credit_empty[0];
   assign block_continue = continue_inside && continue_start && credit_empty[column[9:7]];
-  assign s_axis_pix_tready = input_open && (s_axis_pix_tuser ? !block_start : !block_continue);
-  assign accept = s_axis_pix_tvalid && s_axis_pix_tready;
+  assign beat_ready = !cut_wanted && (hold_tuser ? !block_start : !block_continue);
+  assign accept = hold_valid && beat_ready;
 
   // Select the description of this beat
   always_comb begin
-    if (s_axis_pix_tuser) begin
+    if (hold_tuser && !cut) begin
       beat_inside = start_inside;
       beat_end = start_end;
       beat_lane = '0;
@@ -146,7 +233,7 @@ module mtb_distributor #(
     end else begin
       beat_inside = continue_inside;
       beat_end = column_end;
-      beat_lane = column[9:7];
+      beat_lane = cut ? cut_lane : column[9:7];
       beat_word = column[6:0];
       beat_first = row_is_first;
       beat_last = row_is_last;
@@ -181,7 +268,7 @@ module mtb_distributor #(
   endfunction
 
   // Work out the next position for each kind of beat
-  // Every candidate comes from registers, and tuser and tlast only select one late in the period.
+  // Every candidate comes from registers, and tuser and tlast only select one.
   always_comb begin
     column_step = column_past ? column : column + 13'sd1;
     column_line = -$signed({2'b00, active_x0});
@@ -201,7 +288,7 @@ module mtb_distributor #(
 
   // Select the next position
   always_comb begin
-    case ({s_axis_pix_tuser, s_axis_pix_tlast})
+    case ({hold_tuser, hold_tlast})
       2'b00: begin
         next_column = column_step;
         next_column_flags = column_step_flags;
@@ -233,7 +320,6 @@ module mtb_distributor #(
   // Each count holds once it passes the ROI. A long line or frame then cannot wrap back into it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_open <= 1'b0;
       column <= '0;
       row <= '0;
       column_inside <= 1'b0;
@@ -244,7 +330,6 @@ module mtb_distributor #(
       row_is_first <= 1'b0;
       row_is_last <= 1'b0;
     end else begin
-      input_open <= 1'b1;
       if (accept) begin
         column <= next_column;
         row <= next_row;
@@ -256,13 +341,14 @@ module mtb_distributor #(
 
   // Load the configuration at the start of a frame
   // The load follows a waiting first beat without its handshake. The previous frame has no beat left
-  // to take by then, and the last load is the one of the accepting clock.
+  // to take by then, and the last load is the one of the accepting clock. A frame being cut keeps its
+  // own until the cut has gone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_x0 <= '0;
       active_width <= 10'(NUM_LANES * 128);
       active_height <= 11'd1024;
-    end else if (s_axis_pix_tvalid && s_axis_pix_tuser) begin
+    end else if (hold_valid && hold_tuser && !cut_wanted) begin
       active_x0 <= pending_x0;
       active_width <= pending_width;
       active_height <= pending_height;
@@ -275,7 +361,9 @@ module mtb_distributor #(
       frame_on <= 1'b0;
       frame_tag <= '0;
       next_tag <= '0;
-    end else if (accept && s_axis_pix_tuser) begin
+    end else if (cut) begin
+      frame_on <= 1'b0;
+    end else if (accept && hold_tuser) begin
       frame_on <= start_allowed;
       if (start_allowed) begin
         frame_tag <= next_tag;
@@ -285,12 +373,14 @@ module mtb_distributor #(
   end
 
   // Keep four credits a lane
+  // A cut gives back the credit of the row that a lane had begun, whose slot the next row then takes.
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       take_start[lane] = lane == 0 && start_inside;
       take_continue[lane] = continue_inside && continue_start && column[9:7] == 3'(lane);
-      credit_take[lane] = accept && (s_axis_pix_tuser ? take_start[lane] : take_continue[lane]);
-      credit_kept[lane] = credit[lane] + 3'(row_release[lane]);
+      credit_take[lane] = accept && (hold_tuser ? take_start[lane] : take_continue[lane]);
+      credit_refund[lane] = cut && continue_inside && !continue_start && column[9:7] == 3'(lane);
+      credit_kept[lane] = credit[lane] + 3'(row_release[lane]) + 3'(credit_refund[lane]);
       credit_taken[lane] = credit_kept[lane] - 3'd1;
     end
   end
@@ -312,9 +402,11 @@ module mtb_distributor #(
     if (!rst_n) begin
       pix_write <= 1'b0;
       pix_done <= 1'b0;
+      pix_cut <= 1'b0;
     end else begin
       pix_write <= accept && beat_inside;
       pix_done <= accept && beat_inside && beat_end;
+      pix_cut <= cut;
     end
   end
 
@@ -323,7 +415,7 @@ module mtb_distributor #(
   always_ff @(posedge clk) begin
     pix_lane <= beat_lane;
     pix_word <= beat_word;
-    pix_data <= s_axis_pix_tdata;
+    pix_data <= hold_data;
     row_first <= beat_first;
     row_last <= beat_last;
     row_beats <= beat_width;

@@ -12,12 +12,14 @@ module mtb_lane #(
   input  logic [6:0]   pix_word,
   input  logic [15:0]  pix_data,
   input  logic         row_done,
+  input  logic         row_cut,
   input  logic         row_first,
   input  logic         row_last,
   input  logic [8:0]   row_width,
   input  logic [3:0]   row_frame,
   input  logic [2:0]   row_lanes,
   output logic         row_release,
+  output logic         cut_release,
 
   // Records
   output logic         rec_valid,
@@ -26,10 +28,10 @@ module mtb_lane #(
 
   // Seam entries
   output logic         seam_left_valid,
-  output logic [32:0]  seam_left_data,
+  output logic [33:0]  seam_left_data,
   input  logic         seam_left_ready,
   output logic         seam_right_valid,
-  output logic [32:0]  seam_right_data,
+  output logic [33:0]  seam_right_data,
   input  logic         seam_right_ready
 );
 
@@ -52,6 +54,10 @@ module mtb_lane #(
   logic         take_row;
   logic         take_above;
   logic         release_row;
+  logic         cut_available;
+  logic [3:0]   cut_frame;
+  logic [2:0]   cut_lanes;
+  logic         take_cut;
   logic         atom_valid;
   logic [7:0]   atom_current;
   logic [7:0]   atom_above;
@@ -97,6 +103,7 @@ module mtb_lane #(
   logic [3:0]   row_tag;
   logic [2:0]   row_lane_count;
   logic         overflow;
+  logic         short_frame;
   logic         retire_idle;
   logic         retire_active;
   logic         retire_read;
@@ -107,16 +114,16 @@ module mtb_lane #(
 
   logic         seam_left_push;
   logic         seam_right_push;
-  logic [32:0]  seam_entry;
+  logic [33:0]  seam_entry;
   logic         seam_left_room;
   logic         seam_right_room;
   logic         tree_busy;
 
-  logic [32:0]  left_fifo [SEAM_DEPTH];
+  logic [33:0]  left_fifo [SEAM_DEPTH];
   logic [1:0]   left_head;
   logic [1:0]   left_tail;
   logic [2:0]   left_count;
-  logic [32:0]  right_fifo [SEAM_DEPTH];
+  logic [33:0]  right_fifo [SEAM_DEPTH];
   logic [1:0]   right_head;
   logic [1:0]   right_tail;
   logic [2:0]   right_count;
@@ -134,8 +141,8 @@ module mtb_lane #(
 
   // Run the engine clock while there is work or output. It also runs during reset and one cycle after, so
   // that every engine register sees the reset even where a simulator gives it no edge.
-  assign gate_enable = !reset_done || row_available || tree_busy || !retire_idle || rec_valid || left_count != 3'd0
-    || right_count != 3'd0;
+  assign gate_enable = !reset_done || row_available || cut_available || tree_busy || !retire_idle || rec_valid
+    || left_count != 3'd0 || right_count != 3'd0;
 
   mtb_clock_gate u_clock_gate (
     .clk         (clk),
@@ -184,6 +191,7 @@ module mtb_lane #(
     .pix_word      (pix_word),
     .pix_data      (pix_data),
     .row_done      (row_done),
+    .row_cut       (row_cut),
     .row_first     (row_first),
     .row_last      (row_last),
     .row_width     (row_width),
@@ -199,6 +207,11 @@ module mtb_lane #(
     .take_row      (take_row),
     .take_above    (take_above),
     .release_row   (release_row),
+    .cut_available (cut_available),
+    .cut_frame     (cut_frame),
+    .cut_lanes     (cut_lanes),
+    .take_cut      (take_cut),
+    .cut_release   (cut_release),
     .atom_valid    (atom_valid),
     .atom_current  (atom_current),
     .atom_above    (atom_above),
@@ -220,6 +233,10 @@ module mtb_lane #(
     .take_row         (take_row),
     .take_above       (take_above),
     .release_row      (release_row),
+    .cut_available    (cut_available),
+    .cut_frame        (cut_frame),
+    .cut_lanes        (cut_lanes),
+    .take_cut         (take_cut),
     .atom_valid       (atom_valid),
     .atom_current     (atom_current),
     .atom_above       (atom_above),
@@ -260,6 +277,7 @@ module mtb_lane #(
     .row_frame        (row_tag),
     .row_lanes        (row_lane_count),
     .overflow         (overflow),
+    .short_frame      (short_frame),
     .retire_idle      (retire_idle),
     .seam_left_push   (seam_left_push),
     .seam_right_push  (seam_right_push),
@@ -321,6 +339,7 @@ module mtb_lane #(
     .row_frame      (row_tag),
     .row_lanes      (row_lane_count),
     .overflow       (overflow),
+    .short_frame    (short_frame),
     .retire_idle    (retire_idle),
     .live_flags     (live_flags),
     .stamp_flags    (stamp_flags),

@@ -16,6 +16,7 @@ module mtb_retire #(
   input  logic [3:0]   row_frame,
   input  logic [2:0]   row_lanes,
   input  logic         overflow,
+  input  logic         short_frame,
   output logic         retire_idle,
 
   // Node flags
@@ -77,6 +78,7 @@ module mtb_retire #(
   logic [3:0]  end_frame;
   logic [9:0]  end_row;
   logic        end_overflow;
+  logic        end_short;
   logic [2:0]  end_lanes;
   logic [9:0]  row_above;
   logic [2:0]  group;
@@ -328,6 +330,7 @@ module mtb_retire #(
         queue_in[87:78] = end_row;
         queue_in[77] = end_overflow;
         queue_in[76:74] = end_lanes;
+        queue_in[73] = end_short;
       end
       default: begin
         queue_push = 1'b0;
@@ -504,6 +507,7 @@ module mtb_retire #(
       end_row <= row_number;
       end_overflow <= overflow;
       end_lanes <= row_lanes;
+      end_short <= short_frame;
     end
   end
 

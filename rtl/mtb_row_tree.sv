@@ -18,6 +18,12 @@ module mtb_row_tree #(
   output logic         take_above,
   output logic         release_row,
 
+  // Frame cut
+  input  logic         cut_available,
+  input  logic [3:0]   cut_frame,
+  input  logic [2:0]   cut_lanes,
+  output logic         take_cut,
+
   // Column stream
   input  logic         atom_valid,
   input  logic [7:0]   atom_current,
@@ -65,12 +71,13 @@ module mtb_row_tree #(
   output logic [3:0]   row_frame,
   output logic [2:0]   row_lanes,
   output logic         overflow,
+  output logic         short_frame,
   input  logic         retire_idle,
 
   // Seam entries
   output logic         seam_left_push,
   output logic         seam_right_push,
-  output logic [32:0]  seam_entry,
+  output logic [33:0]  seam_entry,
   input  logic         seam_left_room,
   input  logic         seam_right_room,
 
@@ -101,7 +108,8 @@ module mtb_row_tree #(
     R_RETIRE,
     R_RETIRE_WAIT,
     R_FRAME_END,
-    R_SKIP
+    R_SKIP,
+    R_CUT
   } state_t;
 
   typedef enum logic [2:0] {
@@ -135,6 +143,7 @@ module mtb_row_tree #(
   logic [7:0]  column;
   logic        column_first;
   logic        column_end;
+  logic        frame_rows;
 
   // Column window: left (c - 1), middle (c) and right (c + 1)
   logic [7:0]  left_current;
@@ -232,6 +241,10 @@ module mtb_row_tree #(
   logic        seam_left_here;
   logic        seam_right_here;
   logic        seam_room;
+  logic        cut_left;
+  logic        cut_right;
+  logic        cut_room;
+  logic        cut_push;
   logic        store_now;
   logic        free_valid;
   logic        stack_push;
@@ -380,7 +393,13 @@ module mtb_row_tree #(
   assign seam_left_here = LANE > 0 && column_first;
   assign seam_right_here = 32'(LANE) < 32'(row_lanes) - 32'd1 && column_end;
   assign seam_room = (!seam_left_here || seam_left_room) && (!seam_right_here || seam_right_room);
-  assign seam_entry = {row_frame, row_last, !overflow, row, value, overflow ? 9'd0 : top_id};
+  assign seam_entry = {state == R_CUT, row_frame, row_last, !overflow, row, value, overflow ? 9'd0 : top_id};
+
+  // Seam end entries of a cut stripe
+  assign cut_left = LANE > 0;
+  assign cut_right = 32'(LANE) < 32'(row_lanes) - 32'd1;
+  assign cut_room = (!cut_left || seam_left_room) && (!cut_right || seam_right_room);
+  assign cut_push = state == R_CUT && cut_room;
 
   // The engine is free once it has taken the last command and finished it. A new command may wait in
   // the command registers while the engine works, so the row runs up to one command ahead.
@@ -410,8 +429,8 @@ module mtb_row_tree #(
   end
 
   assign advance = store_now;
-  assign seam_left_push = store_now && seam_left_here;
-  assign seam_right_push = store_now && seam_right_here;
+  assign seam_left_push = (store_now && seam_left_here) || (cut_push && cut_left);
+  assign seam_right_push = (store_now && seam_right_here) || (cut_push && cut_right);
   assign map_write = store_now && state != R_SKIP;
   assign map_write_column = column;
   assign map_write_id = top_id;
@@ -556,6 +575,8 @@ module mtb_row_tree #(
       row_frame <= '0;
       row_lanes <= '0;
       overflow <= 1'b0;
+      short_frame <= 1'b0;
+      frame_rows <= 1'b0;
       top_valid <= 1'b0;
       top_level <= '0;
       top_id <= '0;
@@ -576,7 +597,13 @@ module mtb_row_tree #(
     end else begin
       case (state)
         R_IDLE: begin
-          if (row_available) begin
+          if (cut_available) begin
+            row_frame <= cut_frame;
+            row_lanes <= cut_lanes;
+            short_frame <= 1'b1;
+            state <= R_CUT;
+          end else if (row_available) begin
+            frame_rows <= 1'b1;
             has_above <= !meta_first;
             width <= meta_width;
             last_column <= 8'(meta_width - 9'd1);
@@ -590,6 +617,7 @@ module mtb_row_tree #(
             if (meta_first) begin
               row <= '0;
               overflow <= 1'b0;
+              short_frame <= 1'b0;
               state <= R_COLUMN;
             end else begin
               row <= row + 10'd1;
@@ -779,7 +807,26 @@ module mtb_row_tree #(
 
         R_FRAME_END: begin
           if (retire_idle) begin
+            frame_rows <= 1'b0;
             state <= R_IDLE;
+          end
+        end
+
+        // End a cut stripe after the last row that it built
+        // The row was retired as an inner row, so a second pass as after a last row retires the rest with
+        // that row as their bottom. A lane that built no row reports row 1023.
+        R_CUT: begin
+          if (cut_room) begin
+            if (!frame_rows) begin
+              row <= 10'h3ff;
+              overflow <= 1'b0;
+              state <= R_FRAME_END;
+            end else if (overflow) begin
+              state <= R_FRAME_END;
+            end else begin
+              row_last <= 1'b1;
+              state <= R_RETIRE;
+            end
           end
         end
 
@@ -815,11 +862,13 @@ module mtb_row_tree #(
   end
 
   // Row handshakes
-  assign take_row = state == R_IDLE && row_available;
+  assign take_row = state == R_IDLE && row_available && !cut_available;
+  assign take_cut = state == R_IDLE && cut_available;
   assign take_above = !meta_first;
   assign map_start = take_row && !meta_first;
   assign map_width = meta_width;
-  assign release_row = (state == R_RELEASE_ABOVE && has_above) || (state == R_RELEASE_CURRENT && row_last);
+  assign release_row = (state == R_RELEASE_ABOVE && has_above) || (state == R_RELEASE_CURRENT && row_last)
+    || (cut_push && frame_rows);
   assign stamp_clear = take_row;
   assign retire_start = state == R_RETIRE && engine_free && retire_idle;
   assign lane_end_start = state == R_FRAME_END && retire_idle;

@@ -6,10 +6,10 @@ module mtb_seam #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         left_valid,
-  input  logic [32:0]  left_data,
+  input  logic [33:0]  left_data,
   output logic         left_ready,
   input  logic         right_valid,
-  input  logic [32:0]  right_data,
+  input  logic [33:0]  right_data,
   output logic         right_ready,
   output logic         rec_valid,
   output logic [127:0] rec_data,
@@ -43,6 +43,13 @@ module mtb_seam #(
   logic        right_near;
 
   logic        both_valid;
+  logic        left_cut;
+  logic        right_cut;
+  logic        any_cut;
+  logic        drop_left;
+  logic        drop_right;
+  logic        cut_end;
+  logic        pair_step;
   logic        row_zero;
   logic        row_final;
   logic        step;
@@ -55,11 +62,13 @@ module mtb_seam #(
   logic        pair_send;
   logic        emit;
   logic        out_end;
+  logic        out_short;
   logic [3:0]  out_frame;
   logic [26:0] out_a;
   logic [26:0] out_b;
 
-  // Entry fields: [27] node valid, [26:17] row, [16:9] level, [8:0] node ID
+  // Entry fields: [33] cut, [32:29] frame, [28] last row, [27] node valid, [26:17] row, [16:9] level,
+  // [8:0] node ID
   assign both_valid = left_valid && right_valid;
   assign row_zero = left_data[26:17] == 10'd0;
   assign row_final = left_data[28];
@@ -93,9 +102,20 @@ module mtb_seam #(
                     && right_near;
   assign pair_send = pair == PAIR_END || (pair_known && !pair_repeat);
 
+  // End the frame at a cut stripe
+  // A lane left of the cut can hold one row more than its neighbor. That row is dropped, unless it is the
+  // lane's last row, which ends the frame at once.
+  assign left_cut = left_data[33];
+  assign right_cut = right_data[33];
+  assign any_cut = left_cut || right_cut;
+  assign drop_left = !left_cut && right_cut && !left_data[28];
+  assign drop_right = left_cut && !right_cut && !right_data[28];
+  assign cut_end = any_cut && !drop_left && !drop_right;
+
   // Move one pair a clock while the output can take a record
   assign step = both_valid && (!rec_valid || rec_ready);
-  assign emit = step && pair_send;
+  assign pair_step = step && !any_cut;
+  assign emit = (pair_step && pair_send) || (step && cut_end);
 
   // Choose the next pair of the row
   always_comb begin
@@ -127,8 +147,8 @@ module mtb_seam #(
     endcase
   end
 
-  assign left_ready = step && pair_done;
-  assign right_ready = step && pair_done;
+  assign left_ready = any_cut ? step && !drop_right : pair_step && pair_done;
+  assign right_ready = any_cut ? step && !drop_left : pair_step && pair_done;
 
   // Step through the pairs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,7 +156,7 @@ module mtb_seam #(
       pair <= PAIR_SAME_ROW;
       left_above <= '0;
       right_above <= '0;
-    end else if (step) begin
+    end else if (pair_step) begin
       pair <= pair_next;
       if (pair_done) begin
         left_above <= left_data[27:0];
@@ -157,7 +177,7 @@ module mtb_seam #(
       last_right_row <= '0;
       last_right_next <= '0;
       last_right_prev <= '0;
-    end else if (emit && pair != PAIR_END) begin
+    end else if (pair_step && pair_send && pair != PAIR_END) begin
       last_known <= 1'b1;
       last_left_id <= entry_a[8:0];
       last_right_id <= entry_b[8:0];
@@ -167,9 +187,9 @@ module mtb_seam #(
       last_right_row <= entry_b[26:17];
       last_right_next <= entry_b[26:17] + 10'd1;
       last_right_prev <= entry_b[26:17] - 10'd1;
-    end else if (step && pair == PAIR_SAME_ROW && row_zero) begin
+    end else if (pair_step && pair == PAIR_SAME_ROW && row_zero) begin
       last_known <= 1'b0;
-    end else if (step && pair_known && pair_repeat) begin
+    end else if (pair_step && pair_known && pair_repeat) begin
       if (left_later) begin
         last_left_prev <= last_left_row;
         last_left_row <= last_left_next;
@@ -197,7 +217,8 @@ module mtb_seam #(
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      out_end <= pair == PAIR_END;
+      out_end <= pair == PAIR_END || any_cut;
+      out_short <= any_cut;
       out_frame <= left_data[32:29];
       out_a <= entry_a[26:0];
       out_b <= entry_b[26:0];
@@ -211,6 +232,7 @@ module mtb_seam #(
     rec_data[119:117] = 3'(SEAM);
     if (out_end) begin
       rec_data[127:124] = TYPE_SEAM_END;
+      rec_data[116] = out_short;
     end else begin
       rec_data[127:124] = TYPE_SEAM;
       rec_data[116:108] = out_a[8:0];

@@ -11,6 +11,7 @@ module mtb_stripe_buffer (
   input  logic [6:0]  pix_word,
   input  logic [15:0] pix_data,
   input  logic        row_done,
+  input  logic        row_cut,
   input  logic        row_first,
   input  logic        row_last,
   input  logic [8:0]  row_width,
@@ -28,6 +29,13 @@ module mtb_stripe_buffer (
   input  logic        take_row,
   input  logic        take_above,
   input  logic        release_row,
+
+  // Frame cut, after the rows that came before it
+  output logic        cut_available,
+  output logic [3:0]  cut_frame,
+  output logic [2:0]  cut_lanes,
+  input  logic        take_cut,
+  output logic        cut_release,
 
   // Column stream of the current row and the row above
   output logic        atom_valid,
@@ -51,11 +59,15 @@ module mtb_stripe_buffer (
   logic [8:0]  slot_width [4];
   logic [3:0]  slot_frame [4];
   logic [2:0]  slot_lanes [4];
+  logic        cut_pending;
+  logic [2:0]  cut_ahead;
+  logic        cut_seen;
 
   // Engine side registers
   logic [1:0]  read_row;
   logic        take_toggle;
   logic        release_toggle;
+  logic        cut_toggle;
   logic        feed_active;
   logic        feed_above;
   logic        feed_phase;
@@ -86,6 +98,7 @@ module mtb_stripe_buffer (
 
   logic        take_event;
   logic        release_event;
+  logic        cut_event;
   logic        issue_read;
   logic        issue_pair;
   logic        pair_complete;
@@ -157,12 +170,52 @@ module mtb_stripe_buffer (
   assign meta_frame = slot_frame[read_row];
   assign meta_lanes = slot_lanes[read_row];
 
+  // Hold a cut until the engine has taken every row ahead of it
+  // The rows of the next frame can arrive meanwhile, so the cut counts the rows that precede it.
+  assign cut_event = cut_toggle != cut_seen;
+  assign cut_available = cut_pending && cut_ahead == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_pending <= 1'b0;
+      cut_ahead <= '0;
+      cut_seen <= 1'b0;
+      cut_release <= 1'b0;
+    end else begin
+      cut_seen <= cut_toggle;
+      cut_release <= cut_event;
+      if (row_cut) begin
+        cut_pending <= 1'b1;
+        cut_ahead <= complete_count - 3'(take_event);
+      end else begin
+        if (cut_event) begin
+          cut_pending <= 1'b0;
+        end
+        if (take_event && cut_ahead != 3'd0) begin
+          cut_ahead <= cut_ahead - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_cut) begin
+      cut_frame <= row_frame;
+      cut_lanes <= row_lanes;
+    end
+  end
+
+  // A cut never meets a row end, and the engine takes no row while a cut waits in front of it
+  assert property (@(posedge clk) disable iff (!rst_n) !(row_cut && (row_done || cut_pending)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(take_event && cut_pending && cut_ahead == 3'd0));
+
   // Engine handshakes, as toggles that survive a stopped clock
   always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       read_row <= '0;
       take_toggle <= 1'b0;
       release_toggle <= 1'b0;
+      cut_toggle <= 1'b0;
     end else begin
       if (take_row) begin
         read_row <= read_row + 2'd1;
@@ -170,6 +223,9 @@ module mtb_stripe_buffer (
       end
       if (release_row) begin
         release_toggle <= !release_toggle;
+      end
+      if (take_cut) begin
+        cut_toggle <= !cut_toggle;
       end
     end
   end

@@ -62,6 +62,8 @@ def test_headers_and_other_records():
     assert seam == (3 << 124) | mask(89, 81) | mask(80, 71) | mask(70, 63)
     assert mtb_model.lane_end_record(2, 4, 1023, True, 5) == (4 << 124) | (2 << 120) | (4 << 117) | mask(116, 106) | (5 << 103)
     assert mtb_model.seam_end_record(9, 3) == (5 << 124) | (9 << 120) | (3 << 117)
+    assert mtb_model.lane_end_record(0, 0, 0, False, 0, short=True) == (4 << 124) | (1 << 102)
+    assert mtb_model.seam_end_record(0, 0, short=True) == (5 << 124) | (1 << 116)
 
 
 def test_fields_out_of_range_are_refused():
@@ -221,7 +223,8 @@ def test_roi_crop_lane_columns_and_end_records():
     results = mtb_model.run_frames([frame], config, rules=mtb_model.PROPOSED)
     for lane in range(3):
         records = [mtb_model.decode(record) for record in results[("lane", lane)]]
-        assert records[-1] == {"type": 4, "tag": 0, "index": lane, "last_row": 2, "overflow": 0, "active_lanes": 3}
+        assert records[-1] == {"type": 4, "tag": 0, "index": lane, "last_row": 2, "overflow": 0, "active_lanes": 3,
+                               "short": 0}
         nodes = [record for record in records if record["type"] == 1]
         assert min(record["left"] for record in nodes) == 256 * lane
         assert max(record["right"] for record in nodes) == 256 * lane + config.lane_width(lane) - 1
@@ -298,7 +301,7 @@ def test_case_files_are_consistent():
     assert lines["cfg"][1:] == ["0200000000", "0300000000", "0400000258", "0500000003", "0100000001"]
 
 
-@pytest.mark.parametrize("run", ["roi", "random", "seams"])
+@pytest.mark.parametrize("run", ["roi", "random", "seams", "short"])
 def test_committed_cases_match_the_model(run):
     for name, config, frames in gen_cases.CASES[run]():
         texts, _, _ = gen_cases.case_files(config, frames)
@@ -334,3 +337,125 @@ def test_closing_an_inherited_node_keeps_its_area_and_parent():
     records = [mtb_model.decode(record) for record in mtb_model.run_lane(image).records]
     nodes = {record["level"]: record for record in records if record["type"] == 1}
     assert nodes[5]["area"] == 3 and nodes[4]["area"] == 5 and nodes[3]["area"] == 15
+
+
+# Short frames
+
+def short_frames(rng, cuts, width=600, height=4, x0=2, y0=1):
+    """Return a configuration and ISP frames, each cut after (lines, pixels) of its ISP lines."""
+    config = mtb_model.Config(x0, y0, width, height)
+    frames = []
+    for lines, pixels in cuts:
+        roi = gen_cases.random_levels(rng, width, height, [10, 11, 40, 200])
+        frame = gen_cases.embed(roi, x0, y0, width + 10, height + 2, rng)
+        frames.append(frame if lines is None else gen_cases.cut_frame(frame, lines, pixels))
+    return config, frames
+
+
+def frame_records(results, tag):
+    return {source: [record for record in records if mtb_model.decode(record)["tag"] == tag]
+            for source, records in results.items()}
+
+
+def test_cut_in_mid_row_leaves_the_left_lanes_one_row_longer():
+    rng = random.Random(21)
+    # ROI row 2 is ISP line 3 and stops at ROI column 300, inside lane 1
+    config, frames = short_frames(rng, [(3, 2 + 300), (None, 0)])
+    results = mtb_model.run_frames(frames, config)
+    ends = [mtb_model.decode(results[("lane", lane)][-1]) for lane in range(3)]
+    assert [end["type"] for end in ends] == [4, 4, 4]
+    first = [mtb_model.decode(record) for record in frame_records(results, 0)[("lane", 0)]][-1]
+    assert (first["last_row"], first["short"]) == (2, 1)
+    for lane in (1, 2):
+        end = [mtb_model.decode(record) for record in frame_records(results, 0)[("lane", lane)]][-1]
+        assert (end["last_row"], end["short"], end["overflow"]) == (1, 1, 0)
+
+    # Every short stripe still gives its max-tree, and every node leaves by its last row
+    roi = mtb_model.crop(frames[0], config)
+    for lane, rows in ((0, 3), (1, 2), (2, 2)):
+        stripe = [line[256 * lane:256 * lane + config.lane_width(lane)] for line in roi[:rows]]
+        records = frame_records(results, 0)[("lane", lane)]
+        assert brute_force.compare(stripe, records, 256 * lane) == []
+        assert max(mtb_model.decode(record).get("bottom", 0) for record in records) == rows - 1
+
+    # Seam 0 pairs rows 0 and 1 only, and both seams end short
+    seam = [mtb_model.decode(record) for record in frame_records(results, 0)[("seam", 0)]]
+    assert all(record["row_a"] <= 1 and record["row_b"] <= 1 for record in seam[:-1])
+    assert [(record["type"], record["short"]) for record in seam[-1:]] == [(5, 1)]
+    assert mtb_model.decode(frame_records(results, 0)[("seam", 1)][-1])["short"] == 1
+
+
+def test_frame_after_a_short_frame_starts_clean():
+    rng = random.Random(22)
+    config, frames = short_frames(rng, [(3, 2 + 300), (2, 0), (None, 0)])
+    results = mtb_model.run_frames(frames, config)
+    alone = mtb_model.run_frames(frames[2:], config)
+    for source, records in alone.items():
+        retagged = [record | (2 << 120) for record in records]
+        assert frame_records(results, 2)[source] == retagged, source
+    ends = [mtb_model.decode(frame_records(results, 2)[("seam", seam)][-1]) for seam in range(2)]
+    assert [end["short"] for end in ends] == [0, 0]
+
+
+def test_cut_at_a_row_boundary_and_in_the_last_row():
+    rng = random.Random(23)
+    # The first frame stops after ROI row 1. The second stops in ROI row 3, its last, at lane 2's first column.
+    config, frames = short_frames(rng, [(3, 0), (4, 2 + 512), (None, 0)])
+    results = mtb_model.run_frames(frames, config)
+    ends = [[mtb_model.decode(record) for record in frame_records(results, tag)[("lane", lane)]][-1]
+            for tag in (0, 1) for lane in range(3)]
+    assert [(end["last_row"], end["short"]) for end in ends] == [(1, 1), (1, 1), (1, 1), (3, 0), (3, 0), (2, 1)]
+    seam_ends = [mtb_model.decode(frame_records(results, 1)[("seam", seam)][-1]) for seam in range(2)]
+    assert [end["short"] for end in seam_ends] == [0, 1]
+
+
+def test_cut_before_the_roi_gives_end_records_alone():
+    rng = random.Random(24)
+    # One ISP line above the ROI, then the first pixels of ROI row 0 before the ROI's left column
+    config, frames = short_frames(rng, [(1, 2), (None, 0)])
+    results = frame_records(mtb_model.run_frames(frames, config), 0)
+    for lane in range(3):
+        assert [mtb_model.decode(record) for record in results[("lane", lane)]] == [
+            {"type": 4, "tag": 0, "index": lane, "last_row": mtb_model.NO_ROW, "overflow": 0, "active_lanes": 3,
+             "short": 1}]
+    for seam in range(2):
+        assert results[("seam", seam)] == [mtb_model.seam_end_record(0, seam, short=True)]
+
+
+def test_stream_keeps_a_cut_line_without_tlast():
+    frames = [[[1, 2, 3, 4], mtb_model.CutLine([5, 6])], [[7, 8]]]
+    beats = mtb_model.beats_from_frames(frames)
+    assert beats == [(True, False, 0x0201), (False, True, 0x0403), (False, False, 0x0605), (True, True, 0x0807)]
+    rebuilt = mtb_model.frames_from_beats(beats)
+    assert rebuilt == frames and isinstance(rebuilt[0][1], mtb_model.CutLine)
+
+
+def test_short_lines_and_a_short_last_frame_are_refused():
+    rng = random.Random(25)
+    config, frames = short_frames(rng, [(None, 0)])
+    narrow = [list(line) for line in frames[0]]
+    narrow[2] = narrow[2][:100]
+    with pytest.raises(mtb_model.ModelError):
+        mtb_model.run_frames([narrow], config)
+    with pytest.raises(mtb_model.ModelError):
+        mtb_model.run_frames([gen_cases.cut_frame(frames[0], 3)], config)
+
+
+def test_short_case_holds_the_cuts_it_needs():
+    _, config, frames = next(gen_cases.case_short())
+    rows = []
+    for frame in frames:
+        roi = mtb_model.crop(frame, config)
+        rows.append([sum(1 for line in roi if len(line) >= 256 * lane + config.lane_width(lane))
+                     for lane in range(config.active_lanes())])
+    height = config.height
+    assert any(len(set(row)) == 2 and max(row) == min(row) + 1 < height for row in rows)
+    assert any(len(set(row)) == 1 and row[0] < height and row[0] > 0 for row in rows)
+    assert any(max(row) == height and min(row) < height for row in rows)
+    assert any(max(row) == 0 for row in rows)
+    assert rows[-1] == [height] * config.active_lanes()
+    assert any(rows[index] == [height] * config.active_lanes() and min(rows[index - 1]) < height
+               for index in range(1, len(rows)))
+    results = mtb_model.run_frames(frames, config)
+    ends = [mtb_model.decode(record) for record in results[("lane", 0)] if mtb_model.decode(record)["type"] == 4]
+    assert any(end["overflow"] and end["short"] for end in ends)
