@@ -481,8 +481,14 @@ module mtb_merge (
         end
       end
 
+      // A link between two levels moves nothing, so it is written at once unless a held write has the port
       S_LINK_WAIT: begin
-        state_next = S_LINK;
+        if (levels_equal || queue_valid) begin
+          state_next = S_LINK;
+        end else begin
+          issue_write = 1'b1;
+          state_next = y_dirty ? S_END : S_IDLE;
+        end
       end
 
       S_LINK: begin
@@ -672,6 +678,12 @@ module mtb_merge (
             x_side_b <= !x_side_b;
             z_id <= y_word.parent;
             compressed <= 1'b0;
+          end
+        end
+
+        S_LINK_WAIT: begin
+          if (!levels_equal && !queue_valid) begin
+            x_dirty <= 1'b0;
           end
         end
 

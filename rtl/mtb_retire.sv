@@ -52,9 +52,6 @@ module mtb_retire #(
     T_SCAN,
     T_DRAIN,
     T_EMIT,
-    T_NODE_WAIT1,
-    T_NODE_WAIT2,
-    T_NODE_DATA,
     T_PARENT_WAIT1,
     T_PARENT_WAIT2,
     T_PARENT_DATA,
@@ -81,8 +78,9 @@ module mtb_retire #(
   logic        end_short;
   logic [2:0]  end_lanes;
   logic [9:0]  row_above;
-  logic [2:0]  group;
-  logic [63:0] slice;
+  logic [3:0]  group;
+  logic [31:0] slice;
+  logic [15:0] group_pending;
   logic        phase_stamped;
   logic        dropped;
   logic        tag1_valid;
@@ -94,6 +92,10 @@ module mtb_retire #(
   logic        tag1_stamped;
   logic        tag2_stamped;
   logic        tag3_stamped;
+  logic        insert_valid;
+  logic [7:0]  insert_level;
+  logic [8:0]  insert_id;
+  logic        insert_unreached;
 
   // Sort buffer of candidates, best first
   logic        entry_valid [SORT_DEPTH];
@@ -101,13 +103,15 @@ module mtb_retire #(
   logic [8:0]  entry_id [SORT_DEPTH];
   logic        entry_unreached [SORT_DEPTH];
   logic [SLOT_WIDTH:0] emit_index;
+  logic [SLOT_WIDTH:0] fetch_index;
+  logic        fetch1_valid;
+  logic        fetch2_valid;
+  logic        fetch3_valid;
 
   // Node being retired
   node_t       node_word;
   node_t       record_word;
   logic        quick_push;
-  logic [SLOT_WIDTH:0] next_index;
-  logic        next_valid;
   logic [8:0]  parent_id;
 
   // Record queue of two, without the low bits that every record leaves at zero
@@ -122,11 +126,14 @@ module mtb_retire #(
   // Combinational
   logic [511:0] unstamped;
   logic [511:0] stamped;
-  logic [2:0]  next_group;
-  logic [63:0] next_slice;
-  logic [63:0] first_slice;
+  logic [511:0] phase_flags;
+  logic [15:0] unstamped_groups;
+  logic        group_waiting;
+  logic [3:0]  next_group;
+  logic [31:0] next_slice;
   logic        slice_any;
-  logic [5:0]  slice_index;
+  logic        slice_several;
+  logic [4:0]  slice_index;
   logic [8:0]  found_id;
   logic        scan_issue;
   node_t       data;
@@ -136,6 +143,13 @@ module mtb_retire #(
   logic [SORT_DEPTH - 1:0] greater;
   logic [SLOT_WIDTH - 1:0] emit_slot;
   logic        emit_done;
+  logic        arrival;
+  logic        arrival_fold;
+  logic [SLOT_WIDTH - 1:0] fetch_slot;
+  logic        fetch_more;
+  logic        fetch_clear;
+  logic        fetch_issue;
+  logic [8:0]  fetch_id;
   logic [8:0]  current_id;
   logic        current_unreached;
   logic [9:0]  current_bottom;
@@ -148,26 +162,48 @@ module mtb_retire #(
   logic        reads_in_flight;
   logic [127:29] record;
 
-  // Lowest set bit of 64, found by a tree of halves
-  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
-    logic       found [7][64];
-    logic [5:0] index [7][64];
-    for (int i = 0; i < 64; i++) begin
+  // Lowest set bit of 32, found by a tree of halves
+  function automatic logic [4:0] lowest_set(input logic [31:0] bits);
+    logic       found [6][32];
+    logic [4:0] index [6][32];
+    for (int i = 0; i < 32; i++) begin
       found[0][i] = bits[i];
       index[0][i] = '0;
     end
-    for (int level = 1; level < 7; level++) begin
-      for (int j = 0; j < 64; j++) begin
+    for (int level = 1; level < 6; level++) begin
+      for (int j = 0; j < 32; j++) begin
         found[level][j] = 1'b0;
         index[level][j] = '0;
-        if (j < (64 >> level)) begin
+        if (j < (32 >> level)) begin
           found[level][j] = found[level - 1][2 * j] || found[level - 1][2 * j + 1];
           index[level][j] = found[level - 1][2 * j] ? index[level - 1][2 * j]
-            : (index[level - 1][2 * j + 1] | 6'(1 << (level - 1)));
+            : (index[level - 1][2 * j + 1] | 5'(1 << (level - 1)));
         end
       end
     end
-    lowest_set = index[6][0];
+    lowest_set = index[5][0];
+  endfunction
+
+  // Two or more bits set among 32, by the same tree
+  function automatic logic several_set(input logic [31:0] bits);
+    logic any [6][32];
+    logic two [6][32];
+    for (int i = 0; i < 32; i++) begin
+      any[0][i] = bits[i];
+      two[0][i] = 1'b0;
+    end
+    for (int level = 1; level < 6; level++) begin
+      for (int j = 0; j < 32; j++) begin
+        any[level][j] = 1'b0;
+        two[level][j] = 1'b0;
+        if (j < (32 >> level)) begin
+          any[level][j] = any[level - 1][2 * j] || any[level - 1][2 * j + 1];
+          two[level][j] = two[level - 1][2 * j] || two[level - 1][2 * j + 1]
+            || (any[level - 1][2 * j] && any[level - 1][2 * j + 1]);
+        end
+      end
+    end
+    several_set = two[5][0];
   endfunction
 
   // Area sum, split so that the upper half does not wait for the lower carry
@@ -185,19 +221,30 @@ module mtb_retire #(
   assign queue_room = queue_count != 2'd2;
   assign retire_idle = state == T_IDLE;
   assign retire_active = state != T_IDLE && state != T_LANE_END;
-  assign reads_in_flight = tag1_valid || tag2_valid || tag3_valid;
+  assign reads_in_flight = tag1_valid || tag2_valid || tag3_valid || insert_valid;
   assign column_base = {3'(LANE), 8'd0};
 
-  // Candidates of the next group of 64, and of the first group of the stamped phase
+  // Groups of 32 that hold a candidate, taken at the start of each pass
   assign unstamped = live_flags & ~stamp_flags;
   assign stamped = live_flags & stamp_flags;
-  assign next_group = group + 3'd1;
-  assign next_slice = phase_stamped ? stamped[{next_group, 6'd0} +: 64] : unstamped[{next_group, 6'd0} +: 64];
-  assign first_slice = stamped[63:0];
+  assign phase_flags = phase_stamped ? stamped : unstamped;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      unstamped_groups[g] = |unstamped[g * 32 +: 32];
+    end
+  end
+
+  // Next group with a candidate, loaded as the current one runs out
+  // The group flags are registered and the slice is loaded a group ahead, so that no cycle searches all 512
+  // flags and no empty group costs a cycle.
+  assign group_waiting = group_pending != 16'd0;
+  assign next_group = 4'(lowest_set({16'd0, group_pending}));
+  assign next_slice = phase_flags[{next_group, 5'd0} +: 32];
 
   // Lowest candidate left in the current group
-  assign slice_any = slice != 64'd0;
-
+  assign slice_any = slice != 32'd0;
+  assign slice_several = several_set(slice);
   assign slice_index = lowest_set(slice);
 
   assign found_id = {group, slice_index};
@@ -207,12 +254,20 @@ module mtb_retire #(
   // The row tree builder holds the row number, its minimum and the last-row flag until retirement ends.
   assign data_unreached = !tag3_stamped && (data.level >= row_minimum || data.is_alias);
   assign data_candidate = row_last || data_unreached;
-  assign insert = tag3_valid && data_candidate;
+
+  // Register each candidate before it meets the sort buffer, to keep the compares off the read data
+  always_ff @(posedge clk) begin
+    insert_level <= data.level;
+    insert_id <= tag3_id;
+    insert_unreached <= data_unreached;
+  end
+
+  assign insert = insert_valid;
 
   always_comb begin
     for (int i = 0; i < SORT_DEPTH; i++) begin
-      greater[i] = entry_valid[i] && (entry_level[i] > data.level
-        || (entry_level[i] == data.level && entry_id[i] < tag3_id));
+      greater[i] = entry_valid[i] && (entry_level[i] > insert_level
+        || (entry_level[i] == insert_level && entry_id[i] < insert_id));
     end
   end
 
@@ -223,13 +278,33 @@ module mtb_retire #(
   assign current_unreached = entry_unreached[emit_slot];
   assign current_bottom = current_unreached ? row_above : row_number;
 
-  // An alias or a root leaves in the cycle its word arrives, and the next entry is read at once
-  assign quick_push = state == T_NODE_DATA && (data.is_alias || !data.has_parent) && queue_room;
-  assign next_index = emit_index + 1'd1;
-  assign next_valid = !next_index[SLOT_WIDTH] && entry_valid[next_index[SLOT_WIDTH - 1:0]];
+  // Read the entries back to back, each word arriving three clocks after its read
+  assign arrival = state == T_EMIT && fetch3_valid;
+  assign arrival_fold = arrival && !data.is_alias && data.has_parent;
+
+  // An alias or a root leaves in the cycle its word arrives
+  assign quick_push = arrival && (data.is_alias || !data.has_parent) && queue_room;
+
+  assign fetch_slot = fetch_index[SLOT_WIDTH - 1:0];
+  assign fetch_more = !fetch_index[SLOT_WIDTH] && entry_valid[fetch_slot];
+  assign fetch_id = entry_id[fetch_slot];
+
+  // Drop the reads behind an entry that cannot leave at once, and read them again after it
+  // A fold writes its parent, which may be one of those entries. The next entry is read beside the last
+  // parent read only when it is not the parent, because that read reaches the node table before the fold.
+  assign fetch_clear = (arrival && !quick_push) || (state == T_FOLD && !queue_room);
+
+  always_comb begin
+    fetch_issue = 1'b0;
+    if (state == T_EMIT) begin
+      fetch_issue = fetch_more && (!arrival || quick_push);
+    end else if (state == T_PARENT_DATA) begin
+      fetch_issue = fetch_more && !data.is_alias && fetch_id != parent_id;
+    end
+  end
 
   // Fold the retiring node into its surviving parent. The sums are registered, and the parent's word
-  // stays in the read register for the cycle after, because no read comes between.
+  // stays in the read register for the cycle after, because no read is issued while the parent read is out.
   always_ff @(posedge clk) begin
     fold_area_q <= add_area(data.area, node_word.area);
     fold_top_q <= node_word.top < data.top;
@@ -252,7 +327,7 @@ module mtb_retire #(
   end
 
   // Node and alias records, built from the read register when a record leaves as its word arrives
-  assign record_word = state == T_NODE_DATA ? data : node_word;
+  assign record_word = arrival ? data : node_word;
 
   always_comb begin
     record = '0;
@@ -287,15 +362,12 @@ module mtb_retire #(
         retire_id = found_id;
       end
       T_EMIT: begin
-        retire_read = !emit_done;
-      end
-      T_NODE_DATA: begin
-        retire_read = (!data.is_alias && data.has_parent) || (quick_push && next_valid);
-        retire_id = quick_push ? entry_id[next_index[SLOT_WIDTH - 1:0]] : data.parent;
+        retire_read = arrival_fold || fetch_issue;
+        retire_id = arrival_fold ? data.parent : fetch_id;
       end
       T_PARENT_DATA: begin
-        retire_read = data.is_alias;
-        retire_id = data.parent;
+        retire_read = data.is_alias || fetch_issue;
+        retire_id = data.is_alias ? data.parent : fetch_id;
       end
       T_FOLD: begin
         retire_write = 1'b1;
@@ -313,9 +385,13 @@ module mtb_retire #(
     queue_in = record;
     free_set = 1'b0;
     case (state)
-      T_NODE_DATA: begin
+      T_EMIT: begin
         queue_push = quick_push;
         free_set = quick_push;
+      end
+      T_FOLD: begin
+        queue_push = queue_room;
+        free_set = queue_room;
       end
       T_PUSH: begin
         queue_push = queue_room;
@@ -347,9 +423,14 @@ module mtb_retire #(
       row_above <= '0;
       group <= '0;
       slice <= '0;
+      group_pending <= '0;
       phase_stamped <= 1'b0;
       dropped <= 1'b0;
       emit_index <= '0;
+      fetch_index <= '0;
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+      fetch3_valid <= 1'b0;
       parent_id <= '0;
       tag1_valid <= 1'b0;
       tag1_id <= '0;
@@ -360,6 +441,7 @@ module mtb_retire #(
       tag3_valid <= 1'b0;
       tag3_id <= '0;
       tag3_stamped <= 1'b0;
+      insert_valid <= 1'b0;
       for (int i = 0; i < SORT_DEPTH; i++) begin
         entry_valid[i] <= 1'b0;
       end
@@ -373,6 +455,16 @@ module mtb_retire #(
       tag3_valid <= tag2_valid;
       tag3_id <= tag2_id;
       tag3_stamped <= tag2_stamped;
+      insert_valid <= tag3_valid && data_candidate;
+
+      fetch1_valid <= fetch_issue;
+      fetch2_valid <= fetch1_valid && !fetch_clear;
+      fetch3_valid <= fetch2_valid && !fetch_clear;
+      if (fetch_clear) begin
+        fetch_index <= emit_index + 1'd1;
+      end else if (fetch_issue) begin
+        fetch_index <= fetch_index + 1'd1;
+      end
 
       case (state)
         T_IDLE: begin
@@ -386,10 +478,12 @@ module mtb_retire #(
 
         T_PASS: begin
           group <= '0;
-          slice <= unstamped[63:0];
+          slice <= '0;
+          group_pending <= unstamped_groups;
           phase_stamped <= 1'b0;
           dropped <= 1'b0;
           emit_index <= '0;
+          fetch_index <= '0;
           for (int i = 0; i < SORT_DEPTH; i++) begin
             entry_valid[i] <= 1'b0;
           end
@@ -397,17 +491,20 @@ module mtb_retire #(
         end
 
         // After the last row the stamped nodes are scanned as well
+        // That phase visits all 16 groups, empty ones too, rather than keep a second set of group flags.
         T_SCAN: begin
-          if (slice_any) begin
+          if (slice_several) begin
             slice[slice_index] <= 1'b0;
-          end else if (group != 3'd7) begin
+          end else if (group_waiting) begin
             group <= next_group;
             slice <= next_slice;
+            group_pending[next_group] <= 1'b0;
           end else if (row_last && !phase_stamped) begin
             phase_stamped <= 1'b1;
-            group <= '0;
-            slice <= first_slice;
+            group_pending <= '1;
+            slice <= '0;
           end else begin
+            slice <= '0;
             state <= T_DRAIN;
           end
         end
@@ -419,30 +516,15 @@ module mtb_retire #(
         end
 
         T_EMIT: begin
-          if (emit_done) begin
-            state <= dropped ? T_PASS : T_IDLE;
-          end else begin
-            state <= T_NODE_WAIT1;
-          end
-        end
-
-        T_NODE_WAIT1: begin
-          state <= T_NODE_WAIT2;
-        end
-
-        T_NODE_WAIT2: begin
-          state <= T_NODE_DATA;
-        end
-
-        T_NODE_DATA: begin
-          if (!data.is_alias && data.has_parent) begin
+          if (arrival_fold) begin
             parent_id <= data.parent;
             state <= T_PARENT_WAIT1;
           end else if (quick_push) begin
-            emit_index <= next_index;
-            state <= next_valid ? T_NODE_WAIT1 : T_EMIT;
-          end else begin
+            emit_index <= emit_index + 1'd1;
+          end else if (arrival) begin
             state <= T_PUSH;
+          end else if (emit_done) begin
+            state <= dropped ? T_PASS : T_IDLE;
           end
         end
 
@@ -465,7 +547,12 @@ module mtb_retire #(
         end
 
         T_FOLD: begin
-          state <= T_PUSH;
+          if (queue_room) begin
+            emit_index <= emit_index + 1'd1;
+            state <= T_EMIT;
+          end else begin
+            state <= T_PUSH;
+          end
         end
 
         T_PUSH: begin
@@ -513,15 +600,15 @@ module mtb_retire #(
 
   // Candidate data and the node being retired
   always_ff @(posedge clk) begin
-    if (state == T_NODE_DATA) begin
+    if (arrival) begin
       node_word <= data;
     end
     if (insert) begin
       for (int i = 0; i < SORT_DEPTH; i++) begin
         if (!greater[i] && (i == 0 || greater[i == 0 ? 0 : i - 1])) begin
-          entry_level[i] <= data.level;
-          entry_id[i] <= tag3_id;
-          entry_unreached[i] <= data_unreached;
+          entry_level[i] <= insert_level;
+          entry_id[i] <= insert_id;
+          entry_unreached[i] <= insert_unreached;
         end else if (!greater[i]) begin
           entry_level[i] <= entry_level[i == 0 ? 0 : i - 1];
           entry_id[i] <= entry_id[i == 0 ? 0 : i - 1];
