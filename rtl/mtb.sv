@@ -53,14 +53,16 @@ module mtb #(
   logic [NUM_LANES-1:0] overflow_last;
 
   // Pixel bus, one register stage a lane along the spine
-  logic                 bus_write [NUM_LANES];
-  logic                 bus_done [NUM_LANES];
-  logic                 bus_cut [NUM_LANES];
+  // The one-bit stages are packed vectors. Tools flatten a one-bit unpacked array in opposite orders, and the
+  // sign-off register check then pairs each stage with the wrong lane's flop.
+  logic [NUM_LANES-1:0] bus_write;
+  logic [NUM_LANES-1:0] bus_done;
+  logic [NUM_LANES-1:0] bus_cut;
   logic [2:0]           bus_lane [NUM_LANES];
   logic [6:0]           bus_word [NUM_LANES];
   logic [15:0]          bus_data [NUM_LANES];
-  logic                 bus_first [NUM_LANES];
-  logic                 bus_last [NUM_LANES];
+  logic [NUM_LANES-1:0] bus_first;
+  logic [NUM_LANES-1:0] bus_last;
   logic [7:0]           bus_beats [NUM_LANES];
   logic [3:0]           bus_frame [NUM_LANES];
   logic [2:0]           bus_lanes [NUM_LANES];

@@ -98,7 +98,8 @@ module mtb_retire #(
   logic        insert_unreached;
 
   // Sort buffer of candidates, best first
-  logic        entry_valid [SORT_DEPTH];
+  // The valid flags are a packed vector, so that every tool names bit i after slot i.
+  logic [SORT_DEPTH-1:0] entry_valid;
   logic [7:0]  entry_level [SORT_DEPTH];
   logic [8:0]  entry_id [SORT_DEPTH];
   logic        entry_unreached [SORT_DEPTH];

@@ -103,19 +103,3 @@ max = 1394.9
 figure = "utilisation_pct"
 min = 60.5
 max = 63.5
-
-# Registers that the rtl check cannot pair
-# The RTL names the distributor's output flops by the top level's unpacked arrays of the pixel bus, and the
-# netlist by the distributor's own ports, with the arrays' stages named in the other order; the stripe buffers'
-# write row flops follow. make eqcheck proves the routed netlist equal to the RTL (tools/eqcheck.mk).
-[[retimed]]
-registers = ["bus_done", "bus_write", "bus_first", "bus_last", "gen_lane[*].u_lane.u_stripe_buffer.write_row"]
-reason = "the pixel bus stages and the distributor's output flops are named differently in the RTL and the netlist; eqcheck proves the routed netlist equal to the RTL"
-
-# Registers whose next states the rtl check finds different one by one
-# The retirement sort buffer of each lane, its state and drop flag, the merge engine's port enable and two row
-# tree flags: the check compares each register's next state with every other register free, and fails on
-# 1,540 of them. make eqcheck proves the routed netlist equal to the RTL as a whole (4,068 points, P8).
-[[retimed]]
-registers = ["gen_lane[*].u_lane.u_retire.*", "gen_lane[*].u_lane.u_merge.port_enable_q", "gen_lane[*].u_lane.u_row_tree.flags"]
-reason = "the register-by-register comparison fails on these with every other register free, while eqcheck proves the routed netlist equal to the RTL"
