@@ -169,7 +169,9 @@ the neighbors. A column merge is skipped in three cases:
   ``t``. The relation with the above neighbor also follows when the above-left value is at least ``t``, and the
   relation with the above-right neighbor follows when the above value is at least ``t``.
 - The two IDs are equal.
-- The pair (above ID, ``n``) equals one of the last two pairs that a column merge executed in this row. The lane then stores ``n`` in the row map at column ``c``, for
+- The pair (above ID, ``n``) equals one of the last two pairs that a column merge executed in this row.
+
+The lane then stores ``n`` in the row map at column ``c``, for
 the next row. Column 0 and column 255 also give the seam recorders their entries (``n``, ``v`` and ``k``).
 
 At the end of the row the open nodes close from the top down, each with the next open level below as its
@@ -251,6 +253,57 @@ After the last row the lane sends its lane end record. When a lane needs a new I
 its overflow flag, stops all column work and retirement for the rest of the frame, keeps taking pixels,
 gives seam entries without a node (the seam recorders skip them), frees every ID at the end of the frame
 without records and sends its lane end record with the overflow bit set.
+
+Retirement schedule
+~~~~~~~~~~~~~~~~~~~
+
+The order rule above fixes every record. This section gives only the clocks that the lane spends on it,
+which the testbench does not check.
+
+Retirement runs in passes. A pass reads the word of every unstamped live node (every live node after the
+last row), keeps the best 16 candidates in a sort buffer ordered by the rule, and then retires them in that
+order. When more than 16 nodes were candidates, another pass follows, and it finds the next 16. Each pass
+reads every remaining unstamped live node again, because the lane keeps no level outside the node table.
+
+The scan splits the live and stamp flags into 16 groups of 32 IDs. At the start of a pass the lane registers
+which groups hold an unstamped live node. It then reads one node a clock, lowest ID first, and loads the
+flags of the next such group while it reads the last node of the current one, so an empty group costs no
+clock. After the last row a second phase reads the stamped live nodes and visits all 16 groups, empty ones
+included. A word returns three clocks after its read, is classified, and enters the sort buffer one clock
+later. The first entry is read when the last candidate has entered.
+
+The entries are then read back to back. An alias or a root leaves in the clock its word arrives. A node
+with a parent reads its parent, and its parent's parent while that is an alias, then writes the folded word
+in one clock, in which its record also leaves. The reads already issued behind such a node are dropped and
+issued again after the fold, because the fold may write one of those nodes. The read of the next entry is
+issued beside the last parent read when that entry is not the parent. A full record queue also stops the
+entries: the node waits with its word held, and the reads behind it are issued again.
+
+.. list-table:: Clocks of a retirement pass
+   :header-rows: 1
+
+   * - Step
+     - Clocks
+   * - start of the pass
+     - 2
+   * - scan
+     - 1 for each node read
+   * - stamped phase, after the last row only
+     - at most 17 besides its reads
+   * - classification and sort, after the last read
+     - 5
+   * - first entry read
+     - 3
+   * - alias or root
+     - 1
+   * - node with a parent
+     - 6, or 8 when the next entry is its parent
+   * - each alias on the way to the parent
+     - 3
+   * - end of the pass
+     - 1
+
+A wait for room in the record queue adds its own clocks.
 
 Short stripes
 ~~~~~~~~~~~~~

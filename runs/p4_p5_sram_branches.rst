@@ -1,5 +1,5 @@
 P4 and P5: the outline for 62% routed, a registered gate enable, and early SRAM clocks
-=====================================================================================
+======================================================================================
 
 Both runs go from synthesis to GDS. P4 is commit ``8acce09`` (RTL) with the flow of ``e808832``, and P5 is
 commit ``6bdf176``. They differ only from the clock tree on.

@@ -1,5 +1,5 @@
 P7: SRAM clock gates in the RTL, and the whole sign-off run
-==========================================================
+===========================================================
 
 Commit ``f2b0e0c``, synthesis to GDS in about five minutes at eight threads, then the whole sign-off run
 with ``--record``. Synthesis gave 2,042,864 um2 of cells with 21,460 flops; the outline is the same as P4's,
