@@ -300,8 +300,9 @@ Control ring
 ------------
 
 The ring carries packets of bytes on ``ring_clk``. A packet is a burst of consecutive valid bytes, and
-packets are separated by at least one idle cycle. Every byte leaves on ``ring_out_*`` exactly two
-``ring_clk`` cycles after it arrived on ``ring_in_*``.
+packets are separated by at least one idle cycle. Every byte leaves on ``ring_out_*`` exactly seven
+``ring_clk`` cycles after it arrived on ``ring_in_*``, so the node has seen a packet's sixth byte before the
+packet's first byte leaves.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -309,19 +310,25 @@ packets are separated by at least one idle cycle. Every byte leaves on ``ring_ou
    * - Byte
      - Content
    * - 0
-     - bits 7:6 command (1 write, 2 read, 3 response), bits 5:0 node address
+     - bits 7:6 command (0 error, 1 write, 2 read, 3 response), bits 5:0 node address
    * - 1
      - register address
    * - 2 to 5
      - data, least significant byte first
 
 The node address of ``mtb`` is ``0x21``. A packet with another address, or with command 0 or 3, passes
-unchanged. For a read or write to ``0x21`` the node sets the command of byte 0 to 3 as the byte passes. For
-a read it replaces bytes 2 to 5 with the register's value. A write takes effect when its sixth byte
-arrives. A packet shorter than six bytes has no effect, and bytes after the sixth pass unchanged.
+unchanged. For a read or write to ``0x21`` of six bytes or more the node sets the command of byte 0 to 3 as
+the byte passes. For a read it replaces bytes 2 to 5 with the register's value. A write takes effect when
+its sixth byte arrives. Bytes after the sixth pass unchanged.
+
+A read or write to ``0x21`` that is shorter than six bytes is refused. It has no effect, its bytes pass
+unchanged, and byte 0 leaves with command 0, so the sender can tell it from a served packet (command 3) and
+from a packet that found no node (command 1 or 2). A packet cut short on its way to the node, for example
+by the reset of a node before it, is refused in the same way.
 
 After a ring reset the node drops every byte until it has seen an idle cycle, so a packet cut by the reset
-is neither decoded nor forwarded. ``ring_out_valid`` is 0 during a ring reset.
+is neither decoded nor forwarded. Bytes that are inside the node when the reset starts are lost.
+``ring_out_valid`` is 0 during a ring reset.
 
 Registers
 ---------
@@ -380,14 +387,28 @@ two commits.
      - ``STATUS``
      - read
      - 0
-     - bit 0 a commit or a reload waiting for the core, bits 15:8 frames sent (count of ``tlast`` beats,
-       modulo 256), bits 20:16 overflow flag of each lane in the last frame sent
+     - status, in the fields below
 
-Reads of the configuration registers return the staging set. The register values are clamped when
-written, and the widest ROI is 256 columns a lane. Unused addresses read 0 and ignore writes. The frame
-count and the overflow flags are kept in the core and copied to ``STATUS`` after each frame. A core reset
-clears them, and ``STATUS`` shows that within a few ring clocks. After a ring reset ``STATUS`` reads 0 until
-the next frame has been sent.
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 0
+     - a commit or a reload waiting for the core
+   * - 15:8
+     - frames sent, the count of ``tlast`` beats modulo 256
+   * - 21:16
+     - overflow flags of the last frame sent, bit ``16 + l`` for lane ``l`` (bit 106 of its lane end
+       record). The bits of lanes that ``NUM_LANES`` leaves out read 0
+   * - 24
+     - the last frame sent was short: one of its lane end records has bit 102 set
+
+The other bits of ``STATUS`` read 0. Reads of the configuration registers return the staging set. The
+register values are clamped when written, and the widest ROI is 256 columns a lane. Unused addresses read 0
+and ignore writes. The frame count, the overflow flags and the short-frame flag are kept in the core and
+copied to ``STATUS`` after each frame. A core reset clears them, and ``STATUS`` shows that within a few
+ring clocks. After a ring reset ``STATUS`` reads 0 until the next frame has been sent.
 
 Resets
 ------

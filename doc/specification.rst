@@ -89,6 +89,31 @@ stripes"), while rows of the next frame may already arrive behind it. A lane hol
 reports back when its row tree builder takes it, so a cut whose lanes still hold the one before waits, and
 the ``tuser`` beat with it.
 
+Record chain
+~~~~~~~~~~~~
+
+Records travel east to the formatter along a chain of one stage a lane (``mtb_record_stage``). A stage
+holds a word of two 128-bit slots, and loads a new word whenever it is empty or the next stage takes its
+word. The records that arrive from the west keep their slots, and the free slots take a record of the
+stage's seam first and then one of its lane. Slot 1 never holds a record alone. The formatter packs the
+word of the last stage into one output beat.
+
+The chain stops by a registered stall from each stage to the one west of it, because one stall for the whole
+chain would drive about 1,300 flop enables along the outline in a single clock. The stall that a stage
+receives is the full flag of the next stage's skid register, or of the formatter's skid register for the
+last stage. A stage that holds a word while it is stalled catches the word arriving from the west in its
+skid register, and its full flag stops the stage west of it from the next clock on. When the stall ends,
+the skid word goes out first, ahead of the seam and the lane, and the flag clears. The chain keeps its rate
+of one word a clock, and a stall travels west one stage a clock while words keep arriving. Each stage holds
+up to two words and sends them on in the order in which they arrived, so every source's records keep their
+order.
+
+The formatter's frame tag passes west one register a stage. A source holds a record of a later frame until
+the tag at its stage shows that frame, which keeps the frame boundary rule of the interface document
+(section "Where requests meet") whatever the stalls. The formatter also gathers the overflow and short-frame bits of
+the lane end records that it takes, and holds them for the last frame sent until the status crossing
+copies them to ``STATUS``.
+
 Lane algorithm
 --------------
 

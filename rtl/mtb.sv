@@ -41,6 +41,7 @@ module mtb #(
   logic                 status_toggle;
   logic [7:0]           status_frames;
   logic [NUM_LANES-1:0] status_overflow;
+  logic                 status_short;
   logic                 status_seen;
   logic                 ring_running;
 
@@ -51,6 +52,7 @@ module mtb #(
   logic [10:0]          pending_height;
   logic [7:0]           frames_sent;
   logic [NUM_LANES-1:0] overflow_last;
+  logic                 short_last;
 
   // Pixel bus, one register stage a lane along the spine
   // The one-bit stages are packed vectors. Tools flatten a one-bit unpacked array in opposite orders, and the
@@ -85,6 +87,8 @@ module mtb #(
   logic [1:0][127:0]    chain_data [NUM_LANES];
   logic [3:0]           chain_frame [NUM_LANES];
   logic [3:0]           chain_frame_east [NUM_LANES];
+  logic                 chain_stall_west [NUM_LANES];
+  logic                 chain_stall_east [NUM_LANES];
   logic                 chain_stall;
   logic [3:0]           frame_current;
 
@@ -124,6 +128,7 @@ module mtb #(
     .status_toggle   (status_toggle),
     .status_frames   (status_frames),
     .status_overflow (status_overflow),
+    .status_short    (status_short),
     .status_seen     (status_seen),
     .ring_running    (ring_running)
   );
@@ -150,10 +155,12 @@ module mtb #(
     .pending_height  (pending_height),
     .frames_sent     (frames_sent),
     .overflow_last   (overflow_last),
+    .short_last      (short_last),
     .status_seen     (status_seen),
     .status_toggle   (status_toggle),
     .status_frames   (status_frames),
-    .status_overflow (status_overflow)
+    .status_overflow (status_overflow),
+    .status_short    (status_short)
   );
 
   // Input distributor
@@ -263,11 +270,13 @@ module mtb #(
     assign row_release_west[k] = release_delay[0];
     assign cut_release_west[k] = cut_release_delay[0];
 
-    // Pass the formatter's frame tag westward
+    // Pass the formatter's frame tag and stall westward
     if (k == NUM_LANES - 1) begin : gen_frame_end
       assign chain_frame_east[k] = frame_current;
+      assign chain_stall_east[k] = chain_stall;
     end else begin : gen_frame_pass
       assign chain_frame_east[k] = chain_frame[k + 1];
+      assign chain_stall_east[k] = chain_stall_west[k + 1];
     end
 
     // Record chain stage, with the seam to the west of this lane
@@ -277,7 +286,8 @@ module mtb #(
       ) u_record_stage (
         .clk        (clk),
         .rst_n      (core_rst_n),
-        .stall      (chain_stall),
+        .stall      (chain_stall_east[k]),
+        .stall_west (chain_stall_west[k]),
         .up_valid   (2'b00),
         .up_data    ('0),
         .seam_valid (1'b0),
@@ -315,7 +325,8 @@ module mtb #(
       mtb_record_stage u_record_stage (
         .clk        (clk),
         .rst_n      (core_rst_n),
-        .stall      (chain_stall),
+        .stall      (chain_stall_east[k]),
+        .stall_west (chain_stall_west[k]),
         .up_valid   (chain_valid[k - 1]),
         .up_data    (chain_data[k - 1]),
         .seam_valid (seam_rec_valid),
@@ -353,7 +364,8 @@ module mtb #(
     .m_axis_rec_tvalid (m_axis_rec_tvalid),
     .m_axis_rec_tready (m_axis_rec_tready),
     .frames_sent       (frames_sent),
-    .overflow_last     (overflow_last)
+    .overflow_last     (overflow_last),
+    .short_last        (short_last)
   );
 
   // Scan outputs until stitching

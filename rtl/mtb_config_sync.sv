@@ -21,10 +21,12 @@ module mtb_config_sync #(
   output logic [10:0]          pending_height,
   input  logic [7:0]           frames_sent,
   input  logic [NUM_LANES-1:0] overflow_last,
+  input  logic                 short_last,
   input  logic                 status_seen,
   output logic                 status_toggle,
   output logic [7:0]           status_frames,
-  output logic [NUM_LANES-1:0] status_overflow
+  output logic [NUM_LANES-1:0] status_overflow,
+  output logic                 status_short
 );
 
   logic commit_sync;
@@ -115,7 +117,10 @@ module mtb_config_sync #(
   // Send once after a reset even without a change, because the ring side still shows the count from before.
   assign status_send = settled
                     && status_ack == status_toggle
-                    && (status_dirty || frames_sent != status_frames || overflow_last != status_overflow);
+                    && (status_dirty
+                        || frames_sent != status_frames
+                        || overflow_last != status_overflow
+                        || short_last != status_short);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,11 +128,13 @@ module mtb_config_sync #(
       status_toggle <= 1'b0;
       status_frames <= '0;
       status_overflow <= '0;
+      status_short <= 1'b0;
     end else if (status_send) begin
       status_dirty <= 1'b0;
       status_toggle <= !status_toggle;
       status_frames <= frames_sent;
       status_overflow <= overflow_last;
+      status_short <= short_last;
     end
   end
 

@@ -16,7 +16,8 @@ module mtb_formatter #(
   output logic                 m_axis_rec_tvalid,
   input  logic                 m_axis_rec_tready,
   output logic [7:0]           frames_sent,
-  output logic [NUM_LANES-1:0] overflow_last
+  output logic [NUM_LANES-1:0] overflow_last,
+  output logic                 short_last
 );
 
   localparam logic [3:0] TYPE_LANE_END = 4'd4;
@@ -35,11 +36,13 @@ module mtb_formatter #(
   logic [2:0]           seam_ends_next;
   logic                 word_last;
   logic [NUM_LANES-1:0] overflow_next;
+  logic                 short_next;
 
   logic [2:0]           lanes_seen;
   logic [2:0]           lane_ends;
   logic [2:0]           seam_ends;
   logic [NUM_LANES-1:0] overflow_frame;
+  logic                 short_frame;
 
   logic                 out_valid;
   logic [255:0]         out_data;
@@ -78,9 +81,13 @@ module mtb_formatter #(
   // Count the end records of the frame
   always_comb begin
     overflow_next = overflow_frame;
+    short_next = short_frame;
     for (int slot = 0; slot < 2; slot++) begin
       lane_end[slot] = chain_valid[slot] && chain_data[slot][127:124] == TYPE_LANE_END;
       seam_end[slot] = chain_valid[slot] && chain_data[slot][127:124] == TYPE_SEAM_END;
+      if (lane_end[slot] && chain_data[slot][102]) begin
+        short_next = 1'b1;
+      end
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (lane_end[slot] && chain_data[slot][106] && chain_data[slot][119:117] == 3'(lane)) begin
           overflow_next[lane] = 1'b1;
@@ -178,12 +185,17 @@ module mtb_formatter #(
       frames_sent <= '0;
       overflow_frame <= '0;
       overflow_last <= '0;
+      short_frame <= 1'b0;
+      short_last <= 1'b0;
     end else if (frame_sent) begin
       frames_sent <= frames_sent + 8'd1;
       overflow_frame <= '0;
       overflow_last <= overflow_frame;
+      short_frame <= 1'b0;
+      short_last <= short_frame;
     end else if (take) begin
       overflow_frame <= overflow_next;
+      short_frame <= short_next;
     end
   end
 

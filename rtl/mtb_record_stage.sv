@@ -6,6 +6,7 @@ module mtb_record_stage #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             stall,
+  output logic             stall_west,
   input  logic [1:0]       up_valid,
   input  logic [1:0][127:0] up_data,
   input  logic             seam_valid,
@@ -20,6 +21,9 @@ module mtb_record_stage #(
   output logic [1:0][127:0] down_data
 );
 
+  logic       out_free;
+  logic [1:0] in_valid;
+  logic [1:0][127:0] in_data;
   logic       seam_current;
   logic       lane_current;
   logic       seam_fits;
@@ -39,18 +43,54 @@ module mtb_record_stage #(
     end
   end
 
+  // Load the slots when they are empty or the next stage takes them
+  // Slot 1 never holds a record alone, so slot 0 tells whether the stage holds a word.
+  assign out_free = !down_valid[0] || !stall;
+
+  // Catch the upstream word in a skid register
+  // The stop to the west comes from a register, so the upstream stage sends one more word after the slots
+  // fill. The skid register holds it, and its word goes out ahead of anything that arrives later.
+  if (FIRST) begin : gen_head
+    assign stall_west = 1'b0;
+    assign in_valid = '0;
+    assign in_data = '0;
+  end else begin : gen_skid
+    logic [1:0]        skid_valid;
+    logic [1:0][127:0] skid_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_valid <= '0;
+      end else if (out_free) begin
+        skid_valid <= '0;
+      end else if (!skid_valid[0]) begin
+        skid_valid <= up_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!skid_valid[0]) begin
+        skid_data <= up_data;
+      end
+    end
+
+    assign stall_west = skid_valid[0];
+    assign in_valid = skid_valid[0] ? skid_valid : up_valid;
+    assign in_data = skid_valid[0] ? skid_data : up_data;
+  end
+
   // Hold records of a later frame at their source
   assign seam_current = seam_valid && seam_data[123:120] == frame_west;
   assign lane_current = lane_valid && lane_data[123:120] == frame_west;
 
   // Give free slots to the seam first, then the lane
-  assign seam_fits = seam_current && !up_valid[1];
-  assign seam_slot = up_valid[0];
-  assign lane_fits = lane_current && (seam_fits ? !up_valid[0] : !up_valid[1]);
-  assign lane_slot = seam_fits || up_valid[0];
+  assign seam_fits = seam_current && !in_valid[1];
+  assign seam_slot = in_valid[0];
+  assign lane_fits = lane_current && (seam_fits ? !in_valid[0] : !in_valid[1]);
+  assign lane_slot = seam_fits || in_valid[0];
 
-  assign seam_ready = seam_fits && !stall;
-  assign lane_ready = lane_fits && !stall;
+  assign seam_ready = seam_fits && out_free;
+  assign lane_ready = lane_fits && out_free;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -69,15 +109,15 @@ module mtb_record_stage #(
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           down_valid[slot] <= 1'b0;
-        end else if (!stall) begin
-          down_valid[slot] <= up_valid[slot] || seam_into[slot] || lane_into[slot];
+        end else if (out_free) begin
+          down_valid[slot] <= in_valid[slot] || seam_into[slot] || lane_into[slot];
         end
       end
 
       always_ff @(posedge clk) begin
-        if (!stall) begin
-          if (up_valid[slot]) begin
-            down_data[slot] <= up_data[slot];
+        if (out_free) begin
+          if (in_valid[slot]) begin
+            down_data[slot] <= in_data[slot];
           end else if (seam_into[slot]) begin
             down_data[slot] <= seam_data;
           end else if (lane_into[slot]) begin

@@ -20,6 +20,7 @@ module mtb_ring #(
   input  logic                 status_toggle,
   input  logic [7:0]           status_frames,
   input  logic [NUM_LANES-1:0] status_overflow,
+  input  logic                 status_short,
   output logic                 status_seen,
   output logic                 ring_running
 );
@@ -28,7 +29,7 @@ module mtb_ring #(
   localparam logic [31:0] BLOCK_ID = 32'h4d544231;
   localparam logic [9:0]  WIDTH_MAX = 10'(NUM_LANES * 128);
   localparam logic [10:0] HEIGHT_MAX = 11'd1024;
-  localparam int          VALUE_BITS = 16 + NUM_LANES;
+  localparam int          VALUE_BITS = 25;
 
   localparam logic [7:0] REGISTER_ID = 8'h00;
   localparam logic [7:0] REGISTER_CONTROL = 8'h01;
@@ -39,21 +40,28 @@ module mtb_ring #(
   localparam logic [7:0] REGISTER_COMMIT = 8'h06;
   localparam logic [7:0] REGISTER_STATUS = 8'h07;
 
+  localparam logic [1:0] COMMAND_ERROR = 2'd0;
   localparam logic [1:0] COMMAND_WRITE = 2'd1;
   localparam logic [1:0] COMMAND_READ = 2'd2;
   localparam logic [1:0] COMMAND_RESPONSE = 2'd3;
 
   logic                 dropping;
-  logic                 stage1_valid;
-  logic [7:0]           stage1_data;
-  logic [2:0]           stage1_index;
+  logic                 sample_valid;
+  logic [7:0]           sample_data;
+  logic [3:0]           delay_valid;
+  logic [3:0][7:0]      delay_data;
+  logic                 decode_valid;
+  logic [7:0]           decode_data;
+  logic [2:0]           decode_index;
   logic                 packet_hit;
+  logic                 packet_whole;
   logic                 packet_match;
   logic                 packet_read;
   logic [7:0]           register_address;
   logic                 read_id;
   logic [VALUE_BITS-1:0] read_snapshot;
   logic [31:0]          read_word;
+  logic [1:0]           read_byte;
   logic [23:0]          write_shift;
   logic [VALUE_BITS-1:0] read_value;
   logic [31:0]          write_value;
@@ -79,6 +87,7 @@ module mtb_ring #(
   logic                 launch_reload;
   logic [7:0]           frames_sent;
   logic [NUM_LANES-1:0] overflow_last;
+  logic                 short_last;
   logic [VALUE_BITS-1:0] status_value;
 
   // Sample the ring input
@@ -86,30 +95,49 @@ module mtb_ring #(
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       dropping <= 1'b1;
-      stage1_valid <= 1'b0;
-      stage1_data <= '0;
-      stage1_index <= '0;
+      sample_valid <= 1'b0;
     end else begin
       dropping <= dropping && ring_in_valid;
-      stage1_valid <= ring_in_valid && !dropping;
-      stage1_data <= ring_in_data;
-      if (!stage1_valid) begin
-        stage1_index <= '0;
-      end else if (stage1_index != 3'd6) begin
-        stage1_index <= stage1_index + 3'd1;
+      sample_valid <= ring_in_valid && !dropping;
+    end
+  end
+
+  // Delay the bytes until the packet's sixth byte is in
+  // The header is decoded five clocks after it is sampled, so that a packet too short for its command can be
+  // refused before its first byte leaves. The bytes load every clock and count only with their valid flags.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      delay_valid <= '0;
+      decode_valid <= 1'b0;
+      decode_index <= '0;
+    end else begin
+      delay_valid <= {delay_valid[2:0], sample_valid};
+      decode_valid <= delay_valid[3];
+      if (!decode_valid) begin
+        decode_index <= '0;
+      end else if (decode_index != 3'd6) begin
+        decode_index <= decode_index + 3'd1;
       end
     end
   end
 
+  always_ff @(posedge ring_clk) begin
+    sample_data <= ring_in_data;
+    delay_data <= {delay_data[2:0], sample_data};
+    decode_data <= delay_data[3];
+  end
+
   // Decode the header byte
-  assign packet_hit = stage1_index == 3'd0
-                   && (stage1_data[7:6] == COMMAND_WRITE || stage1_data[7:6] == COMMAND_READ)
-                   && stage1_data[5:0] == NODE_ADDRESS;
+  // Bytes follow each other without a gap within a packet, so five valid bytes behind the header make it whole.
+  assign packet_hit = decode_index == 3'd0
+                   && (decode_data[7:6] == COMMAND_WRITE || decode_data[7:6] == COMMAND_READ)
+                   && decode_data[5:0] == NODE_ADDRESS;
+  assign packet_whole = &delay_valid && sample_valid;
 
   // Read the addressed register
   // The identifier is a constant. Only its selection is kept, beside a snapshot of the other registers.
   always_comb begin
-    case (stage1_data)
+    case (decode_data)
       REGISTER_CONTROL:    read_value = VALUE_BITS'(staging_enable);
       REGISTER_ROI_X:      read_value = VALUE_BITS'({staging_x0, 1'b0});
       REGISTER_ROI_Y:      read_value = VALUE_BITS'(staging_y0);
@@ -129,30 +157,32 @@ module mtb_ring #(
       read_id <= 1'b0;
       read_snapshot <= '0;
       write_shift <= '0;
-    end else if (stage1_valid) begin
-      if (stage1_index == 3'd0) begin
-        packet_match <= packet_hit;
-        packet_read <= stage1_data[7:6] == COMMAND_READ;
+    end else if (decode_valid) begin
+      if (decode_index == 3'd0) begin
+        packet_match <= packet_hit && packet_whole;
+        packet_read <= decode_data[7:6] == COMMAND_READ;
       end
-      if (stage1_index == 3'd1) begin
-        register_address <= stage1_data;
-        read_id <= stage1_data == REGISTER_ID;
+      if (decode_index == 3'd1) begin
+        register_address <= decode_data;
+        read_id <= decode_data == REGISTER_ID;
         read_snapshot <= read_value;
       end
-      if (stage1_index >= 3'd2 && stage1_index <= 3'd5) begin
-        write_shift <= {stage1_data, write_shift[23:8]};
+      if (decode_index >= 3'd2 && decode_index <= 3'd5) begin
+        write_shift <= {decode_data, write_shift[23:8]};
       end
     end
   end
 
   // Rewrite the byte as it passes
+  assign read_word = read_id ? BLOCK_ID : 32'(read_snapshot);
+  assign read_byte = 2'(decode_index - 3'd2);
+
   always_comb begin
-    read_word = read_id ? BLOCK_ID : 32'(read_snapshot);
-    forward_data = stage1_data;
-    if (stage1_index == 3'd0 && packet_hit) begin
-      forward_data = {COMMAND_RESPONSE, stage1_data[5:0]};
-    end else if (stage1_index >= 3'd2 && stage1_index <= 3'd5 && packet_match && packet_read) begin
-      forward_data = read_word[8 * (stage1_index - 3'd2) +: 8];
+    forward_data = decode_data;
+    if (decode_index == 3'd0 && packet_hit) begin
+      forward_data = {packet_whole ? COMMAND_RESPONSE : COMMAND_ERROR, decode_data[5:0]};
+    end else if (decode_index >= 3'd2 && decode_index <= 3'd5 && packet_match && packet_read) begin
+      forward_data = read_word[8 * read_byte +: 8];
     end
   end
 
@@ -162,14 +192,14 @@ module mtb_ring #(
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= stage1_valid;
+      ring_out_valid <= decode_valid;
       ring_out_data <= forward_data;
     end
   end
 
   // Take a write with its sixth byte
-  assign write_strobe = stage1_valid && stage1_index == 3'd5 && packet_match && !packet_read;
-  assign write_value = {stage1_data, write_shift};
+  assign write_strobe = decode_valid && decode_index == 3'd5 && packet_match && !packet_read;
+  assign write_value = {decode_data, write_shift};
 
   // Clamp the ROI size
   always_comb begin
@@ -284,12 +314,14 @@ module mtb_ring #(
       status_seen <= 1'b0;
       frames_sent <= '0;
       overflow_last <= '0;
+      short_last <= 1'b0;
     end else if (!settled) begin
       status_seen <= status_sync;
     end else if (status_sync != status_seen) begin
       status_seen <= status_sync;
       frames_sent <= status_frames;
       overflow_last <= status_overflow;
+      short_last <= status_short;
     end
   end
 
@@ -299,6 +331,7 @@ module mtb_ring #(
     status_value[0] = commit_queued || commit_waiting;
     status_value[15:8] = frames_sent;
     status_value[16 +: NUM_LANES] = overflow_last;
+    status_value[24] = short_last;
   end
 
 endmodule

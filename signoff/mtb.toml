@@ -79,8 +79,8 @@ reason = "the held set stays still until the core acknowledges it; the core copi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.status_frames", "u_config_sync.status_overflow"]
-to = ["u_ring.frames_sent", "u_ring.overflow_last"]
+from = ["u_config_sync.status_frames", "u_config_sync.status_overflow", "u_config_sync.status_short"]
+to = ["u_ring.frames_sent", "u_ring.overflow_last", "u_ring.short_last"]
 reason = "the status words stay still until the ring acknowledges them; the ring copies them when the synchronized status toggle changes"
 
 # Decks

@@ -283,8 +283,8 @@ module mtb_reset_x_tb;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
 
-    // Wait out the node's delay of two cycles, with margin
-    repeat (4) begin
+    // Wait out the node's delay of seven cycles, with margin
+    repeat (9) begin
       ring_step();
     end
 
