@@ -45,11 +45,11 @@ module mtb_formatter #(
   logic                 short_frame;
 
   logic                 out_valid;
-  logic [255:0]         out_data;
+  logic [1:0][127:29]   out_data;
   logic                 out_two;
   logic                 out_last;
   logic                 skid_valid;
-  logic [255:0]         skid_data;
+  logic [1:0][127:29]   skid_data;
   logic                 skid_two;
   logic                 skid_last;
   logic                 out_free;
@@ -160,16 +160,19 @@ module mtb_formatter #(
 
   // Load the skid buffer whenever it is empty
   // Its data then never waits for tready, which fans out to every bit of the output beat already.
+  // Bits 28:0 of a record are 0 in every record type, so the output registers leave them out.
   always_ff @(posedge clk_gated) begin
     if (out_free) begin
-      out_data <= skid_valid ? skid_data : word_data;
+      out_data[0] <= skid_valid ? skid_data[0] : word_data[127:29];
+      out_data[1] <= skid_valid ? skid_data[1] : word_data[255:157];
     end
     if (!skid_valid) begin
-      skid_data <= word_data;
+      skid_data[0] <= word_data[127:29];
+      skid_data[1] <= word_data[255:157];
     end
   end
 
-  assign m_axis_rec_tdata = out_data;
+  assign m_axis_rec_tdata = {out_data[1], 29'd0, out_data[0], 29'd0};
   assign m_axis_rec_tkeep = out_two ? 32'hffff_ffff : 32'h0000_ffff;
   assign m_axis_rec_tlast = out_last;
   assign m_axis_rec_tvalid = out_valid;

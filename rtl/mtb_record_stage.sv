@@ -21,6 +21,9 @@ module mtb_record_stage #(
   output logic [1:0][127:0] down_data
 );
 
+  // Bits below RECORD_LOW are 0 in every record type, so the registers leave them out
+  localparam int RECORD_LOW = 29;
+
   logic       out_free;
   logic [1:0] in_valid;
   logic [1:0][127:0] in_data;
@@ -55,8 +58,8 @@ module mtb_record_stage #(
     assign in_valid = '0;
     assign in_data = '0;
   end else begin : gen_skid
-    logic [1:0]        skid_valid;
-    logic [1:0][127:0] skid_data;
+    logic [1:0]                 skid_valid;
+    logic [1:0][127:RECORD_LOW] skid_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -70,13 +73,15 @@ module mtb_record_stage #(
 
     always_ff @(posedge clk) begin
       if (!skid_valid[0]) begin
-        skid_data <= up_data;
+        skid_data[0] <= up_data[0][127:RECORD_LOW];
+        skid_data[1] <= up_data[1][127:RECORD_LOW];
       end
     end
 
     assign stall_west = skid_valid[0];
     assign in_valid = skid_valid[0] ? skid_valid : up_valid;
-    assign in_data = skid_valid[0] ? skid_data : up_data;
+    assign in_data[0] = skid_valid[0] ? {skid_data[0], {RECORD_LOW{1'b0}}} : up_data[0];
+    assign in_data[1] = skid_valid[0] ? {skid_data[1], {RECORD_LOW{1'b0}}} : up_data[1];
   end
 
   // Hold records of a later frame at their source
@@ -106,6 +111,8 @@ module mtb_record_stage #(
       assign down_valid[slot] = 1'b0;
       assign down_data[slot] = '0;
     end else begin : gen_register
+      logic [127:RECORD_LOW] slot_data;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           down_valid[slot] <= 1'b0;
@@ -117,14 +124,16 @@ module mtb_record_stage #(
       always_ff @(posedge clk) begin
         if (out_free) begin
           if (in_valid[slot]) begin
-            down_data[slot] <= in_data[slot];
+            slot_data <= in_data[slot][127:RECORD_LOW];
           end else if (seam_into[slot]) begin
-            down_data[slot] <= seam_data;
+            slot_data <= seam_data[127:RECORD_LOW];
           end else if (lane_into[slot]) begin
-            down_data[slot] <= lane_data;
+            slot_data <= lane_data[127:RECORD_LOW];
           end
         end
       end
+
+      assign down_data[slot] = {slot_data, {RECORD_LOW{1'b0}}};
     end
   end
 

@@ -49,6 +49,25 @@ names = ["m_axis_rec_tkeep[0]", "m_axis_rec_tkeep[1]", "m_axis_rec_tkeep[2]", "m
          "m_axis_rec_tkeep[12]", "m_axis_rec_tkeep[13]", "m_axis_rec_tkeep[14]", "m_axis_rec_tkeep[15]"]
 reason = "every beat carries its first record, so the lower half of tkeep is always set (interface, Record output)"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_rec_tdata[0]", "m_axis_rec_tdata[1]", "m_axis_rec_tdata[2]", "m_axis_rec_tdata[3]",
+         "m_axis_rec_tdata[4]", "m_axis_rec_tdata[5]", "m_axis_rec_tdata[6]", "m_axis_rec_tdata[7]",
+         "m_axis_rec_tdata[8]", "m_axis_rec_tdata[9]", "m_axis_rec_tdata[10]", "m_axis_rec_tdata[11]",
+         "m_axis_rec_tdata[12]", "m_axis_rec_tdata[13]", "m_axis_rec_tdata[14]", "m_axis_rec_tdata[15]",
+         "m_axis_rec_tdata[16]", "m_axis_rec_tdata[17]", "m_axis_rec_tdata[18]", "m_axis_rec_tdata[19]",
+         "m_axis_rec_tdata[20]", "m_axis_rec_tdata[21]", "m_axis_rec_tdata[22]", "m_axis_rec_tdata[23]",
+         "m_axis_rec_tdata[24]", "m_axis_rec_tdata[25]", "m_axis_rec_tdata[26]", "m_axis_rec_tdata[27]",
+         "m_axis_rec_tdata[28]", "m_axis_rec_tdata[128]", "m_axis_rec_tdata[129]", "m_axis_rec_tdata[130]",
+         "m_axis_rec_tdata[131]", "m_axis_rec_tdata[132]", "m_axis_rec_tdata[133]", "m_axis_rec_tdata[134]",
+         "m_axis_rec_tdata[135]", "m_axis_rec_tdata[136]", "m_axis_rec_tdata[137]", "m_axis_rec_tdata[138]",
+         "m_axis_rec_tdata[139]", "m_axis_rec_tdata[140]", "m_axis_rec_tdata[141]", "m_axis_rec_tdata[142]",
+         "m_axis_rec_tdata[143]", "m_axis_rec_tdata[144]", "m_axis_rec_tdata[145]", "m_axis_rec_tdata[146]",
+         "m_axis_rec_tdata[147]", "m_axis_rec_tdata[148]", "m_axis_rec_tdata[149]", "m_axis_rec_tdata[150]",
+         "m_axis_rec_tdata[151]", "m_axis_rec_tdata[152]", "m_axis_rec_tdata[153]", "m_axis_rec_tdata[154]",
+         "m_axis_rec_tdata[155]", "m_axis_rec_tdata[156]"]
+reason = "bits 28:0 of every record are 0 in every record type (interface, Records), so the output register leaves them out"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
