@@ -18,9 +18,15 @@ SRAM_DIRS = $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg
 sram_view = $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(foreach dir,$(SRAM_DIRS),$(dir)/$(1)/$(master)$(2)))))
 export ADDITIONAL_LEFS = $(call sram_view,lef,.lef)
 export ADDITIONAL_GDS = $(call sram_view,gds,.gds)
-export ADDITIONAL_SLOW_LIBS = $(call sram_view,lib,_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(call sram_view,lib,_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS = $(call sram_view,lib,_typ_1p20V_25C.lib)
+
+# SRAM timing views, the kit's first
+# The platform's copy of the node table's view gives the read bus's max_capacitance in farads in a library
+# of picofarads (6.4e-14 for 0.064), a limit that no load meets. The kit's views are otherwise the same.
+SRAM_LIB_DIRS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram $(FLOW_HOME)/platforms/ihp-sg13g2
+sram_lib = $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(foreach dir,$(SRAM_LIB_DIRS),$(dir)/lib/$(master)$(1)))))
+export ADDITIONAL_SLOW_LIBS = $(call sram_lib,_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(call sram_lib,_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(call sram_lib,_typ_1p20V_25C.lib)
 
 # Corners
 # Setup is closed at the slow corner; the fast corner is loaded for the later hold repair.

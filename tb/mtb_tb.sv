@@ -18,6 +18,7 @@ module mtb_tb;
   localparam real RING_PHASE_NS = 3.7;
   localparam real RING_DRIVE_NS = 5.0;
   localparam real RING_EDGE_OFFSET_NS = 11.0;
+  localparam int  RING_LATENCY = 7;
   localparam real WATCHDOG_NS = 20.0e6;
   localparam longint STALL_CLOCKS = 100000;
   localparam longint DRAIN_CLOCKS = 400000;
@@ -257,7 +258,7 @@ module mtb_tb;
     value = 'x;
     if (ring_aborted)
       return;
-    repeat (3)
+    repeat (RING_LATENCY + 1)
       @(posedge ring_clk);
     value = ring_response;
     if (ring_responses == responses_before)
@@ -284,7 +285,7 @@ module mtb_tb;
     int         number;
   } ring_expect_t;
 
-  ring_expect_t ring_pipe [2];
+  ring_expect_t ring_pipe [RING_LATENCY];
   int           ring_live_edges;
   bit           ring_dropping;
   bit           ring_checks_on;
@@ -305,7 +306,10 @@ module mtb_tb;
     else if (ring_live_edges < 3)
       ring_live_edges <= ring_live_edges + 1;
 
-  // Predict one byte two clocks ahead
+  // Predict one byte seven clocks ahead
+  // A read or write to the node is served only when its sixth byte arrives. Until then its header is
+  // predicted as refused and its read bytes as passing unchanged, and the sixth byte corrects the entries of
+  // the five bytes before it, which are still in the pipe.
   function automatic ring_expect_t ring_accept(logic valid, logic [7:0] data, bit live);
     ring_expect_t result;
     result = '0;
@@ -335,17 +339,25 @@ module mtb_tb;
         ring_command = data[7:6];
         ring_mine = data[5:0] == NODE_ADDRESS && (ring_command == COMMAND_WRITE || ring_command == COMMAND_READ);
         if (ring_mine)
-          result.data = {COMMAND_RESPONSE, data[5:0]};
+          result.data = {COMMAND_ERROR, data[5:0]};
       end
       1: begin
         ring_register = data;
         ring_read_value = register_read(data);
       end
       2, 3, 4, 5: begin
-        if (ring_mine && ring_command == COMMAND_READ) begin
-          result.data = ring_read_value[8 * (ring_position - 2) +: 8];
-          result.care = ring_register != REG_STATUS;
-          result.capture = 3'(ring_position - 1);
+        if (ring_mine && ring_position == 5) begin
+          ring_pipe[5].data = {COMMAND_RESPONSE, ring_pipe[5].data[5:0]};
+          if (ring_command == COMMAND_READ) begin
+            for (int position = 2; position < 5; position++) begin
+              ring_pipe[5 - position].data = ring_read_value[8 * (position - 2) +: 8];
+              ring_pipe[5 - position].care = ring_register != REG_STATUS;
+              ring_pipe[5 - position].capture = 3'(position - 1);
+            end
+            result.data = ring_read_value[31:24];
+            result.care = ring_register != REG_STATUS;
+            result.capture = 3'd4;
+          end
         end
         if (ring_mine && ring_command == COMMAND_WRITE) begin
           ring_write_data[8 * (ring_position - 2) +: 8] = data;
@@ -364,16 +376,15 @@ module mtb_tb;
     if (!ring_rst_n) begin
       if (ring_checks_on && ring_out_valid !== 1'b0)
         fail("ring_out_valid is not 0 during a ring reset");
-      ring_pipe[0] = '0;
-      ring_pipe[1] = '0;
+      ring_pipe = '{default: '0};
       ring_dropping = 1'b1;
       ring_position = 0;
       registers_reset();
     end else begin
-      expected = ring_pipe[1];
+      expected = ring_pipe[RING_LATENCY - 1];
       if (ring_checks_on) begin
         if (expected.valid && ring_out_valid !== 1'b1)
-          fail($sformatf("ring byte %0d (%02h) missing on ring_out two clocks after it arrived", expected.number,
+          fail($sformatf("ring byte %0d (%02h) missing on ring_out seven clocks after it arrived", expected.number,
                          expected.data));
         else if (!expected.valid && ring_out_valid !== 1'b0)
           fail($sformatf("unexpected ring_out byte %02h", ring_out_data));
@@ -388,7 +399,8 @@ module mtb_tb;
         if (expected.capture == 4)
           ring_responses++;
       end
-      ring_pipe[1] = ring_pipe[0];
+      for (int stage = RING_LATENCY - 1; stage > 0; stage--)
+        ring_pipe[stage] = ring_pipe[stage - 1];
       ring_pipe[0] = ring_accept(ring_in_valid, ring_in_data, ring_live_edges >= 2);
     end
   end

@@ -16,6 +16,7 @@ package mtb_tb_pkg;
 
   // Ring node
   localparam logic [5:0] NODE_ADDRESS = 6'h21;
+  localparam logic [1:0] COMMAND_ERROR = 2'd0;
   localparam logic [1:0] COMMAND_WRITE = 2'd1;
   localparam logic [1:0] COMMAND_READ = 2'd2;
   localparam logic [1:0] COMMAND_RESPONSE = 2'd3;
