@@ -29,6 +29,18 @@ module mtb_tb;
   localparam int CONSTANT_INSIDE = 90;
   localparam int CONSTANT_OUTSIDE = 200;
 
+  // Commit sweep across the end of a core reset
+  // The commit's sixth byte arrives from two ring clocks before the reset is asserted to three ring clocks
+  // after it is released, one core clock apart. Resets of 8 to 12 clocks end while the ring node still
+  // answers the reset's reload request, so the toggle reaches the core in each of its first cycles in
+  // some step. The ISP frame is small, because every step sends one.
+  localparam int SWEEP_SHORTEST_RESET = 8;
+  localparam int SWEEP_LONGEST_RESET = 12;
+  localparam int SWEEP_RESET_STEP = 2;
+  localparam int SWEEP_ISP_WIDTH = 16;
+  localparam int SWEEP_ISP_HEIGHT = 4;
+  localparam int READY_RELEASE_CLOCKS = 5;
+
   // Frame plans that the bench builds itself
   localparam int PLAN_CONSTANT = -1;
   localparam int PLAN_COLUMNS = -2;
@@ -151,6 +163,8 @@ module mtb_tb;
   bit          held_valid;
   config_t     core_config;
   bit          core_config_valid;
+  bit          core_in_reset;
+  bit          commit_deferred;
 
   function automatic config_t registers_config();
     config_t result;
@@ -171,12 +185,18 @@ module mtb_tb;
     staging[REG_ROI_HEIGHT] = 32'd1024;
     held_valid = 1'b0;
     core_config_valid = 1'b0;
+    commit_deferred = 1'b0;
   endfunction
 
+  // Apply a register write
+  // A commit written during a core reset waits until the core has taken the held set after the reset, and
+  // then copies the staging set as it stands. The model takes that set at the acknowledgement.
   function automatic void register_write(logic [7:0] address, logic [31:0] value);
     if (address >= REG_CONTROL && address <= REG_ROI_HEIGHT)
       staging[address] = clamp_register(address, value);
-    if (address == REG_COMMIT) begin
+    if (address == REG_COMMIT && (core_in_reset || commit_deferred)) begin
+      commit_deferred = 1'b1;
+    end else if (address == REG_COMMIT) begin
       held_config = registers_config();
       held_valid = 1'b1;
     end
@@ -413,6 +433,7 @@ module mtb_tb;
     int         ends_seen;
     int         records;
     logic [4:0] overflow;
+    logic       short_frame;
   } open_frame_t;
 
   record_t     expected_memory [longint];
@@ -425,8 +446,22 @@ module mtb_tb;
   int          frames_dropped;
   int          frames_sent;
   logic [4:0]  last_overflow;
+  bit          last_short;
   int          records_checked;
   int          records_expected;
+
+  // Input position and lane activity
+  // A lane is busy in each frame from the first pixel accepted for its stripe, or from its previous lane
+  // end record if that comes later, until its lane end record.
+  int          input_column;
+  int          input_row;
+  bit          input_processed;
+  config_t     input_config;
+  int          input_tag;
+  longint      lane_first_cycle [16][NUM_LANES];
+  longint      lane_end_cycle [NUM_LANES];
+  longint      lane_busy_clocks [NUM_LANES];
+  longint      lane_pixels [NUM_LANES];
 
   // Case contents
   logic [17:0] stim_memory [STIM_DEPTH];
@@ -533,6 +568,7 @@ module mtb_tb;
     end
     plan = frame_plan.pop_front();
     frames_started++;
+    input_processed = 1'b0;
     if (!core_config_valid || !core_config.enable) begin
       frames_dropped++;
       note($sformatf("frame %0d starts and is dropped: no commit since the last ring reset, or disabled",
@@ -545,7 +581,13 @@ module mtb_tb;
     frame.ends_seen = 0;
     frame.records = 0;
     frame.overflow = '0;
+    frame.short_frame = 1'b0;
     frames_open.push_back(frame);
+    input_processed = 1'b1;
+    input_config = core_config;
+    input_tag = frame_tag;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      lane_first_cycle[frame_tag][lane] = -1;
     count = records_expected;
     if (plan == PLAN_CONSTANT) begin
       expect_constant_frame(frame_tag, core_config);
@@ -577,7 +619,35 @@ module mtb_tb;
     frame_tag = 0;
     frames_sent = 0;
     last_overflow = '0;
+    last_short = 1'b0;
+    input_processed = 1'b0;
     note($sformatf("core reset: %0d expected records of the frames in progress are dropped", count));
+  endfunction
+
+  // Count an accepted ROI beat for its lane
+  function automatic void count_lane_beat();
+    int column;
+    int lane;
+    column = input_column - int'(input_config.x0);
+    if (input_row < int'(input_config.y0) || input_row >= int'(input_config.y0) + int'(input_config.height) ||
+        column < 0 || column >= int'(input_config.width))
+      return;
+    lane = column / 256;
+    if (lane_first_cycle[input_tag][lane] < 0)
+      lane_first_cycle[input_tag][lane] = cycle;
+    lane_pixels[lane] += 2;
+  endfunction
+
+  // Add a lane's busy clocks at its lane end record
+  function automatic void lane_finished(int lane, int tag);
+    longint start;
+    start = lane_first_cycle[tag][lane];
+    if (start < 0)
+      return;
+    if (lane_end_cycle[lane] > start)
+      start = lane_end_cycle[lane];
+    lane_busy_clocks[lane] += cycle - start;
+    lane_end_cycle[lane] = cycle;
   endfunction
 
   // Record sink
@@ -642,16 +712,20 @@ module mtb_tb;
     end
     records_checked++;
     frames_open[0].records++;
-    if (record_type(record) == TYPE_LANE_END)
+    if (record_type(record) == TYPE_LANE_END) begin
       frames_open[0].overflow[record_index(record)] = record[106];
+      frames_open[0].short_frame |= record[102];
+      lane_finished(record_index(record), frames_open[0].tag);
+    end
     if (!is_end_record(record))
       return 0;
     frames_open[0].ends_seen++;
     if (frames_open[0].ends_seen < frames_open[0].ends_expected)
       return 0;
-    note($sformatf("frame tag %0d complete: %0d records, overflow flags %05b", frames_open[0].tag,
-                   frames_open[0].records, frames_open[0].overflow));
+    note($sformatf("frame tag %0d complete: %0d records, overflow flags %05b, short %0b", frames_open[0].tag,
+                   frames_open[0].records, frames_open[0].overflow, frames_open[0].short_frame));
     last_overflow = frames_open[0].overflow;
+    last_short = frames_open[0].short_frame;
     frames_sent++;
     frames_open.delete(0);
     return 1;
@@ -740,8 +814,20 @@ module mtb_tb;
     last_accept_cycle = cycle;
     beats_accepted++;
     progress();
-    if (beat[17])
+    if (beat[17]) begin
+      input_column = 0;
+      input_row = 0;
       frame_begin();
+    end
+    if (input_processed)
+      count_lane_beat();
+
+    // Step the column and row
+    input_column += 2;
+    if (beat[16]) begin
+      input_column = 0;
+      input_row++;
+    end
   endfunction
 
   // Drive core inputs after the edge
@@ -781,15 +867,15 @@ module mtb_tb;
 
   // Build a constant frame
   // The ROI holds one grey level and the rest of the frame another, so a wrong crop changes the records.
-  function automatic int build_constant_frame(config_t configuration, bit rising = 0);
+  function automatic int build_constant_frame(config_t configuration, bit rising, int isp_width, int isp_height);
     int  index;
     bit  in_roi [2];
     int  column;
     int  level [2];
     int  stripe_column;
     index = 0;
-    for (int row = 0; row < CONSTANT_ISP_HEIGHT; row++) begin
-      for (int word = 0; word < CONSTANT_ISP_WIDTH / 2; word++) begin
+    for (int row = 0; row < isp_height; row++) begin
+      for (int word = 0; word < isp_width / 2; word++) begin
         for (int half = 0; half < 2; half++) begin
           column = 2 * word + half;
           in_roi[half] = row >= int'(configuration.y0) && row < int'(configuration.y0) + int'(configuration.height) &&
@@ -802,16 +888,17 @@ module mtb_tb;
               stripe_column % COLUMNS_SPACING == COLUMNS_OFFSET)
             level[half] += row - int'(configuration.y0);
         end
-        stim_memory[index] = {row == 0 && word == 0, word == CONSTANT_ISP_WIDTH / 2 - 1, 8'(level[1]), 8'(level[0])};
+        stim_memory[index] = {row == 0 && word == 0, word == isp_width / 2 - 1, 8'(level[1]), 8'(level[0])};
         index++;
       end
     end
     return index;
   endfunction
 
-  task automatic send_constant_frame(config_t configuration, bit rising = 0);
+  task automatic send_constant_frame(config_t configuration, bit rising = 0, int isp_width = CONSTANT_ISP_WIDTH,
+                                     int isp_height = CONSTANT_ISP_HEIGHT);
     int count;
-    count = build_constant_frame(configuration, rising);
+    count = build_constant_frame(configuration, rising, isp_width, isp_height);
     frame_plan.push_back(rising ? PLAN_COLUMNS : PLAN_CONSTANT);
     send_beats(0, count);
   endtask
@@ -848,21 +935,35 @@ module mtb_tb;
     @(posedge clk);
     #(clk_period_ns * 0.3);
     rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_config_valid = 1'b0;
     drop_expectations();
   endtask
 
   // Release the core reset
-  // The two-stage synchronizer keeps tready at 0 for the first two edges after the release.
+  // The two-stage synchronizer keeps tready at 0 for the first two edges after the release. The buffers are
+  // empty then, so tready must rise within a few clocks whatever the input offers.
   task automatic core_reset_release();
+    int clocks;
     @(posedge clk);
     #(clk_period_ns * 0.3);
     rst_n = 1'b1;
+    core_in_reset = 1'b0;
     repeat (2) begin
       @(negedge clk);
       if (s_axis_pix_tready !== 1'b0)
         fail("s_axis_pix_tready is 1 within two clocks after the core reset ends");
     end
-    note("core reset released");
+    clocks = 2;
+    while (s_axis_pix_tready !== 1'b1 && !finished) begin
+      if (clocks == READY_RELEASE_CLOCKS) begin
+        fail($sformatf("s_axis_pix_tready is still 0 %0d clocks after the core reset ends", clocks));
+        return;
+      end
+      @(negedge clk);
+      clocks++;
+    end
+    note($sformatf("core reset released, tready 1 after %0d clocks", clocks));
   endtask
 
   task automatic ring_reset_assert();
@@ -895,6 +996,11 @@ module mtb_tb;
       read_status(status);
       clear = status[0] ? 0 : clear + 1;
       if (clear == 2) begin
+        if (commit_deferred) begin
+          held_config = registers_config();
+          held_valid = 1'b1;
+          commit_deferred = 1'b0;
+        end
         core_config = held_config;
         core_config_valid = held_valid;
         note($sformatf("commit acknowledged: enable %0b x0 %0d y0 %0d width %0d height %0d", core_config.enable,
@@ -943,7 +1049,8 @@ module mtb_tb;
   endfunction
 
   // Wait until every record has come
-  task automatic wait_drained();
+  // The tail clocks give a stray record the time to show.
+  task automatic wait_drained(int tail_clocks = 1000);
     longint start;
     start = cycle;
     while (outstanding() > 0) begin
@@ -958,25 +1065,42 @@ module mtb_tb;
                        outstanding() - frames_open.size(), frames_open.size(), DRAIN_CLOCKS));
       end
     end
-    repeat (1000)
+    repeat (tail_clocks)
       @(posedge clk);
     note($sformatf("drained: %0d records checked in %0d frames", records_checked, frames_sent));
   endtask
 
-  // Compare frame count and overflow flags
+  // Wait until a number of frames has been sent
+  task automatic wait_frames_sent(int count);
+    longint start;
+    start = cycle;
+    while (frames_sent < count && !finished) begin
+      @(posedge clk);
+      if (cycle - start > DRAIN_CLOCKS) begin
+        show_state();
+        fail($sformatf("time-out: %0d frames sent, %0d expected after %0d clocks", frames_sent, count, DRAIN_CLOCKS));
+      end
+    end
+  endtask
+
+  // Compare frame count, overflow flags and the short-frame flag
+  // Every other bit of STATUS must read 0.
   task automatic check_status();
     logic [31:0] status;
+    logic [31:0] expected;
+    expected = status_word(frames_sent, last_overflow, last_short);
     for (int poll = 0; poll < 20; poll++) begin
       read_status(status);
-      if (!status[0] && status[15:8] == 8'(frames_sent) && status[20:16] == last_overflow) begin
-        note($sformatf("STATUS %08h: %0d frames sent, overflow flags %05b", status, frames_sent, last_overflow));
+      if (status === expected) begin
+        note($sformatf("STATUS %08h: %0d frames sent, overflow flags %05b, short %0b", status, frames_sent,
+                       last_overflow, last_short));
         return;
       end
       repeat (10)
         @(posedge ring_clk);
     end
-    fail($sformatf("STATUS reads %08h, expected %0d frames sent and overflow flags %05b", status, frames_sent,
-                   last_overflow));
+    fail($sformatf("STATUS reads %08h, expected %08h (%0d frames sent, overflow flags %05b, short %0b)", status,
+                   expected, frames_sent, last_overflow, last_short));
   endtask
 
   // Cases
@@ -1301,6 +1425,64 @@ module mtb_tb;
     check_register(REG_STATUS, 32'd0);
   endtask
 
+  // Commit across the end of a core reset
+  // The commit starts on a ring edge, so its sixth byte arrives seven ring edges later, and the reset is
+  // asserted the given time after that edge. The frame after the acknowledgement must use the committed set,
+  // and STATUS must show one frame sent since the reset.
+  task automatic sweep_commit_step(config_t configuration, real assert_delay_ns, int reset_clocks);
+    ring_write(REG_ROI_X, 32'(configuration.x0));
+    ring_write(REG_ROI_Y, 32'(configuration.y0));
+    ring_write(REG_ROI_WIDTH, 32'(configuration.width));
+    ring_write(REG_ROI_HEIGHT, 32'(configuration.height));
+    @(posedge ring_clk);
+    fork
+      ring_write(REG_COMMIT, 32'h0);
+      begin
+        #(assert_delay_ns);
+        core_reset_assert();
+        repeat (reset_clocks)
+          @(posedge clk);
+        core_reset_release();
+      end
+    join
+    wait_commit_acknowledged();
+    if (core_config != configuration)
+      fail("the register model holds another configuration than the sweep committed");
+    send_constant_frame(configuration, 0, SWEEP_ISP_WIDTH, SWEEP_ISP_HEIGHT);
+    wait_drained(50);
+    check_status();
+  endtask
+
+  // Sweep the commit across the end of a core reset
+  // The second pass adds a commit before each step, so that every step meets both states of the
+  // commit handshake. Steps alternate between two ROIs, so a commit that is lost, or taken with the
+  // set of the step before, changes the records.
+  task automatic sweep_commit(config_t even, config_t odd);
+    real arrival_ns;
+    real latest_ns;
+    real earliest_ns;
+    int  steps;
+    arrival_ns = 7.0 * RING_PERIOD_NS;
+    latest_ns = arrival_ns + 2.0 * RING_PERIOD_NS;
+    write_config(even);
+    commit_and_wait();
+    for (int length = SWEEP_SHORTEST_RESET; length <= SWEEP_LONGEST_RESET; length += SWEEP_RESET_STEP) begin
+      earliest_ns = arrival_ns - (length + 3) * clk_period_ns - 3.0 * RING_PERIOD_NS;
+      steps = int'((latest_ns - earliest_ns) / clk_period_ns) + 1;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int step = 0; step < steps; step++) begin
+          note($sformatf("commit sweep step %0d of pass %0d with %0d-clock resets", step, pass, length));
+          if (pass == 1)
+            commit_and_wait();
+          sweep_commit_step(step % 2 == 0 ? odd : even, latest_ns - step * clk_period_ns, length);
+          if (finished)
+            return;
+        end
+        note($sformatf("commit sweep with %0d-clock resets, pass %0d: %0d steps", length, pass, steps));
+      end
+    end
+  endtask
+
   // Reset run
   task automatic run_resets();
     string       names [$];
@@ -1314,6 +1496,10 @@ module mtb_tb;
     config_t     first;
     config_t     second;
     config_t     third;
+    config_t     fourth;
+    config_t     even;
+    config_t     odd;
+    int          dropped;
 
     find_cases("resets", names);
     if (names.size() == 0)
@@ -1444,6 +1630,61 @@ module mtb_tb;
     send_constant_frame(third);
     wait_drained();
     check_status();
+
+    // Commit twice during a core reset, with staging writes between and after
+    // Both commits wait for the core. When the reset ends the core takes the held set, and the waiting
+    // commit then copies the staging set as it stands, so the next frame has every write of the reset.
+    // The final width and height differ from the set held before the reset and from the staging set at
+    // either commit's write.
+    fourth = first;
+    fourth.width = 11'd400;
+    fourth.height = 11'd8;
+    core_reset_assert();
+    write_config(first);
+    ring_write(REG_COMMIT, 32'h0);
+    read_status(status);
+    if (status[STATUS_WAITING] !== 1'b1)
+      fail($sformatf("STATUS %08h shows no commit waiting while the core is in reset", status));
+    ring_write(REG_ROI_WIDTH, 32'(fourth.width));
+    ring_write(REG_COMMIT, 32'h0);
+    ring_write(REG_ROI_HEIGHT, 32'(fourth.height));
+    read_status(status);
+    if (status[STATUS_WAITING] !== 1'b1)
+      fail($sformatf("STATUS %08h shows no commit waiting after the second commit of the reset", status));
+    core_reset_release();
+    wait_commit_acknowledged();
+    if (core_config != fourth)
+      fail("the register model holds another configuration than the commits of the reset give");
+    send_constant_frame(fourth);
+    wait_drained();
+    check_status();
+
+    // Offer a frame's first beat through a core reset
+    // The beat is taken in the first cycle that tready allows. The core has not had the held set back by
+    // then, so that frame is dropped whole, and the frame after the reload runs.
+    even = make_config(1, 2, 1, 6, 2);
+    odd = make_config(1, 4, 0, 4, 3);
+    write_config(even);
+    commit_and_wait();
+    dropped = frames_dropped;
+    core_reset_assert();
+    fork
+      send_constant_frame(even, 0, SWEEP_ISP_WIDTH, SWEEP_ISP_HEIGHT);
+      begin
+        repeat (8)
+          @(posedge clk);
+        core_reset_release();
+      end
+    join
+    if (frames_dropped != dropped + 1 || frames_open.size() != 0)
+      fail("the frame offered through the core reset did not start as a dropped frame");
+    wait_commit_acknowledged();
+    send_constant_frame(even, 0, SWEEP_ISP_WIDTH, SWEEP_ISP_HEIGHT);
+    wait_drained();
+    check_status();
+
+    // Sweep a commit across the end of a core reset
+    sweep_commit(even, odd);
   endtask
 
   // Backpressure run
@@ -1463,6 +1704,71 @@ module mtb_tb;
       run_case(names[0]);
     end
     check_status();
+  endtask
+
+  // Short-frame run
+  // A tuser beat ends a short frame, so each short frame goes with the first beat of the next frame, and its
+  // records must all leave before the rest of that frame is sent. STATUS is read after every frame.
+  task automatic run_short();
+    string   names [$];
+    bit      frame_short [MAX_FRAMES];
+    int      head;
+    int      sent;
+    int      recoveries;
+    record_t record;
+    find_cases("short", names);
+    if (names.size() == 0) begin
+      fail($sformatf("no case short or short_N in %0s", case_folder));
+      return;
+    end
+    recoveries = 0;
+    foreach (names[n]) begin
+      load_case(names[n]);
+      if (finished)
+        return;
+      configure_case();
+
+      // Mark the frames whose lane end records are short
+      for (int f = 0; f < case_frames; f++) begin
+        frame_short[f] = 1'b0;
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          for (int i = 0; i < frame_record_count[lane][f]; i++) begin
+            record = exp_memory[frame_record_first[lane][f] + i];
+            if (record_type(record) == TYPE_LANE_END && record_short(record))
+              frame_short[f] = 1'b1;
+          end
+      end
+      if (frame_short[case_frames - 1]) begin
+        fail($sformatf("case %0s ends with a short frame, which no tuser beat would end", names[n]));
+        return;
+      end
+
+      // Send each frame and read STATUS after it
+      head = 0;
+      for (int f = 0; f < case_frames; f++) begin
+        sent = frames_sent;
+        if (head == 0)
+          frame_plan.push_back(f);
+        send_beats(frame_beat_first[f] + head, frame_beat_count[f] - head);
+        head = 0;
+        if (frame_short[f]) begin
+          frame_plan.push_back(f + 1);
+          send_beats(frame_beat_first[f + 1], 1);
+          head = 1;
+          wait_frames_sent(sent + 1);
+        end else begin
+          wait_drained();
+        end
+        check_status();
+        if (finished)
+          return;
+        if (f > 0 && frame_short[f - 1] && !frame_short[f])
+          recoveries++;
+        note($sformatf("case %0s frame %0d: short %0b", names[n], f, frame_short[f]));
+      end
+    end
+    if (recoveries == 0)
+      fail("the short cases hold no short frame followed by a clean frame");
   endtask
 
   // Overflow run
@@ -1497,6 +1803,12 @@ module mtb_tb;
     pixels_per_clock = 2.0 * beats_accepted / real'(last_accept_cycle - first_accept_cycle + 1);
     note($sformatf("%0d beats accepted in %0d clocks", beats_accepted, last_accept_cycle - first_accept_cycle + 1));
     $display("FIGURE pixels_per_clock %0.4f", pixels_per_clock);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lane_pixels[lane] > 0) begin
+        note($sformatf("lane %0d busy %0d clocks for %0d pixels", lane, lane_busy_clocks[lane], lane_pixels[lane]));
+        $display("FIGURE lane_clocks_per_pixel_%0d %0.3f", lane,
+                 real'(lane_busy_clocks[lane]) / real'(lane_pixels[lane]));
+      end
     if (mismatches > 0)
       fail($sformatf("%0d record mismatches", mismatches));
     check_status();
@@ -1544,6 +1856,18 @@ module mtb_tb;
     frames_dropped = 0;
     frames_sent = 0;
     last_overflow = '0;
+    last_short = 1'b0;
+    core_in_reset = 1'b0;
+    commit_deferred = 1'b0;
+    input_column = 0;
+    input_row = 0;
+    input_processed = 1'b0;
+    input_tag = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_end_cycle[lane] = 0;
+      lane_busy_clocks[lane] = 0;
+      lane_pixels[lane] = 0;
+    end
     records_checked = 0;
     records_expected = 0;
     beats_accepted = 0;
@@ -1572,6 +1896,7 @@ module mtb_tb;
       "seams": run_case_list("seams");
       "frames": run_case_list("frames");
       "workload": run_workload();
+      "short": run_short();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     if (outstanding() != 0)

@@ -33,6 +33,12 @@ package mtb_tb_pkg;
 
   localparam logic [31:0] BLOCK_ID = 32'h4d544231;
 
+  // STATUS fields
+  localparam int STATUS_WAITING = 0;
+  localparam int STATUS_FRAMES = 8;
+  localparam int STATUS_OVERFLOW = 16;
+  localparam int STATUS_SHORT = 24;
+
   typedef logic [127:0] record_t;
 
   // Configuration the core works with
@@ -55,6 +61,15 @@ package mtb_tb_pkg;
 
   function automatic int record_index(record_t record);
     return int'(record[119:117]);
+  endfunction
+
+  // Short-frame flag of an end record
+  function automatic bit record_short(record_t record);
+    case (record_type(record))
+      TYPE_LANE_END: return record[102];
+      TYPE_SEAM_END: return record[116];
+      default: return 1'b0;
+    endcase
   endfunction
 
   function automatic bit is_end_record(record_t record);
@@ -104,10 +119,10 @@ package mtb_tb_pkg;
                          record[119:117], record[116:108], record[107:98], record[97:90],
                          record[89:81], record[80:71], record[70:63]);
       TYPE_LANE_END:
-        text = $sformatf("lane end lane %0d last row %0d overflow %0d lanes %0d",
-                         record[119:117], record[116:107], record[106], record[105:103]);
+        text = $sformatf("lane end lane %0d last row %0d overflow %0d lanes %0d short %0d",
+                         record[119:117], record[116:107], record[106], record[105:103], record[102]);
       TYPE_SEAM_END:
-        text = $sformatf("seam end seam %0d", record[119:117]);
+        text = $sformatf("seam end seam %0d short %0d", record[119:117], record[116]);
       default:
         text = $sformatf("type %0d", record_type(record));
     endcase
@@ -194,6 +209,16 @@ package mtb_tb_pkg;
       end
       default: return '0;
     endcase
+  endfunction
+
+  // STATUS word after a frame, with bit 0 clear
+  function automatic logic [31:0] status_word(int frames, logic [NUM_LANES-1:0] overflow, bit short_frame);
+    logic [31:0] word;
+    word = '0;
+    word[STATUS_FRAMES +: 8] = 8'(frames);
+    word[STATUS_OVERFLOW +: NUM_LANES] = overflow;
+    word[STATUS_SHORT] = short_frame;
+    return word;
   endfunction
 
   function automatic int active_lanes(config_t configuration);
