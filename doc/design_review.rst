@@ -170,14 +170,17 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - A sawtooth (column plus twice the row, modulo 256) holds 497 true nodes that reach one row, and noise of
        eight grey levels 243, so the 512 IDs of a lane overflow.
      - medium
-     - None. The node table's size limits such scenes, and the lane reports the overflow.
-     - ``test=overflow`` for the behaviour (open as a capacity limit)
+     - None. The node table's 512 IDs are a stated limit of the block (interface, "Where requests meet"),
+       and the lane reports the overflow in its lane end record and in ``STATUS``.
+     - ``test=overflow`` and the overflow frame of ``test=short`` for the behaviour; the capacity stays a
+       stated limit
    * - L7
      - The 2.5 clocks a pixel budget cannot be met: a smooth scene needs about 12 node table accesses a pixel
        and the sustained workload 7.5 to 7.9 by the model's count.
      - high
-     - None yet. The node table port needs a cache of recent nodes in flip-flops or a different split of the
-       work.
+     - Four lane designs were timed clock by clock on the workload (specification, "Lane schedule and
+       throughput"). The best needs about 14 clocks a pixel, because the scene needs about 3.9 dependent
+       node table reads a pixel. The cheapest one, with the same records, is built. The miss stays.
      - ``test=workload`` (open, listed in ``signoff/pending``)
    * - L8
      - An ISP frame shorter than the ROI (a 960-row sensor with the reset height of 1,024) never finishes, and
@@ -193,7 +196,8 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - medium
      - A waiting commit copies the staging set when it goes, and the core acknowledges the held set that it
        takes after its reset.
-     - ``test=resets`` covers a commit during a core reset, not this exact sequence (open)
+     - ``test=resets``: two commits during a core reset with staging writes between and after them, and a
+       commit swept across the end of a core reset so that its toggle reaches the core in its first cycles
    * - O1
      - Retirement overlapping the next row made the IDs that a new node takes depend on timing, so no model
        could predict the records.
