@@ -173,8 +173,9 @@ which may belong to a frame that is dropped.
 Each active lane ends its stripe after the last ROI row whose columns of that lane it has received in
 full. When the frame ends in the middle of an ROI row, the lanes to the left of the cut hold that row and
 the others do not, so a lane can hold one row more than its right neighbor. A lane that has received all
-its rows finishes as in any frame. Every other lane's stripe is short: the lane retires all its nodes with
-its own last row as the bottom row, and its lane end record has the short bit set and gives that row. A
+its rows finishes as in any frame. Every other lane's stripe is short: the lane's records are those that a
+frame whose last row is the lane's own last row would give, though the nodes that this row does not reach
+leave first, and its lane end record has the short bit set and gives that row. A
 lane that has received no row of the frame sends its lane end record alone, with 1023 as its last row.
 Each seam pairs rows only while both of its lanes have them and drops the extra row of the longer side.
 Its seam end record has the short bit set when the stripe of either lane is short. The rules of the
@@ -234,7 +235,7 @@ ROI column ``x0``).
    * - 97:90
      - level
    * - 60:51
-     - the row after which it retired (its bottom row)
+     - bottom row, by the same rule as for a node record (specification, "Retirement")
 
 An alias carries no area of its own. Its pixels and its bounds were added to the absorbing node.
 
@@ -414,7 +415,10 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain alone. The frame in progress is dropped, and every buffer, FIFO and
-ID pool is emptied. ``tready`` and ``tvalid`` of both streams are 0 during the reset. The ring registers
+ID pool is emptied. The records of the dropped frame that have already left carry its frame tag, and no
+end record and no ``tlast`` follow them, so the consumer must discard the frame in progress when the core is
+reset (the chip resets it with the block or tells it). ``tready`` and ``tvalid`` of both streams are 0
+during the reset. The ring registers
 keep their values. When the reset ends, the core asks the ring side for the held set again, and takes it
 whatever the state of the commit handshake. Until it has it, the core starts no frame. After the reset the
 input drops beats until the next ``tuser`` beat, and the frame tag starts again at 0.

@@ -103,10 +103,11 @@ chain would drive about 1,300 flop enables along the outline in a single clock. 
 receives is the full flag of the next stage's skid register, or of the formatter's skid register for the
 last stage. A stage that holds a word while it is stalled catches the word arriving from the west in its
 skid register, and its full flag stops the stage west of it from the next clock on. When the stall ends,
-the skid word goes out first, ahead of the seam and the lane, and the flag clears. The chain keeps its rate
-of one word a clock, and a stall travels west one stage a clock while words keep arriving. Each stage holds
-up to two words and sends them on in the order in which they arrived, so every source's records keep their
-order.
+the held word goes east, and in the same clock the skid word takes its place, as a word from the west
+does, so the stage's seam and lane can only fill the slots that the skid word leaves free. The flag then
+clears. The chain keeps its rate of one word a clock, and a stall travels west one stage a clock while
+words keep arriving. Each stage holds up to two words and sends them on in the order in which they
+arrived, so every source's records keep their order.
 
 The formatter's frame tag passes west one register a stage. A source holds a record of a later frame until
 the tag at its stage shows that frame, which keeps the frame boundary rule of the interface document
@@ -150,8 +151,8 @@ The node table holds 512 nodes of 64 bits.
    * - 7:0
      - right column in the stripe
 
-The lane also keeps a free flag, a stamp flag and an alias flag for each ID in flip-flops. A node is live
-while its ID is not free. The canonical node of ``n`` is found by following parent links from ``n`` while
+The lane also keeps a free flag and a stamp flag for each ID in flip-flops. The alias bit lives only in the
+node's word. A node is live while its ID is not free. The canonical node of ``n`` is found by following parent links from ``n`` while
 the alias bit is set.
 
 Columns
@@ -262,11 +263,12 @@ and every alias that is not stamped. After the last row of the frame every live 
 level, and by increasing ID at equal level.
 
 - An alias gives an alias record with its parent ID.
-- Any other node gives a node record whose parent is the canonical node of its parent. Its bottom row is
-  ``k - 1`` if row ``k`` does not reach it (it is not stamped and its level is at least ``mk``), and ``k``
-  otherwise, which happens only after the last row. Its area and bounds are then folded into that canonical
-  node: the areas add, and the top, left and right bounds widen.
-- An alias record carries the same bottom row as a node record would.
+- Any other node gives a node record whose parent is the canonical node of its parent. Its area and bounds
+  are then folded into that canonical node: the areas add, and the top, left and right bounds widen.
+
+Every record carries a bottom row. It is ``k - 1`` when row ``k`` does not reach the node, which means that
+the node is not stamped and is an alias or lies at a level of at least ``mk``. It is ``k`` otherwise, which
+for a node happens only after the last row, and for an alias only after the last row when it is stamped.
 
 The retired ID is then free. A node that is not an alias and lies at a level below ``mk`` always reaches
 row ``k``, because it reached row ``k - 1`` and every pixel of row ``k`` lies at or above ``mk``. So the lane
@@ -301,7 +303,9 @@ The entries are then read back to back. An alias or a root leaves in the clock i
 with a parent reads its parent, and its parent's parent while that is an alias, then writes the folded word
 in one clock, in which its record also leaves. The reads already issued behind such a node are dropped and
 issued again after the fold, because the fold may write one of those nodes. The read of the next entry is
-issued beside the last parent read when that entry is not the parent. A full record queue also stops the
+issued beside the read that reaches the surviving parent (the last read of the alias chain, whose word the
+fold writes) only when that entry is not the surviving parent, so the entry's word is read before the fold
+only when the fold does not change it. No other read is issued ahead of a fold. A full record queue also stops the
 entries: the node waits with its word held, and the reads behind it are issued again.
 
 .. list-table:: Clocks of a retirement pass
@@ -475,7 +479,13 @@ SRAM clock branches
 
 Each macro behind a lane's engine clock gate has a clock gate of its own in the RTL (``u_stripe_clock_gate``,
 ``u_stack_clock_gate``, ``u_node_clock_gate`` and ``u_map_clock_gate`` in each lane), with the engine gate's
-enable and test enable. Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off their
+enable and test enable. The enable is a combination of lane registers, so the gate's latch sees it a whole
+cycle ahead: it is set while the lane holds a row or a cut to build, while the row tree or the engine is
+busy, while retirement runs, while a record or a seam entry waits, and during the reset and the cycle after
+it. Every access to these macros comes from registers behind the engine gate, and the macros' gates share
+its enable, so a macro is clocked in every cycle in which those registers are. The stripe buffer's write port is not gated: it takes the
+ungated clock, so the distributor writes a row into an idle lane. In ``shift`` mode ``test_mode`` opens
+every gate. Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off their
 nets, so that the builder does not balance them with the registers, and moves each macro's own gate beside
 its pins; that gate's clock input stands in for the macro's gated pins. After the tree,
 ``flow/cts_post.tcl`` hangs each of these inputs on the point of the ungated tree that gives the planned
@@ -524,15 +534,21 @@ The ISP's output gives the pixel inputs 3.1 ns of input delay and takes 3.1 ns o
 ``tready``. A path from ``tuser`` through the block to ``tready`` would keep 8.163 - 3.1 - 3.1 = 1.96 ns,
 1.64 ns at 7.843 ns, before the uncertainty and the wires along the west edge. So the inputs go straight
 into the input register, and ``tready`` leaves from a flip-flop. Each side then keeps 8.163 - 3.1 - 0.24 =
-4.82 ns for its wire and flip-flop, and 4.50 ns at 7.843 ns.
+4.82 ns for its wire and flip-flop, and 4.50 ns at 7.843 ns, counted from the clock edge at the block's
+registers. The ISP's clock must therefore arrive early by the block's insertion delay (about 2.2 ns at the
+slow corner), which the integration notes give, and the ISP must hold its data for the block's hold
+requirement at the port, which the sign-off's hold check of the inputs (a minimum input delay of 0) bounds.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
 At the slow corner the macros need up to 1.05 ns of hold on data and 0.9 ns on the address. A register
-beside the pins gives about 0.34 ns, so the early SRAM clock branch covers the rest. The enables
-``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 0.97 ns of setup, which stays inside the 0.8 ns the early
-branch takes from the write side.
+beside the pins gives about 0.34 ns, and the SRAM clock's lead adds to the hold that the macro needs, so
+the lead of 0.6 to 1.0 ns does not cover it by itself. The flow repairs hold at the macro pins at both
+corners with a margin of 0.1 ns after the tree (buffers on the data and address nets), and the sign-off's
+hold check at every macro pin, at the slow and the fast corner in both modes, is the proof. The enables
+``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 0.97 ns of setup, so a path into them keeps
+8.163 - 1.0 - 0.97 - 0.24 = 5.95 ns at the largest lead, and 5.63 ns at 7.843 ns.
 
 Node table clocks a pixel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
