@@ -117,9 +117,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set ordered $merged
 
-  # End on a flop that is no synchronizer's first stage
-  for {set last [expr {[llength $ordered] - 1}]} {$last > 0 && [lindex $ordered $last 4]} {incr last -1} {}
-  set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+  # End each run of one clock domain on a flop that is no synchronizer's first stage
+  # The chain's end and every lockup latch would otherwise add a load to the first stage, which must feed its
+  # second stage alone. The run's last flop that is no first stage moves to the run's end.
+  set count [llength $ordered]
+  for {set end 0} {$end < $count} {incr end} {
+    set domain [lindex $ordered $end 3]
+    if {$end < $count - 1 && [lindex $ordered [expr {$end + 1}] 3] eq $domain} {
+      continue
+    }
+    set last $end
+    while {$last > 0 && [lindex $ordered $last 4] && [lindex $ordered [expr {$last - 1}] 3] eq $domain} {
+      incr last -1
+    }
+    if {$last != $end && ![lindex $ordered $last 4]} {
+      set row [lindex $ordered $last]
+      set ordered [linsert [lreplace $ordered $last $last] $end $row]
+    }
+  }
   lappend chains $ordered
 }
 
