@@ -198,3 +198,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/results $(BUILD)/logs $(BUILD)/objects \
 	       $(BUILD)/reports $(BUILD)/early $(STAMPS)
 include checks.mk
+include tools/eco.mk

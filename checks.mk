@@ -7,7 +7,8 @@ include tools/checks.mk
 include scripts/targets.mk
 include scripts/timing.mk
 
-.PHONY: test model cases check-cases bench early routed signoff ci congestion picture
+.PHONY: test model cases check-cases bench early routed signoff ci congestion picture \
+        signoff-eco eco-touched eco-touched-broken targets-eco
 
 # Model tests and the committed cases against the model
 test: check-cases
@@ -59,3 +60,48 @@ picture: $(GDS)
 	@mkdir -p doc/images
 	DEF=$(RESULTS)/6_final.def TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	PICTURE=doc/images/mtb_routed.jpg QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+
+# Timing ECO at 127.5 MHz
+include eco/config.mk
+ECO_TOUCHED_DIR := $(ECO_BUILD)/touched
+ECO_TOUCHED_RUN = $(PYTHON) scripts/eco_touched.py --base $(ECO_BASE_DEF) --limit $(ECO_TOUCHED_LIMIT) \
+  $(foreach pattern,$(ECO_FILL_PATTERNS),--fill '$(pattern)') $(foreach pattern,$(ECO_FROZEN_PATTERNS),--frozen '$(pattern)')
+
+# Whole sign-off of the ECO database
+signoff-eco:
+	signoff run signoff/mtb_eco.toml -j $(SIGNOFF_JOBS)
+
+# Instances that the ECO touched, against the limit
+eco-touched: $(ECO_BASE_DEF) $(ECO_DEF)
+	@mkdir -p $(ECO_TOUCHED_DIR)
+	$(ECO_TOUCHED_RUN) --eco $(ECO_DEF) --report $(ECO_TOUCHED_DIR)/touched.tsv
+
+# A copy of the ECO layout with every twentieth placed cell moved by one site, which the count must fail
+# Fill and fixed macros stay, so the copy moves about 5% of the base's instances on top of the ECO's own.
+ECO_TOUCHED_BROKEN_DEF := $(ECO_TOUCHED_DIR)/broken/moved.def
+eco-touched-broken: $(ECO_BASE_DEF) $(ECO_DEF)
+	@mkdir -p $(dir $(ECO_TOUCHED_BROKEN_DEF))
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- / && !/sg13g2_fill_/ && / PLACED \( / && ++count % 20 == 0 { \
+	    for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 1) += 480; break } \
+	    $$0 = "    " $$0; moved++ } \
+	  { print } END { print "eco-touched-broken: moved " moved " cells" > "/dev/stderr" }' \
+	  $(ECO_DEF) > $(ECO_TOUCHED_BROKEN_DEF)
+	@status=0; $(ECO_TOUCHED_RUN) --eco $(ECO_TOUCHED_BROKEN_DEF) 2>&1 | tee $(ECO_TOUCHED_DIR)/broken/touched.log \
+	  || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "eco-touched-broken: the count passed a layout with 5% more cells moved"; exit 1; fi; \
+	  grep -q 'FAIL, .* over the limit' $(ECO_TOUCHED_DIR)/broken/touched.log || \
+	    { echo "eco-touched-broken: the count stopped without judging the share (exit $$status)"; exit 1; }; \
+	  echo "eco-touched-broken: the count failed on the moved cells, as it must"
+
+# Utilization and clock targets of the ECO layout, after the base's placed figure
+targets-eco: TARGETS_REPORT = $(ECO_BUILD)/targets/targets.rpt
+targets-eco: TARGETS_ROUTED_DEF = $(ECO_DEF)
+targets-eco: TARGETS_SPEF = $(ECO_SPEF)
+targets-eco: TARGETS_SDC = $(ECO_FUNC_SDC_FILE)
+targets-eco: $(ECO_DEF) $(ECO_SPEF)
+	@mkdir -p $(dir $(TARGETS_REPORT))
+	@rm -f $(TARGETS_REPORT)
+	LAYOUT_STAGE=placed DEF=$(TARGETS_PLACED_DEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
+	LAYOUT_STAGE=routed DEF=$(TARGETS_ROUTED_DEF) SPEF=$(TARGETS_SPEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
+	@echo "targets-eco: every bound met, table in $(TARGETS_REPORT)"

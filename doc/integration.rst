@@ -16,6 +16,50 @@ resets, ``scan_en``, ``test_mode`` and ``scan_in``, and on the east edge for the
 ``scan_out``. Signals of the block use Metal1 to Metal5. TopMetal1 holds the block's supply straps, and
 TopMetal2 is free for the chip.
 
+Ports and budgets
+-----------------
+
+``flow/pin_order.csv`` gives the edge, order, layer and height of every pin, and the floorplan reads it.
+Heights are above the die's south edge. The budgets are the interface's, in ns, and stay in ns at
+127.5 MHz. An input budget is the time that the chip's logic takes before the block's pin, and an output
+budget the time that it takes after it, both counted from the clock edge at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Height (um)
+     - Budget (ns), ``func``
+   * - ``s_axis_pix_*``
+     - west
+     - 659.40 to 683.34
+     - input 3.1, output (``tready``) 3.1
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - west
+     - 684.60 to 688.38
+     - clocks and asynchronous resets
+   * - ``ring_in_*``
+     - west
+     - 689.64 to 699.72
+     - input 18.0
+   * - ``scan_en``, ``test_mode``
+     - west
+     - 700.98 to 702.24
+     - 18.0 (held by case analysis in ``func``)
+   * - ``m_axis_rec_*``
+     - east
+     - 492.24 to 857.64
+     - output 3.5, input (``tready``) 3.5
+   * - ``ring_out_*``
+     - east
+     - 858.90 to 868.98
+     - output 18.0
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - west, east
+     - 249.06 to 1113.84, chain ``k`` at the same height on both edges
+     - 18.0 in ``shift`` (25 MHz)
+
 Power
 -----
 
