@@ -86,7 +86,8 @@ export TNS_END_PERCENT = 100
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too. A bound on skew keeps the builder from spending skew on timing.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+# The tree is built of buffers alone: the SRAM branches hang on buffer outputs, and an inverting root left them no point.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export PROJECT_DIR

@@ -97,7 +97,11 @@ dict for {net_name entries} $::sram_clock_nets {
     set around [mean_arrival [registers_around [get_cells $macro_name]] slow clk]
 
     # Join the pins to the first pick and buffer them there
-    lassign [pick_point $points $arrivals [expr {$around - $offset - $branch_guess}] $x $y] point tap_arrival
+    set pick [pick_point $points $arrivals [expr {$around - $offset - $branch_guess}] $x $y]
+    if {$pick eq ""} {
+      error "no point of the tree below $net_name can take the clock branch of $instance_name"
+    }
+    lassign $pick point tap_arrival
     lassign $point tap_pin tap_net tap_x tap_y
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $tap_net
