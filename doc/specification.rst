@@ -255,6 +255,57 @@ Linking ``x`` to ``y`` sets the parent of ``x`` to ``y``. If the two levels are 
 of ``y``: its alias bit is set, and its area is added to ``y``'s area and its top, left and right bounds
 widen ``y``'s. An ancestor step reads one node and at most writes two, and takes at most three clocks.
 
+Node engine schedule
+~~~~~~~~~~~~~~~~~~~~
+
+The rules above fix every record. This section gives only the clocks that the row tree builder and the
+node engine spend on them, which the testbench does not check.
+
+The row tree builder hands each open, closing, merge and root walk to the node engine through one command
+register, so it can issue one command while the engine works on the one before. The engine takes a
+command in ``S_IDLE``. It also takes one in an ``S_BEGIN`` that ends a merge with nothing left to write,
+because the node table port is free in that clock. A new node is not taken there when ``S_BEGIN`` stamps
+both ends of the merge, because its own stamp needs one of the two stamp ports. ``S_RESOLVE``, which always
+leads to that ``S_BEGIN``, registers the decision, so that the compares stay off the row tree's issue logic.
+
+The canonical ID of an inherited node reaches the row tree in the clock after ``S_X_DATA`` when the node is
+canonical, and in ``S_RESOLVE`` after an alias chain. In that clock of ``R_CANON_WAIT`` the row tree also
+does what follows the open: it makes the node the top and pushes the old top, or it issues the closing of
+the old top into the inherited node. Only a push that finds the stack's second entry still being fetched
+waits in ``R_OPEN_DONE``. Every decision of that clock is taken from registers.
+
+.. list-table:: Clocks of the node engine
+   :header-rows: 1
+
+   * - Step
+     - Clocks
+   * - taking a command
+     - 1 in ``S_IDLE``, none in an ``S_BEGIN`` that ends a merge
+   * - canonical lookup of a canonical node
+     - 3
+   * - start of a closing or of a merge
+     - 4
+   * - each alias link followed
+     - 3 at most
+   * - ancestor step
+     - 3
+   * - link between two levels, no held write waiting
+     - 1, the write in ``S_LINK_WAIT``
+   * - link between equal levels, or behind a held write
+     - 2
+   * - write-back of a changed end or of a held write (``S_END``)
+     - 1 each
+
+A merge whose ends are equal, or whose ``x`` already has ``y`` as its parent, ends in ``S_Y_DATA`` or
+``S_BEGIN`` with no ``S_END`` when it changed nothing. A command is taken early, and a canonical ID given
+early, only in a state whose decision comes from registers. A state that decides on the word just read
+(``S_X_DATA``, ``S_Y_DATA``, ``S_Z_DATA``) would put the node table's read data on the row tree's issue
+logic, beside the path from the read register to the table's address that sets the lane's clock.
+
+The engine takes a command only when it has no write left to issue, a held write included, so every read
+of a command finds the writes of the commands before it in the node table. Retirement starts only when the
+engine is idle after the end-of-row walk, so its scan sees every stamp and link of the row.
+
 Retirement
 ~~~~~~~~~~
 
@@ -555,8 +606,9 @@ Node table clocks a pixel
 
 A pixel that needs no node table access costs one clock. An ancestor step costs at most three. Node
 writes, closings and retirement add their own accesses. The lane must average 2.5 clocks a pixel or better
-on the sustained workload, so that five lanes take 2 pixels a clock. The reference model counts every
-access on the workload, and the figures are in the section "Measured on the model".
+on the sustained workload, so that five lanes take 2 pixels a clock. The section "Lane schedule and
+throughput" counts the lane's clocks as the RTL spends them, and the section "Measured on the model" counts
+the accesses that the algorithm needs.
 
 Stripe buffer depth
 ~~~~~~~~~~~~~~~~~~~
@@ -565,12 +617,433 @@ A lane needs its current row and the row above it while the distributor writes t
 (512 words of two pixels) hold those two, one complete row ahead and the row being written, so a lane can
 fall two rows behind the input before ``tready`` falls.
 
+Lane schedule and throughput
+----------------------------
+
+The schedule model ``model/schedule.py`` counts a lane's clocks as the RTL spends them, both the frozen RTL
+(design A) and the RTL as built since (design B). It runs the lane's function on a case exactly as the RTL
+computes it: the row tree builder with its top registers, level stack and cover writes, the node engine
+state by state with its cached words and held writes, and retirement with its sort buffer of 16. The
+records that it produces must equal the reference model's in every lane, or the model stops. From the same
+run it steps the three state machines in time: the row tree's single command register, the engine's
+three-clock node table reads, the level stack's refetch after a pop, the free map's two-clock settling, and
+retirement's scan and reads, by groups of 64 and one entry at a time in design A, and by the find-first
+over groups of 32 and back-to-back reads in design B. The lanes are coupled through the distributor's four
+row credits and through the record chain, which holds a lane's records of a frame until every lane has
+ended the frame before.
+
+Design A against the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was profiled on the workload run (1,280 x 64 pixels, two frames, 32,768 pixels a lane) by a bind
+module that counts the clocks of each state of the three state machines and the node table port's
+accesses in every lane. The model gives every non-idle state count of the row tree, the engine and
+retirement within 4 clocks in all five lanes, and the accesses and writes exactly.
+
+.. list-table:: Workload run, model against the RTL
+   :header-rows: 1
+
+   * - Lane
+     - Clocks, model
+     - Clocks, RTL
+     - Node table accesses, model and RTL
+     - Writes, model and RTL
+   * - 0
+     - 711,743
+     - 713,344
+     - 307,850
+     - 68,093
+   * - 1
+     - 711,743
+     - 713,344
+     - 321,964
+     - 72,541
+   * - 2
+     - 711,743
+     - 713,344
+     - 296,509
+     - 68,497
+   * - 3
+     - 711,743
+     - 713,344
+     - 291,746
+     - 66,046
+   * - 4
+     - 711,743
+     - 713,344
+     - 295,318
+     - 66,167
+
+The model's clocks are 0.22% short. The whole difference lies in the idle states, 1,601 clocks in every
+lane, which belong to the bench's reset and configuration before the first beat and its drain after the
+last record. The model does not run those. Its input span of 689,154 clocks gives 0.2377 pixels a clock,
+the figure that the workload run measures.
+
+.. list-table:: Lane 0 by group of states
+   :header-rows: 1
+
+   * - States
+     - Model
+     - RTL
+   * - Engine start reads (``S_START_X`` to ``S_Y_DATA``, ``S_RESOLVE``, ``S_BEGIN``)
+     - 186,696
+     - 186,696
+   * - Engine alias chains (``S_CHAIN_*``)
+     - 55,997
+     - 55,997
+   * - Engine ancestor steps (``S_Z_*``)
+     - 188,808
+     - 188,808
+   * - Engine link and write-back (``S_LINK_WAIT``, ``S_LINK``, ``S_END``)
+     - 48,410
+     - 48,410
+   * - Retirement scan (``T_PASS``, ``T_SCAN``, ``T_DRAIN``)
+     - 67,621
+     - 67,621
+   * - Retirement reads and records (``T_EMIT`` to ``T_LANE_END``)
+     - 68,803
+     - 68,807
+   * - Row tree column and stack states
+     - 416,203
+     - 416,203
+   * - Row tree waiting for a canonical ID (``R_CANON_WAIT``)
+     - 150,380
+     - 150,380
+   * - Row tree waiting for retirement (``R_RETIRE``, ``R_RETIRE_WAIT``)
+     - 138,472
+     - 138,476
+
+Every lane clock is given one kind. A clock in which retirement runs is retirement. Otherwise a clock in
+which the engine is busy takes the kind of the engine's work: the canonical lookup of an inherited node
+(open), the start of a closing (closing) or of a column merge (merge start), a read of an ancestor with the
+link and write-back that end a walk (ancestor step), and every read that follows an alias link (alias).
+Any other clock takes the kind of the row tree's state: open for ``R_OPEN``, ``R_INHERIT`` and
+``R_CANON_WAIT``, merge start for ``R_MERGE``, ancestor step for ``R_ROOT`` and ``R_RETIRE``, retirement for
+``R_RETIRE_WAIT``, idle for ``R_IDLE``, and stack work for the other column and end-of-row states. The
+profile does not record which clocks overlap, so only the model gives the kinds.
+
+Design B against the built RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The built RTL was profiled the same way, with the retirement enum of the built RTL (``T_IDLE``,
+``T_PASS``, ``T_SCAN``, ``T_DRAIN``, ``T_EMIT``, ``T_PARENT_WAIT1``, ``T_PARENT_WAIT2``,
+``T_PARENT_DATA``, ``T_FOLD``, ``T_PUSH``, ``T_LANE_END``) and the row tree's ``R_CUT`` after ``R_SKIP``.
+Design B gives every non-idle state count of the row tree, the engine and retirement in all five lanes
+within 23 clocks, and the engine's exactly. The largest differences are ``R_RETIRE_WAIT`` and ``T_EMIT`` in
+lane 4. The node table accesses include the reads that retirement issues behind an entry and
+drops when that entry folds or waits for the record queue. They are exact in lanes 0 to 2, and 4 and 14
+short in lanes 3 and 4, where a few records wait for the queue in another clock than the model's.
+
+.. list-table:: Workload run, design B against the built RTL
+   :header-rows: 1
+
+   * - Lane
+     - Clocks, model
+     - Clocks, RTL
+     - Node table accesses, model
+     - Node table accesses, RTL
+     - Writes, model and RTL
+   * - 0
+     - 663,074
+     - 664,677
+     - 312,036
+     - 312,036
+     - 68,093
+   * - 1
+     - 663,074
+     - 664,677
+     - 326,561
+     - 326,561
+     - 72,541
+   * - 2
+     - 663,074
+     - 664,677
+     - 300,660
+     - 300,660
+     - 68,497
+   * - 3
+     - 663,074
+     - 664,677
+     - 296,146
+     - 296,150
+     - 66,046
+   * - 4
+     - 663,074
+     - 664,677
+     - 299,880
+     - 299,894
+     - 66,167
+
+The model's clocks are 0.24% short, and again the difference lies in the idle states, 1,580 to 1,603
+clocks a lane, which belong to the bench's reset, configuration and drain. Its input span gives 0.2551
+pixels a clock, which is the figure that the workload run measures.
+
+.. list-table:: Design A, clocks a pixel by kind on the workload
+   :header-rows: 1
+
+   * - Lane
+     - Stack work
+     - Open
+     - Closing
+     - Merge start
+     - Ancestor step
+     - Alias
+     - Retirement
+     - Idle
+     - Total
+   * - 0
+     - 0.86
+     - 1.75
+     - 2.87
+     - 3.55
+     - 4.94
+     - 3.38
+     - 4.17
+     - 0.20
+     - 21.72
+   * - 1
+     - 0.88
+     - 1.75
+     - 3.00
+     - 3.55
+     - 5.42
+     - 2.56
+     - 4.37
+     - 0.20
+     - 21.72
+   * - 2
+     - 0.87
+     - 1.78
+     - 2.92
+     - 3.57
+     - 4.85
+     - 2.71
+     - 4.00
+     - 1.02
+     - 21.72
+   * - 3
+     - 0.83
+     - 1.74
+     - 2.81
+     - 3.48
+     - 4.62
+     - 3.52
+     - 3.85
+     - 0.86
+     - 21.72
+   * - 4
+     - 0.85
+     - 1.80
+     - 2.85
+     - 3.57
+     - 4.60
+     - 3.34
+     - 3.94
+     - 0.77
+     - 21.72
+
+The node table port is idle in 57% of the clocks (lane 0: 405,494 of 713,344). The lane does not wait for
+the port but for the three-clock loop of each dependent read, and for retirement, which works alone after
+every row. Retirement reads every unstamped live node once per pass, and a row of about 95 candidates
+takes six passes through the sort buffer of 16, so the scan costs 1.8 reads a pixel.
+
+Lane designs
+~~~~~~~~~~~~
+
+Five designs were timed on the workload with the same records. Design B is the RTL as built, and B2 adds
+to it the engine changes that were left out. Designs C and D are deeper.
+
+- A: the frozen RTL.
+- B: the built RTL. Retirement finds the next candidate by a find-first over the candidate flags (16
+  groups of 32) in place of the group steps of the scan, and reads its sorted entries back to back (an
+  alias or a root leaves in one clock, and the reads behind a node with a parent are issued again after
+  its fold). The engine writes a link that moves no data in ``S_LINK_WAIT`` unless a held write has the
+  port, ends a merge in ``S_Y_DATA`` or ``S_BEGIN`` without an ``S_END`` that writes nothing, and takes the
+  next command in an ``S_BEGIN`` that ends a merge. The row tree takes an inherited node's canonical ID in
+  ``S_RESOLVE`` after an alias chain, and in the clock that it takes the ID it also pushes the old top or
+  issues its closing, which ``R_OPEN_DONE`` did a clock later.
+- B2: B, with the next command also taken, and a canonical ID also given, in every other last engine state
+  that leaves the port free. Those states decide on the word just read (``S_X_DATA``, ``S_Y_DATA``,
+  ``S_Z_DATA``).
+- C: B with a node table port that issues an access every clock and forwards held writes, so that only a
+  dependent read waits three clocks and both start chains of a merge run at once, and a sort buffer of 32.
+- D: C with a word cache of eight node words beside the engine, written through on every table write. A
+  hit is taken to cost one clock and no port access, which the engine's timing has yet to confirm.
+
+The area that B added was measured by synthesis of the RTL before and after it with the project's
+synthesis script, standard cells only. The other figures are counted from the registers of the RTL at 49
+to 64 um2 a flip-flop (without and with scan) and 9 um2 a logic cell, the mean logic cell of the frozen
+design's synthesis (990,954 um2 in 109,552 cells). A lane holds about 4,000 registers today. The lane's
+clocks a pixel below leave out the clocks in which it waits for a row, and the block's pixels a clock are
+measured over the input's span, as the workload run measures them.
+
+.. list-table:: Workload, clocks a pixel per lane
+   :header-rows: 1
+
+   * - Design
+     - Lane clocks a pixel, lanes 0 to 4
+     - Node table accesses a pixel
+     - Block pixels a clock
+     - Added a lane
+     - Added for five lanes
+     - Bound
+   * - A
+     - 21.52, 21.52, 20.70, 20.86, 20.95
+     - 9.39, 9.83, 9.05, 8.90, 9.01
+     - 0.2377 (RTL 0.2377)
+     - none
+     - none
+     - serial engine with three-clock reads (busy 14.6 clocks a pixel in lane 0), retirement alone after
+       each row (4.2)
+   * - B
+     - 20.01, 19.98, 19.19, 19.39, 19.46
+     - 9.52, 9.97, 9.18, 9.04, 9.15 (RTL the same, to 0.005%)
+     - 0.2551 (RTL 0.2551)
+     - 14 flip-flops, 540 cells, 6.5 thousand um2 (measured)
+     - 32 thousand um2, 2,720 cells (1.6% of the standard cell area)
+     - as A, with retirement at 3.3 clocks a pixel, most of it the scan's repeated passes
+   * - B2
+     - 19.76, 19.73, 18.94, 19.15, 19.22
+     - as B
+     - 0.2583
+     - not synthesized
+     - not synthesized
+     - as B
+   * - C
+     - 17.98, 17.84, 17.19, 17.54, 17.52
+     - 8.61, 8.88, 8.31, 8.27, 8.31
+     - 0.2833
+     - 500 flip-flops, 1,600 cells, 39 to 47 thousand um2
+     - 200 to 230 thousand um2 (10 to 11%)
+     - dependent reads at three clocks: 13.1 clocks a pixel of engine work in lane 0
+   * - D
+     - 13.83, 13.69, 13.00, 13.45, 13.30
+     - 5.42, 5.60, 5.02, 5.09, 5.03
+     - 0.3648
+     - 1,120 flip-flops, 2,340 cells, 76 to 93 thousand um2
+     - 380 to 460 thousand um2 (19 to 23%)
+     - dependent reads that miss the cache (8.8 clocks a pixel of engine work in lane 0), retirement (2.3)
+
+Two levers of the row tree were timed and left out, because the row tree does only 0.9 clocks a pixel of
+work of its own. In lane 0 a command queue of four between the row tree and the engine saves 0.02 clocks
+a pixel in C and 0.07 in D, and a prefetch of the level stack's next entry through its idle port saves
+0.02 in C and 0.19 in D.
+
+The records of all five designs are those of the lane algorithm, bit for bit. None of them changes an ID,
+because retirement still ends before the next row takes an ID, and the order of retirement does not depend
+on the depth of the sort buffer.
+
+.. list-table:: Node table work a pixel on the workload (design A)
+   :header-rows: 1
+
+   * - Lane
+     - Engine commands
+     - Engine reads
+     - Engine writes
+     - Scan reads
+     - Retirement node reads
+     - Parent reads
+     - Fold writes
+     - Accesses
+   * - 0
+     - 1.75
+     - 4.99
+     - 2.00
+     - 1.80
+     - 0.37
+     - 0.15
+     - 0.08
+     - 9.39
+   * - 1
+     - 1.81
+     - 4.92
+     - 2.13
+     - 2.15
+     - 0.40
+     - 0.14
+     - 0.08
+     - 9.83
+   * - 2
+     - 1.77
+     - 4.77
+     - 2.01
+     - 1.69
+     - 0.37
+     - 0.13
+     - 0.08
+     - 9.05
+   * - 3
+     - 1.71
+     - 4.89
+     - 1.93
+     - 1.48
+     - 0.36
+     - 0.16
+     - 0.09
+     - 8.90
+   * - 4
+     - 1.73
+     - 4.87
+     - 1.93
+     - 1.61
+     - 0.36
+     - 0.16
+     - 0.09
+     - 9.01
+
+No design reaches 2.5 clocks a pixel. On this scene the lane issues 1.75 engine commands a pixel (noise
+of two grey levels creates a row node for about every 1.5 pixels), which make 5.0 reads and 2.0 writes,
+and retirement adds 2.4 accesses. Of the engine's reads, 3.9 a pixel depend on the word read before them
+(the start of a command, alias links and ancestor steps). At three clocks each they take 11.7 clocks a
+pixel, and even at one clock each, as with a cache that always hits, they take 3.9. The single-port node
+table, at one access a clock, needs 5.0 to 5.6 clocks a pixel in design D and 8.9 to 9.8 in design A. The
+target therefore needs fewer node table operations a pixel, not a faster schedule. The levers that remain
+do not close the gap either. Taking the above node's ID instead of making an alias changes which ID
+survives an equal-level merge, and so the records, and it can save at most the alias share (3.4 clocks a
+pixel in lane 0). Retirement of row ``k`` overlapped with the columns of row ``k + 1`` would hide at most
+the retirement share (2.3 to 3.4), but the lowest free ID that row ``k + 1`` takes would then depend on
+timing unless allocation waits for retirement. An alias flag for each ID in flip-flops would let an
+inherited node skip its canonical lookup when it is not an alias, which 0.16 inherits a pixel are, and
+saves at most 0.6 clocks a pixel for 512 flip-flops.
+
+Design B was built. It gives the same records in all eleven bench runs, and the workload run measures
+0.2551 pixels a clock against 0.2377 for the frozen RTL (7.3% more), for 1.6% more standard cell area.
+Retirement's find-first and back-to-back reads give most of it (0.2490). The engine states that were
+dropped and the canonical ID taken together with the push or the closing give the rest, 2.4% (680,802 to
+664,677 clocks a lane in the workload run). Lane 0 makes 8,551 inheritances on the workload, and each now
+ends in ``R_CANON_WAIT`` without a clock in ``R_OPEN_DONE``, which falls from 58,227 to 49,293 clocks. Design B2 would add only 1.3% (0.2583), and every
+state that it adds decides on the word just read, so it would put the node table's read data on the row
+tree's issue path and lengthen the path that sets the lane's clock. It was left out. Designs C and D give
+1.11 and 1.43 times the rate of B for 10 to 23% more standard cells, which the frozen outline cannot hold,
+and they still need 7.2 and 5.5 times the target's clocks.
+
+Running the model
+~~~~~~~~~~~~~~~~~
+
+Run ``python3 model/schedule.py`` to time the workload in every design. It prints the records check,
+designs A and B against the RTL, the clocks a pixel by kind for each design and the design table, and it
+takes about 20 seconds. ``--designs A B`` limits the designs and ``--case`` times another case run of the
+generator. ``--sort-depth``, ``--queue-depth`` and ``--stack-refetch`` try the sort buffer, the row tree's
+command queue and the level stack refetch in C and D. To compare with bench runs, give the profile's
+``PROF`` lines of the frozen RTL with ``--profile FILE`` and those of the built RTL with
+``--built-profile FILE``, and add ``--states`` for the clocks of designs A and B in every state of every
+lane.
+
+``python3 -m pytest -q tests/test_schedule.py`` checks that the kinds add up to the total, that design B
+never needs more busy clocks than design A nor B2 more than B, that the records equal the reference
+model's, that one row (3, 7, 3, 3) in design A and two rows (5, 2 twice) in design B give the clocks
+worked out from the RTL's states, and that the workload stays within 5% of the RTL's clocks: lane 0 of the
+frozen RTL with its accesses exact and its main state counts within 0.1%, and every lane of the built RTL
+with its accesses within 0.1%, its writes exact and the main state counts of lane 0 within 0.1%.
+
 Measured on the model
 ---------------------
 
 The figures below come from ``python3 model/figures.py --noise 0 1 2`` on the sustained workload (1,280 x
-64 pixels, two frames, the scene of the verification plan) at commit ``b615015``. Clocks a pixel count one
-clock a pixel, three for each ancestor step and one for every other node table access.
+64 pixels, two frames, the scene of the verification plan) at commit ``b615015``. They count the algorithm's
+node table accesses, not the RTL's clocks: clocks a pixel here are one clock a pixel, three for each ancestor
+step and one for every other access, a lower bound that the section "Lane schedule and throughput" replaces
+with the clocks of the built lane.
 
 .. list-table:: Sustained workload, noise of plus or minus 2 grey levels
    :header-rows: 1
@@ -618,7 +1091,7 @@ clock a pixel, three for each ancestor step and one for every other node table a
      - 10.7
      - 398
 
-The lane misses its budget of 2.5 clocks a pixel by a factor of four to five on this scene. Without noise
+The access count alone misses the budget of 2.5 clocks a pixel by a factor of four to five on this scene. Without noise
 it needs 2.0 to 5.2 clocks a pixel, and with noise of one grey level 6.4 to 8.0. Noise creates a row node
 for about every 1.5 pixels, and each costs an open, a closing with its merge, and an alias or a retirement,
 all through the one node table port. Peak live IDs come within 16 of the 512 that a lane holds.

@@ -14,13 +14,13 @@ import mtb_model
 NUM_IDS = mtb_model.NUM_IDS
 AREA_MASK = (1 << 19) - 1
 
-# Row tree states, in the order of the RTL's enum
+# Row tree states, in the order of the RTL's enum (the frozen RTL lacks R_CUT, which the workload never uses)
 ROW_STATES = ("R_IDLE", "R_COLUMN", "R_CLOSE_LOOP", "R_COVER", "R_OPEN", "R_INHERIT", "R_CANON_WAIT",
               "R_OPEN_DONE", "R_MERGE", "R_STORE", "R_RELEASE_ABOVE", "R_RELEASE_CURRENT", "R_END_CLOSE",
-              "R_ROOT", "R_RETIRE", "R_RETIRE_WAIT", "R_FRAME_END", "R_SKIP")
+              "R_ROOT", "R_RETIRE", "R_RETIRE_WAIT", "R_FRAME_END", "R_SKIP", "R_CUT")
 (R_IDLE, R_COLUMN, R_CLOSE_LOOP, R_COVER, R_OPEN, R_INHERIT, R_CANON_WAIT, R_OPEN_DONE, R_MERGE, R_STORE,
  R_RELEASE_ABOVE, R_RELEASE_CURRENT, R_END_CLOSE, R_ROOT, R_RETIRE, R_RETIRE_WAIT, R_FRAME_END,
- R_SKIP) = range(len(ROW_STATES))
+ R_SKIP, R_CUT) = range(len(ROW_STATES))
 
 # Merge engine states
 MERGE_STATES = ("S_IDLE", "S_START_X", "S_START_Y", "S_START_WAIT", "S_X_DATA", "S_Y_DATA", "S_RESOLVE",
@@ -29,12 +29,18 @@ MERGE_STATES = ("S_IDLE", "S_START_X", "S_START_Y", "S_START_WAIT", "S_X_DATA", 
 (S_IDLE, S_START_X, S_START_Y, S_START_WAIT, S_X_DATA, S_Y_DATA, S_RESOLVE, S_CHAIN_WAIT1, S_CHAIN_WAIT2,
  S_CHAIN_DATA, S_BEGIN, S_Z_WAIT1, S_Z_WAIT2, S_Z_DATA, S_LINK_WAIT, S_LINK, S_END) = range(len(MERGE_STATES))
 
-# Retirement states
+# Retirement states of the frozen RTL
 RETIRE_STATES = ("T_IDLE", "T_PASS", "T_SCAN", "T_DRAIN", "T_EMIT", "T_NODE_WAIT1", "T_NODE_WAIT2",
                  "T_NODE_DATA", "T_PARENT_WAIT1", "T_PARENT_WAIT2", "T_PARENT_DATA", "T_FOLD", "T_PUSH",
                  "T_LANE_END")
 (T_IDLE, T_PASS, T_SCAN, T_DRAIN, T_EMIT, T_NODE_WAIT1, T_NODE_WAIT2, T_NODE_DATA, T_PARENT_WAIT1,
  T_PARENT_WAIT2, T_PARENT_DATA, T_FOLD, T_PUSH, T_LANE_END) = range(len(RETIRE_STATES))
+
+# Retirement states of the built RTL, which reads the sorted entries back to back
+BUILT_RETIRE_STATES = ("T_IDLE", "T_PASS", "T_SCAN", "T_DRAIN", "T_EMIT", "T_PARENT_WAIT1", "T_PARENT_WAIT2",
+                       "T_PARENT_DATA", "T_FOLD", "T_PUSH", "T_LANE_END")
+(BUILT_IDLE, BUILT_PASS, BUILT_SCAN, BUILT_DRAIN, BUILT_EMIT, BUILT_PARENT_WAIT1, BUILT_PARENT_WAIT2,
+ BUILT_PARENT_DATA, BUILT_FOLD, BUILT_PUSH, BUILT_LANE_END) = range(len(BUILT_RETIRE_STATES))
 
 OP_CREATE, OP_CANON, OP_CLOSE, OP_MERGE, OP_ROOT = 1, 2, 3, 4, 5
 
@@ -46,7 +52,7 @@ ROW_STATE_KIND = {
     R_IDLE: IDLE, R_COLUMN: STACK, R_CLOSE_LOOP: STACK, R_COVER: STACK, R_OPEN: OPEN, R_INHERIT: OPEN,
     R_CANON_WAIT: OPEN, R_OPEN_DONE: STACK, R_MERGE: MERGE_START, R_STORE: STACK, R_RELEASE_ABOVE: STACK,
     R_RELEASE_CURRENT: STACK, R_END_CLOSE: STACK, R_ROOT: ANCESTOR, R_RETIRE: ANCESTOR,
-    R_RETIRE_WAIT: RETIREMENT, R_FRAME_END: STACK, R_SKIP: STACK,
+    R_RETIRE_WAIT: RETIREMENT, R_FRAME_END: STACK, R_SKIP: STACK, R_CUT: STACK,
 }
 
 BASE_KIND = {OP_CANON: OPEN, OP_CLOSE: CLOSING, OP_MERGE: MERGE_START, OP_ROOT: ANCESTOR}
@@ -76,28 +82,39 @@ CACHE_ENTRIES = 8
 class Design:
     """A lane microarchitecture, given by the schedule rules that differ from the frozen RTL."""
 
-    def __init__(self, name, title, queue_depth=1, retire="rtl", stack_refetch=5, sort_depth=16):
+    def __init__(self, name, title, queue_depth=1, retire="rtl", stack_refetch=5, sort_depth=16, states="A",
+                 takes="idle", canon_direct=False):
         self.name = name
         self.title = title
         self.queue_depth = queue_depth
         self.retire = retire
         self.stack_refetch = stack_refetch
         self.sort_depth = sort_depth
+        self.states = states
+        self.takes = takes
+        self.canon_direct = canon_direct
 
 
+# Engine states: "A" as frozen, "B" as built. Takes: the engine takes the next command only in S_IDLE
+# ("idle"), also in an S_BEGIN that ends a walk with the port free ("begin"), or in every last state that
+# leaves the port free ("free").
 DESIGNS = {
     "A": Design("A", "frozen RTL"),
-    "B": Design("B", "find-first scan, pipelined retirement reads, no idle engine states", retire="pipelined"),
+    "B": Design("B", "built RTL: find-first scan, back-to-back retirement reads, fewer idle engine states",
+                retire="built", states="B", takes="begin", canon_direct=True),
+    "B2": Design("B2", "B with the next command taken in every last engine state that leaves the port free",
+                 retire="built", states="B", takes="free", canon_direct=True),
     "C": Design("C", "B with a pipelined node table port and a sort buffer of 32", retire="pipelined",
-                sort_depth=32),
-    "D": Design("D", "C with a word cache of eight nodes", retire="pipelined", sort_depth=32),
+                sort_depth=32, canon_direct=True),
+    "D": Design("D", "C with a word cache of eight nodes", retire="pipelined", sort_depth=32, canon_direct=True),
 }
 
 
 class Command:
     """One node engine command with its clocks in each design and the port accesses it makes."""
 
-    __slots__ = ("op", "clocks", "kinds", "reads", "writes", "states", "hits")
+    __slots__ = ("op", "clocks", "kinds", "reads", "writes", "states", "built_states", "hits", "begin_end",
+                 "begin_stamps", "free_end", "resolve_end")
 
     def __init__(self, op):
         self.op = op
@@ -106,19 +123,29 @@ class Command:
         self.reads = 0
         self.writes = 0
         self.states = None
+        self.built_states = None
         self.hits = 0
+        self.begin_end = False
+        self.begin_stamps = False
+        self.free_end = False
+        self.resolve_end = False
 
 
 class RetirePass:
     """One pass of the retirement scan and the entries that it retires."""
 
-    __slots__ = ("scanned", "drain", "entries", "candidates")
+    __slots__ = ("scanned", "drain", "entries", "candidates", "unstamped", "stamped_groups", "last_candidate",
+                 "parent_next")
 
     def __init__(self, scanned, drain, entries, candidates):
         self.scanned = scanned
         self.drain = drain
         self.entries = entries
         self.candidates = candidates
+        self.unstamped = 0
+        self.stamped_groups = None
+        self.last_candidate = False
+        self.parent_next = []
 
 
 # Node engine, state by state as the RTL steps it
@@ -147,7 +174,8 @@ class Engine:
             stamp[a] = True
             command.writes = 1
             command.states = ()
-            self.finish(command, kinds, {}, 0, 0, 0)
+            command.built_states = ()
+            self.finish(command, kinds, {}, 0, 0)
             return command
         pending = {}
         reads = 1
@@ -206,16 +234,26 @@ class Engine:
 
         # Details that the other designs need
         walk_reads = 0
-        link_plain = 0
-        end_empty = 0
         states = []
         cycle = 0
 
-        last_free = False
+        # The built engine writes a link that moves nothing in S_LINK_WAIT when no held write has the port,
+        # and ends a walk without S_END when nothing is left to write
+        built = []
+        built_free = []
+        plain_link = False
+        begin_same = False
         while state != S_IDLE:
             cycle += 1
             states.append(state)
             used = reads + writes
+            dropped = False
+            if state == S_LINK and plain_link:
+                dropped = True
+            elif state == S_END and not queue_valid and not x_dirty and not y_dirty:
+                dropped = True
+            elif state == S_BEGIN:
+                begin_same = x_id == y_id
             if cycle in pending:
                 data = pending.pop(cycle)
 
@@ -478,8 +516,7 @@ class Engine:
                         y_word = data
             elif state == S_LINK_WAIT:
                 kinds[ANCESTOR if walk_reads else base] += 1
-                if not levels_equal:
-                    link_plain += 1
+                plain_link = not levels_equal and not queue_valid
                 next_state = S_LINK
             elif state == S_LINK:
                 kinds[ANCESTOR if walk_reads else base] += 1
@@ -508,8 +545,6 @@ class Engine:
                         table[y_id] = y_word
                         writes += 1
                         touch(cache, y_id)
-                    else:
-                        end_empty += 1
                     next_state = S_IDLE
                     y_dirty = False
 
@@ -518,8 +553,11 @@ class Engine:
                 queue_id = queue_target
                 queue_word = queue_load_word
             move_area = next_move_area
+            if not dropped:
+                built.append(state)
+                built_free.append(reads + writes == used and not queue_valid
+                                  and not (state == S_LINK_WAIT and plain_link))
             state = next_state
-            last_free = reads + writes == used and not queue_valid
 
         if queue_valid:
             table[queue_id] = queue_word
@@ -530,10 +568,15 @@ class Engine:
         command.reads = reads
         command.writes = writes
         command.states = states
-        self.finish(command, kinds, latencies, walk_reads, link_plain, end_empty + last_free)
+        command.built_states = tuple(built)
+        command.free_end = built_free[-1]
+        command.begin_end = built[-1] == S_BEGIN
+        command.begin_stamps = command.begin_end and not begin_same
+        command.resolve_end = op == OP_CANON and built[-1] == S_RESOLVE
+        self.finish(command, kinds, latencies, walk_reads, len(states) - len(built))
         return command
 
-    def finish(self, command, kinds, latencies, walk_reads, link_plain, end_empty):
+    def finish(self, command, kinds, latencies, walk_reads, dropped):
         counts = self.state_counts
         for state in command.states:
             counts[state] += 1
@@ -543,13 +586,12 @@ class Engine:
         command.clocks["A"] = clocks
         command.kinds["A"] = tuple(kinds)
 
-        # Drop the link wait of a link without a move and an end state that writes nothing, and take the
-        # next command in a last state that leaves the port free
+        # The built engine drops a link's S_LINK and an empty S_END, both of the walk's last kind
         trimmed = list(kinds)
-        saved = link_plain + end_empty
-        trimmed[ANCESTOR if walk_reads else base] -= saved
-        command.clocks["B"] = clocks - saved
-        command.kinds["B"] = tuple(trimmed)
+        trimmed[ANCESTOR if walk_reads else base] -= dropped
+        for name in ("B", "B2"):
+            command.clocks[name] = clocks - dropped
+            command.kinds[name] = tuple(trimmed)
 
         # Pipelined port: only dependent reads wait, both start chains overlap, writes are buffered
         links = command.states.count(S_LINK)
@@ -878,11 +920,13 @@ class RtlLane:
             candidates = []
             scan_clocks = 0
             last_issue = None
+            last_candidate = False
             for phase, nodes in enumerate(phases):
                 for node in nodes:
                     word = table[node]
                     unreached = phase == 0 and (word[LEVEL] >= minimum or word[ALIAS_BIT] == 1)
-                    if last_row or unreached:
+                    last_candidate = last_row or unreached
+                    if last_candidate:
                         candidates.append((-word[LEVEL], node, unreached))
                 if nodes:
                     last_issue = scan_clocks + len(nodes) - 1 + (nodes[-1] >> 6)
@@ -895,6 +939,7 @@ class RtlLane:
 
             # Retire each chosen entry
             entries = []
+            parents = []
             for _, node, unreached in chosen:
                 word = table[node]
                 self.node_reads += 1
@@ -925,8 +970,20 @@ class RtlLane:
                                                           max(parent_word[RIGHT], word[RIGHT]))
                     touch(self.engine.cache, parent)
                     entries.append(hops)
+                    parents.append(parent)
+                if not entries[-1]:
+                    parents.append(None)
                 free[node] = True
-            passes.append(RetirePass(scan_clocks, drain, entries, len(candidates)))
+            item = RetirePass(scan_clocks, drain, entries, len(candidates))
+            item.unstamped = len(unstamped)
+            item.last_candidate = last_candidate
+            if last_row:
+                item.stamped_groups = [0] * (NUM_IDS // 32)
+                for node in phases[1]:
+                    item.stamped_groups[node // 32] += 1
+            item.parent_next = [index + 1 < len(chosen) and chosen[index + 1][1] == parents[index]
+                                for index in range(len(chosen))]
+            passes.append(item)
             if not dropped:
                 return passes
 
@@ -957,7 +1014,10 @@ class LaneTiming:
         self.lane = lane
         self.design = design
         self.row_counts = [0] * len(ROW_STATES)
-        self.retire_counts = [0] * len(RETIRE_STATES)
+        self.retire_states = BUILT_RETIRE_STATES if design.retire == "built" else RETIRE_STATES
+        self.retire_counts = [0] * len(self.retire_states)
+        self.engine_counts = [0] * len(MERGE_STATES)
+        self.previous = None
         self.kinds = [0] * len(KINDS)
         self.engine_busy = 0
         self.retire_busy = 0
@@ -1019,8 +1079,23 @@ class LaneTiming:
                 if row.frame not in holds:
                     holds[row.frame] = yield ("hold", row.frame)
                 hold = holds[row.frame]
+            direct = False
             for op in row.ops:
                 code = op[0]
+                if direct:
+                    # The canonical ID has arrived in clock t of R_CANON_WAIT, which also pushes the old
+                    # top or issues its closing. A push that finds the stack's second entry unsettled
+                    # waits in R_OPEN_DONE.
+                    direct = False
+                    if code == OP_ISSUE:
+                        op = (code, R_CANON_WAIT) + op[2:]
+                    else:
+                        self.spend(R_CANON_WAIT, t, t)
+                        if code == OP_WAIT_SECOND and self.second_ready > t:
+                            self.spend(R_OPEN_DONE, t + 1, self.second_ready)
+                            t = self.second_ready
+                        t += 1
+                        continue
                 if code == OP_CYCLES:
                     self.spend(op[1], t, t + op[2] - 1)
                     t += op[2]
@@ -1035,10 +1110,14 @@ class LaneTiming:
                     if allocate and self.free_valid > issue:
                         issue = self.free_valid
                     self.spend(state, t, issue)
-                    taken = max(issue + 1, self.engine_end)
+                    taken = max(issue + 1, self.engine_end - self.early_take(command))
                     clocks = command.clocks[name]
                     self.engine_end = taken + clocks + 1
+                    self.previous = command
                     takes.append(taken)
+                    if design.states == "B":
+                        for engine_state in command.built_states:
+                            self.engine_counts[engine_state] += 1
                     if clocks:
                         self.busy.append((taken + 1, taken + clocks))
                         self.engine_busy += clocks
@@ -1061,9 +1140,15 @@ class LaneTiming:
                     self.spend(op[1], t, ready)
                     t = ready + 1
                 elif code == OP_WAIT_RESULT:
-                    ready = max(t, self.engine_end)
-                    self.spend(op[1], t, ready)
-                    t = ready + 1
+                    ready = max(t, self.engine_end - self.early_result())
+                    if design.canon_direct:
+                        if ready > t:
+                            self.spend(op[1], t, ready - 1)
+                        t = ready
+                        direct = True
+                    else:
+                        self.spend(op[1], t, ready)
+                        t = ready + 1
                 elif code == OP_RELEASE:
                     post(("release", self.lane, self.releases), t - 1)
                     self.releases += 1
@@ -1076,16 +1161,36 @@ class LaneTiming:
                     self.retire_busy += end - start - 1
                     t = end + 1
                 elif code == OP_LANE_END:
-                    self.retire_counts[T_LANE_END] += 1
+                    self.retire_counts[self.retire_states.index("T_LANE_END")] += 1
                     self.push(t, 0)
                     post(("lane_end", self.lane, row.frame), self.leaves[-1])
             slot += 1
         self.end = t
 
+    def early_take(self, command):
+        """Return 1 when the engine takes ``command`` in the last state of the one before."""
+        previous = self.previous
+        takes = self.design.takes
+        if previous is None or takes == "idle":
+            return 0
+        if takes == "free":
+            return int(previous.free_end)
+        return int(previous.begin_end and (command.op != OP_CREATE or not previous.begin_stamps))
+
+    def early_result(self):
+        """Return 1 when the row tree takes the canonical ID in the last state of the lookup."""
+        previous = self.previous
+        takes = self.design.takes
+        if takes == "free":
+            return int(previous.free_end)
+        return int(takes == "begin" and previous.resolve_end)
+
     def retire(self, row, cycle, hold):
         """Return the first idle cycle of retirement that starts its first pass at ``cycle``."""
         counts = self.retire_counts
         phases = 2 if row.last else 1
+        if self.design.retire == "built":
+            return self.retire_built(row, cycle, hold)
         if self.design.retire != "pipelined":
             for item in row.passes:
                 counts[T_PASS] += 1
@@ -1173,6 +1278,91 @@ class LaneTiming:
         counts[T_EMIT] += 1
         return cycle + 1
 
+
+    def retire_built(self, row, cycle, hold):
+        # A pass registers the groups of 32 that hold a candidate, loads the first and then reads one node a
+        # clock. After the last row the stamped phase visits all 16 groups, an empty one in one clock.
+        counts = self.retire_counts
+        for item in row.passes:
+            counts[BUILT_PASS] += 1
+            scan_start = cycle + 1
+            scan = 1 + item.unstamped
+            last_read = scan_start + item.unstamped if item.unstamped else None
+            reads = item.unstamped
+            if item.stamped_groups is not None:
+                phase = scan_start + scan
+                offset = 1
+                for nodes in item.stamped_groups:
+                    if nodes:
+                        last_read = phase + offset + nodes - 1
+                    offset += max(nodes, 1)
+                    reads += nodes
+                scan += offset
+            counts[BUILT_SCAN] += scan
+            self.accesses += reads
+            scan_end = scan_start + scan - 1
+
+            # Classify and sort the words still on their way
+            drain_end = scan_end + 1
+            if last_read is not None:
+                drain_end = max(drain_end, last_read + 4 + item.last_candidate)
+            counts[BUILT_DRAIN] += drain_end - scan_end
+            if not item.entries:
+                return drain_end + 1
+            cycle = self.emit_built(item.entries, item.parent_next, drain_end + 1, hold)
+        return cycle
+
+    def emit_built(self, entries, parent_next, cycle, hold):
+        """Return the cycle after a pass's entries, read back to back from ``cycle``."""
+        counts = self.retire_counts
+        read = cycle
+        resume = cycle
+        other = 0
+        last = len(entries) - 1
+        for index, hops in enumerate(entries):
+            arrival = read + 3
+            self.accesses += 1
+            if hops == 0:
+                pushed = self.push(arrival, hold)
+                if pushed == arrival:
+                    end = arrival + 1
+                    read = max(read + 1, resume)
+                    continue
+            else:
+                # Read the parent and its aliases, then fold in one clock
+                data = arrival + 3 * hops
+                counts[BUILT_PARENT_WAIT1] += hops
+                counts[BUILT_PARENT_WAIT2] += hops
+                counts[BUILT_PARENT_DATA] += hops
+                counts[BUILT_FOLD] += 1
+                other += 3 * hops + 1
+                self.accesses += hops + 1
+                self.writes += 1
+                pushed = self.push(data + 1, hold)
+
+            # The reads issued behind this entry are dropped
+            dropped_read = read
+            for _ in range(min(2, last - index)):
+                dropped_read = max(dropped_read + 1, resume)
+                if dropped_read < arrival:
+                    self.accesses += 1
+            if hops and pushed == data + 1:
+                end = data + 2
+                resume = data + 2
+                read = data + 2 if parent_next[index] else data
+                continue
+            if hops:
+                waited = pushed - data - 1
+                if index < last and not parent_next[index]:
+                    self.accesses += 1
+            else:
+                waited = pushed - arrival
+            counts[BUILT_PUSH] += waited
+            other += waited
+            end = pushed + 1
+            read = resume = pushed + 1
+        counts[BUILT_EMIT] += end - cycle + 1 - other
+        return end + 1
 
 def run_coupled(lanes, design, config):
     """Time every lane together with the distributor's credits and the record chain's frame hold."""
@@ -1281,7 +1471,7 @@ def percent(model, measured):
 def state_rows(names, model, measured):
     rows = []
     for index, name in enumerate(names):
-        theirs = measured[index] if measured is not None else None
+        theirs = measured[index] if measured is not None and index < len(measured) else None
         if model[index] == 0 and not theirs:
             continue
         rows.append((name, model[index], "-" if theirs is None else theirs,
@@ -1294,21 +1484,25 @@ def main():
                                                  "spend them, and compare lane designs.")
     parser.add_argument("--case", default="workload", choices=sorted(gen_cases.CASES), help="case run to time")
     parser.add_argument("--designs", nargs="*", default=sorted(DESIGNS), choices=sorted(DESIGNS))
-    parser.add_argument("--profile", help="per-state counts printed by a bench run with the lane profile bound in")
-    parser.add_argument("--states", action="store_true", help="print design A's clocks per state for every lane")
+    parser.add_argument("--profile", help="per-state counts of the frozen RTL, printed by a bench run with the lane "
+                                          "profile bound in")
+    parser.add_argument("--built-profile", help="per-state counts of the built RTL, printed the same way")
+    parser.add_argument("--states", action="store_true",
+                        help="print the clocks per state of designs A and B for every lane")
     parser.add_argument("--queue-depth", type=int, default=1, help="commands the row tree may hold ahead in C and D")
     parser.add_argument("--stack-refetch", type=int, default=5,
                         help="clocks from a pop until the level stack's next entry is ready in C and D")
-    parser.add_argument("--sort-depth", type=int, help="entries of retirement's sort buffer in B, C and D")
+    parser.add_argument("--sort-depth", type=int, help="entries of retirement's sort buffer in C and D")
     arguments = parser.parse_args()
     for name in ("C", "D"):
         DESIGNS[name].queue_depth = max(1, arguments.queue_depth)
         DESIGNS[name].stack_refetch = max(1, arguments.stack_refetch)
     if arguments.sort_depth:
-        for name in ("B", "C", "D"):
+        for name in ("C", "D"):
             DESIGNS[name].sort_depth = max(1, arguments.sort_depth)
     started = time.time()
-    profile = read_profile(arguments.profile) if arguments.profile else {}
+    profiles = {"A": read_profile(arguments.profile) if arguments.profile else {},
+                "B": read_profile(arguments.built_profile) if arguments.built_profile else {}}
 
     # Run the RTL's function on every frame and check its records
     for name, config, frames in gen_cases.CASES[arguments.case]():
@@ -1321,39 +1515,43 @@ def main():
                 return 1
         print(f"records of {len(lanes)} lanes equal to the reference model ({time.time() - started:.1f} s)\n",
               flush=True)
-        report(lanes, config, arguments.designs, profile, arguments.states)
+        report(lanes, config, arguments.designs, profiles, arguments.states)
     print(f"done in {time.time() - started:.1f} s")
     return 0
 
 
-def report(lanes, config, designs, profile, states):
+def report(lanes, config, designs, profiles, states):
     timings = {}
     for name in designs:
         timings[name] = run_coupled(lanes, DESIGNS[name], config)
 
-    # Compare design A with the RTL
-    if "A" in timings:
+    # Compare designs A and B with the frozen and the built RTL
+    for name, title in (("A", "frozen"), ("B", "built")):
+        if name not in timings:
+            continue
+        profile = profiles[name]
         rows = []
-        for timing in timings["A"]:
+        for timing in timings[name]:
             measured = profile.get(timing.lane, {})
             rows.append((timing.lane, timing.total, measured.get("clocks", "-"),
                          percent(timing.total, measured.get("clocks", 0)), timing.accesses,
                          measured.get("accesses", "-"), timing.writes, measured.get("writes", "-"),
                          f"{timing.total / timing.pixels:.2f}"))
-        print_table("Design A against the RTL", ("lane", "clocks", "RTL clocks", "difference", "accesses",
-                                                 "RTL accesses", "writes", "RTL writes", "clocks/px"), rows)
+        print_table(f"Design {name} against the {title} RTL", ("lane", "clocks", "RTL clocks", "difference",
+                                                               "accesses", "RTL accesses", "writes",
+                                                               "RTL writes", "clocks/px"), rows)
         if states:
-            for timing, lane in zip(timings["A"], lanes):
+            for timing, lane in zip(timings[name], lanes):
                 measured = profile.get(timing.lane, {})
-                engine = list(lane.engine.state_counts)
+                engine = list(lane.engine.state_counts if name == "A" else timing.engine_counts)
                 engine[S_IDLE] = timing.total - sum(engine)
                 retire = list(timing.retire_counts)
-                retire[T_IDLE] = timing.total - sum(retire)
+                retire[0] = timing.total - sum(retire)
                 rows = state_rows(ROW_STATES, timing.row_counts, measured.get("rt"))
                 rows += state_rows(MERGE_STATES, engine, measured.get("mg"))
-                rows += state_rows(RETIRE_STATES, retire, measured.get("re"))
-                print_table(f"Design A, lane {timing.lane}, clocks per state", ("state", "model", "RTL",
-                                                                                 "difference"), rows)
+                rows += state_rows(timing.retire_states, retire, measured.get("re"))
+                print_table(f"Design {name}, lane {timing.lane}, clocks per state", ("state", "model", "RTL",
+                                                                                      "difference"), rows)
 
     # Node table work of the lane algorithm
     rows = []

@@ -86,6 +86,8 @@ module mtb_lane #(
   logic         command_limited;
   logic [7:0]   command_floor;
   logic         engine_idle;
+  logic         command_ready;
+  logic         result_valid;
   logic [8:0]   result_id;
   logic         left_covered;
   logic         stamp_clear;
@@ -263,6 +265,8 @@ module mtb_lane #(
     .command_limited  (command_limited),
     .command_floor    (command_floor),
     .engine_idle      (engine_idle),
+    .command_ready    (command_ready),
+    .result_valid     (result_valid),
     .result_id        (result_id),
     .left_covered     (left_covered),
     .stamp_clear      (stamp_clear),
@@ -306,6 +310,8 @@ module mtb_lane #(
     .command_limited  (command_limited),
     .command_floor    (command_floor),
     .engine_idle      (engine_idle),
+    .command_ready    (command_ready),
+    .result_valid     (result_valid),
     .result_id        (result_id),
     .left_covered     (left_covered),
     .stamp_clear      (stamp_clear),

@@ -21,6 +21,8 @@ module mtb_merge (
   input  logic        command_limited,
   input  logic [7:0]  command_floor,
   output logic        engine_idle,
+  output logic        command_ready,
+  output logic        result_valid,
   output logic [8:0]  result_id,
   output logic        left_covered,
 
@@ -102,6 +104,8 @@ module mtb_merge (
   logic        root_equal;
   logic        chain_y;
   logic        chain_x_early;
+  logic        walk_done;
+  logic        walk_stamps;
 
   // Cached ends of the walk
   logic [8:0]  x_id;
@@ -161,10 +165,27 @@ module mtb_merge (
   logic        x_stamp;
   logic        y_stamp;
   logic        x_write_needed;
+  logic        ends_dirty;
+  logic        take;
+  state_t      take_state;
+  logic        take_read;
+  logic        take_write;
+  logic [8:0]  take_id;
 
   assign data = node_t'(read_data_q);
   assign engine_idle = state == S_IDLE;
   assign result_id = x_id;
+
+  // A walk that ends in S_BEGIN with nothing to write leaves the port free, so the next command is taken
+  // there. S_RESOLVE, which always leads to that S_BEGIN, registers the decision, to keep the compares
+  // off the row tree's issue path. A new node is taken there only when S_BEGIN stamps nothing, because
+  // its stamp needs a stamp port.
+  assign ends_dirty = x_dirty || y_dirty || close_pending;
+  assign command_ready = state == S_IDLE || (walk_done && (!walk_stamps || command_op != OP_CREATE));
+  assign take = command_valid && command_ready;
+
+  // The canonical ID of a node reached through alias links is known in S_RESOLVE, which ends the lookup
+  assign result_valid = state == S_IDLE || (state == S_RESOLVE && op == OP_CANON);
 
   // The inherited node's canonical word already holds the opening column
   assign left_covered = x_word.left <= close_left;
@@ -246,6 +267,34 @@ module mtb_merge (
   assign x_stamp = !limited || x_level <= limit;
   assign y_stamp = !limited || y_level <= limit;
 
+  // First step of a new command
+  always_comb begin
+    take_read = 1'b0;
+    take_write = 1'b0;
+    take_id = command_a;
+    take_state = S_IDLE;
+    case (command_op)
+      OP_CREATE: begin
+        take_write = 1'b1;
+      end
+      OP_CANON, OP_ROOT: begin
+        take_read = 1'b1;
+        take_state = S_START_X;
+      end
+      OP_CLOSE: begin
+        take_read = 1'b1;
+        take_state = command_has_b ? S_START_Y : S_START_X;
+      end
+      OP_MERGE: begin
+        take_read = 1'b1;
+        take_id = command_a_level >= command_b_level ? command_a : command_b;
+        take_state = S_START_Y;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // Step logic
   always_comb begin
     state_next = state;
@@ -263,34 +312,15 @@ module mtb_merge (
 
     case (state)
       S_IDLE: begin
-        if (command_valid) begin
-          case (command_op)
-            OP_CREATE: begin
-              issue_write = 1'b1;
-              write_id = command_a;
-              write_word = created;
-              stamp_a = 1'b1;
-              stamp_a_id = command_a;
-            end
-            OP_CANON, OP_ROOT: begin
-              issue_read = 1'b1;
-              issue_id = command_a;
-              state_next = S_START_X;
-            end
-            OP_CLOSE: begin
-              issue_read = 1'b1;
-              issue_id = command_a;
-              state_next = command_has_b ? S_START_Y : S_START_X;
-            end
-            OP_MERGE: begin
-              issue_read = 1'b1;
-              issue_id = command_a_level >= command_b_level ? command_a : command_b;
-              state_next = S_START_Y;
-            end
-            default: begin
-              state_next = S_IDLE;
-            end
-          endcase
+        if (take) begin
+          state_next = take_state;
+          issue_read = take_read;
+          issue_id = take_id;
+          issue_write = take_write;
+          write_id = command_a;
+          write_word = created;
+          stamp_a = take_write;
+          stamp_a_id = command_a;
         end
       end
 
@@ -340,14 +370,14 @@ module mtb_merge (
           issue_id = data.parent;
           state_next = S_CHAIN_WAIT1;
         end else if (x_id == y_id) begin
-          state_next = S_END;
+          state_next = ends_dirty ? S_END : S_IDLE;
         end else begin
           stamp_a = x_stamp;
           stamp_b = y_stamp;
           if (!x_word.has_parent) begin
             state_next = S_LINK_WAIT;
           end else if (x_word.parent == y_id) begin
-            state_next = S_END;
+            state_next = ends_dirty ? S_END : S_IDLE;
           end else begin
             issue_read = 1'b1;
             issue_id = x_word.parent;
@@ -392,18 +422,32 @@ module mtb_merge (
 
       S_BEGIN: begin
         if (x_id == y_id) begin
-          state_next = S_END;
+          state_next = ends_dirty ? S_END : S_IDLE;
         end else begin
           stamp_a = x_stamp;
           stamp_b = y_stamp;
           if (!x_word.has_parent) begin
             state_next = S_LINK_WAIT;
           end else if (x_word.parent == y_id) begin
-            state_next = S_END;
+            state_next = ends_dirty ? S_END : S_IDLE;
           end else begin
             issue_read = 1'b1;
             issue_id = x_word.parent;
             state_next = S_Z_WAIT1;
+          end
+        end
+
+        // Take the next command in the clock that ends the walk
+        if (take) begin
+          state_next = take_state;
+          issue_read = take_read;
+          issue_id = take_id;
+          issue_write = take_write;
+          write_id = command_a;
+          write_word = created;
+          if (take_write) begin
+            stamp_a = 1'b1;
+            stamp_a_id = command_a;
           end
         end
       end
@@ -538,6 +582,8 @@ module mtb_merge (
       root_equal <= 1'b0;
       chain_y <= 1'b0;
       chain_x_early <= 1'b0;
+      walk_done <= 1'b0;
+      walk_stamps <= 1'b0;
       x_id <= '0;
       x_dirty <= 1'b0;
       x_side_b <= 1'b0;
@@ -554,8 +600,12 @@ module mtb_merge (
       if (queue_load) begin
         queue_id <= x_id;
       end
+      walk_done <= state == S_RESOLVE && has_y && !y_alias && !ends_dirty
+        && (x_id == y_id || (x_word.has_parent && x_word.parent == y_id));
+      walk_stamps <= x_id != y_id;
 
-      case (state)
+      // A command taken in S_BEGIN loads as in S_IDLE
+      case (take ? S_IDLE : state)
         S_IDLE: begin
           if (command_valid && command_op != OP_CREATE) begin
             op <= command_op;
@@ -863,6 +913,11 @@ module mtb_merge (
 
   // A held write never meets a new one
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_valid && (issue_write || queue_load)));
+
+  // A command is taken outside S_IDLE only in an S_BEGIN that ends the walk with nothing left to write
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !walk_done || (state == S_BEGIN && !ends_dirty && !queue_valid && walk_stamps == (x_id != y_id)
+      && (x_id == y_id || (x_word.has_parent && x_word.parent == y_id))));
 
   // Row map reads one column ahead of its use
   logic        map_active;

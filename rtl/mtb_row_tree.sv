@@ -53,6 +53,8 @@ module mtb_row_tree #(
   output logic         command_limited,
   output logic [7:0]   command_floor,
   input  logic         engine_idle,
+  input  logic         command_ready,
+  input  logic         result_valid,
   input  logic [8:0]   result_id,
   input  logic         left_covered,
   output logic         stamp_clear,
@@ -221,6 +223,7 @@ module mtb_row_tree #(
   // Combinational decisions
   logic        engine_free;
   logic        slot_free;
+  logic        canon_done;
   logic        issue;
   logic        incoming_ready;
   logic        advance;
@@ -404,7 +407,8 @@ module mtb_row_tree #(
   // The engine is free once it has taken the last command and finished it. A new command may wait in
   // the command registers while the engine works, so the row runs up to one command ahead.
   assign engine_free = engine_idle && !command_valid;
-  assign slot_free = engine_idle || !command_valid;
+  assign slot_free = command_ready || !command_valid;
+  assign canon_done = result_valid && !command_valid;
 
   // Store the column and move on
   always_comb begin
@@ -442,7 +446,7 @@ module mtb_row_tree #(
 
   // Stack moves
   assign free_valid = !free_changed_1 && !free_changed_2;
-  assign stack_push = state == R_OPEN_DONE && open_push && top_valid
+  assign stack_push = (state == R_OPEN_DONE || (state == R_CANON_WAIT && canon_done)) && open_push && top_valid
     && (second_state == SECOND_VALID || second_state == SECOND_EMPTY);
   assign stack_pop = slot_free && second_state == SECOND_VALID
     && ((state == R_CLOSE_LOOP && second_level >= value) || state == R_END_CLOSE);
@@ -487,6 +491,12 @@ module mtb_row_tree #(
         command_op_next = OP_CANON;
         command_a_next = open_id;
         command_left_next = open_left;
+      end
+
+      R_CANON_WAIT: begin
+        issue = !open_push && canon_done;
+        command_b_next = result_id;
+        command_b_level_next = value;
       end
 
       R_OPEN_DONE: begin
@@ -541,7 +551,7 @@ module mtb_row_tree #(
       command_limited <= 1'b0;
       command_floor <= '0;
     end else begin
-      if (command_valid && engine_idle) begin
+      if (command_valid && command_ready) begin
         command_valid <= 1'b0;
       end
       if (issue) begin
@@ -708,11 +718,23 @@ module mtb_row_tree #(
           end
         end
 
+        // Push the old top or close it in the clock that the canonical ID arrives, as in R_OPEN_DONE.
+        // A push waits there for the stack's second entry.
         R_CANON_WAIT: begin
-          if (engine_free) begin
+          if (canon_done) begin
             open_id <= result_id;
             open_left_done <= left_covered;
-            state <= R_OPEN_DONE;
+            if (open_push && !stack_push && top_valid) begin
+              state <= R_OPEN_DONE;
+            end else begin
+              top_valid <= 1'b1;
+              top_level <= value;
+              top_id <= result_id;
+              top_left <= open_left;
+              top_left_done <= !open_push || left_covered;
+              top_count <= 9'd1;
+              state <= R_MERGE;
+            end
           end
         end
 

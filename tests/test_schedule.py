@@ -55,6 +55,33 @@ def test_one_row_gives_the_clocks_worked_out_from_the_rtl_states():
     assert (timing.accesses, timing.writes) == (14, 5)
 
 
+def test_two_rows_give_the_clocks_worked_out_from_the_built_rtl_states():
+    # Rows 5, 2 and 5, 2: in row 1 both columns inherit. Column 0 has no top yet, so the lookup's last clock
+    # in R_CANON_WAIT also makes the inherited node the top. Column 1 opens by rule 4, so that clock issues
+    # the closing of the top into the inherited node. Row 0's closing links 5 to 2 in S_LINK_WAIT.
+    lanes, timings = timed([[[5, 2], [5, 2]]], mtb_model.Config(0, 0, 2, 2), "B")
+    timing = timings[0]
+    rows = named_counts(schedule.ROW_STATES, timing.row_counts)
+    del rows["R_IDLE"]
+    assert rows == {
+        "R_COLUMN": 21, "R_CLOSE_LOOP": 2, "R_OPEN": 4, "R_INHERIT": 2, "R_CANON_WAIT": 10, "R_OPEN_DONE": 2,
+        "R_MERGE": 4, "R_RELEASE_ABOVE": 2, "R_RELEASE_CURRENT": 2, "R_END_CLOSE": 2, "R_ROOT": 6,
+        "R_RETIRE": 20, "R_RETIRE_WAIT": 39, "R_FRAME_END": 1,
+    }
+    assert named_counts(schedule.MERGE_STATES, timing.engine_counts) == {
+        "S_START_X": 6, "S_START_Y": 2, "S_START_WAIT": 8, "S_X_DATA": 8, "S_Y_DATA": 2, "S_RESOLVE": 2,
+        "S_LINK_WAIT": 1, "S_END": 3,
+    }
+
+    # Row 0 scans no node. Row 1 scans the stamped group 0 and 15 empty groups, then retires node 0, which
+    # folds into its parent, node 1, read after the fold, whose read behind node 0 was dropped.
+    assert named_counts(schedule.BUILT_RETIRE_STATES, timing.retire_counts) == {
+        "T_PASS": 2, "T_SCAN": 20, "T_DRAIN": 2, "T_EMIT": 9, "T_PARENT_WAIT1": 1, "T_PARENT_WAIT2": 1,
+        "T_PARENT_DATA": 1, "T_FOLD": 1, "T_LANE_END": 1,
+    }
+    assert (timing.accesses, timing.writes) == (23, 7)
+
+
 # Invariants
 
 @pytest.mark.parametrize("design", sorted(schedule.DESIGNS))
@@ -74,11 +101,14 @@ def test_design_b_never_needs_more_clocks_than_a(seed):
     lanes = schedule.run_case_lanes(frames, config)
     first = schedule.run_coupled(lanes, schedule.DESIGNS["A"], config)
     second = schedule.run_coupled(lanes, schedule.DESIGNS["B"], config)
-    for a, b in zip(first, second):
+    third = schedule.run_coupled(lanes, schedule.DESIGNS["B2"], config)
+    for a, b, c in zip(first, second, third):
         print(f"seed {seed} lane {a.lane}: A {a.total - a.kinds[schedule.IDLE]}, "
-              f"B {b.total - b.kinds[schedule.IDLE]} busy clocks")
+              f"B {b.total - b.kinds[schedule.IDLE]}, B2 {c.total - c.kinds[schedule.IDLE]} busy clocks")
         assert b.total - b.kinds[schedule.IDLE] <= a.total - a.kinds[schedule.IDLE]
-        assert b.accesses == a.accesses
+        assert c.total - c.kinds[schedule.IDLE] <= b.total - b.kinds[schedule.IDLE]
+        assert b.writes == a.writes
+        assert c.accesses == b.accesses
     for lane in lanes:
         for row in lane.rows:
             for op in row.ops:
@@ -109,11 +139,17 @@ RTL_LANE0_STATES = {
 }
 
 
-def test_workload_clocks_follow_the_rtl_within_five_percent():
+@pytest.fixture(scope="module")
+def workload():
     frames = gen_cases.workload_frames()
     config = mtb_model.Config(0, 0, 1280, 64)
     print("running the workload, five lanes")
-    lanes, timings = timed(frames, config)
+    return frames, config, schedule.run_case_lanes(frames, config)
+
+
+def test_workload_clocks_follow_the_rtl_within_five_percent(workload):
+    _, config, lanes = workload
+    timings = schedule.run_coupled(lanes, schedule.DESIGNS["A"], config)
     timing = timings[0]
     counts = dict(zip(schedule.ROW_STATES, timing.row_counts))
     counts.update(zip(schedule.MERGE_STATES, lanes[0].engine.state_counts))
@@ -122,4 +158,32 @@ def test_workload_clocks_follow_the_rtl_within_five_percent():
     assert abs(timing.total - RTL_LANE0_CLOCKS) <= 0.05 * RTL_LANE0_CLOCKS
     assert (timing.accesses, timing.writes) == (RTL_LANE0_ACCESSES, RTL_LANE0_WRITES)
     for state, measured in RTL_LANE0_STATES.items():
+        assert abs(counts[state] - measured) <= 0.001 * measured, state
+
+
+# Every lane of the built RTL on the workload run, from the lane profile bind module
+BUILT_CLOCKS = 664677
+BUILT_ACCESSES = (312036, 326561, 300660, 296150, 299894)
+BUILT_WRITES = (68093, 72541, 68497, 66046, 66167)
+BUILT_LANE0_STATES = {
+    "R_CLOSE_LOOP": 81001, "R_OPEN": 60376, "R_INHERIT": 36134, "R_CANON_WAIT": 145247, "R_OPEN_DONE": 49293,
+    "R_MERGE": 111786, "R_END_CLOSE": 25302, "R_RETIRE_WAIT": 108972, "S_Z_DATA": 62936, "S_CHAIN_DATA": 19596,
+    "S_LINK": 6796, "S_END": 21208, "T_SCAN": 60232, "T_DRAIN": 3811, "T_EMIT": 19800, "T_PARENT_DATA": 4935,
+    "T_PUSH": 6723,
+}
+
+
+def test_workload_clocks_follow_the_built_rtl_within_five_percent(workload):
+    _, config, lanes = workload
+    timings = schedule.run_coupled(lanes, schedule.DESIGNS["B"], config)
+    for timing in timings:
+        print(f"lane {timing.lane}: {timing.total} clocks, {timing.accesses} accesses")
+        assert abs(timing.total - BUILT_CLOCKS) <= 0.05 * BUILT_CLOCKS
+        assert abs(timing.accesses - BUILT_ACCESSES[timing.lane]) <= 0.001 * BUILT_ACCESSES[timing.lane]
+        assert timing.writes == BUILT_WRITES[timing.lane]
+    timing = timings[0]
+    counts = dict(zip(schedule.ROW_STATES, timing.row_counts))
+    counts.update(zip(schedule.MERGE_STATES, timing.engine_counts))
+    counts.update(zip(schedule.BUILT_RETIRE_STATES, timing.retire_counts))
+    for state, measured in BUILT_LANE0_STATES.items():
         assert abs(counts[state] - measured) <= 0.001 * measured, state
