@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and read only the requirements
 and the plan. A second review read the plan again, and a third read the specification after the lane
-algorithm had been rewritten (rows L1 to L9), working cases through a model of its own. Each row below gives a failing case that a review showed, its severity, the fix
+algorithm had been rewritten (rows L1 to L9), working cases through a model of its own. A fourth review read
+only the requirements and the specification and interface after the lane schedule, the short-frame rule,
+the registered record chain and ``tready``, and the per-SRAM clock gates had been added (rows N1 to N15).
+Each row below gives a failing case that a review showed, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows marked open are listed in
 ``signoff/pending`` or in the README.
 
@@ -187,10 +190,13 @@ or the reason for none, and the test or run that covers it. Rows marked open are
        every later frame waits behind it.
      - medium
      - A ``tuser`` beat before the ROI's last row is complete cuts the frame. Each lane ends its stripe
-       after the last row that it received in full and retires what is left, the seams pair rows only
-       while both lanes have them, and the end records and ``STATUS`` carry a short flag (interface,
-       "Short frames"). The ``tuser`` beat starts the next frame clean.
-     - ``test=short``, ``tests/test_model.py`` (short frames)
+       after the last row that it received in full and retires what is left, the seams send every pair
+       whose two pixels were received, and the end records and ``STATUS`` carry a short flag (interface,
+       "Short frames"). The ``tuser`` beat starts the next frame clean. The seams first dropped the extra
+       row of the left lane, so two level-200 pixels touching across the diagonal at the cut joined only at
+       the background level. That row is now paired with the right lane's last row.
+     - ``test=short``, ``tests/test_model.py`` (short frames), ``tests/test_stitch.py`` (short frames
+       stitched and compared with the brute-force tree of the pixels received)
    * - L9
      - Commits written during a core reset, with staging writes between them, had no stated outcome.
      - medium
@@ -211,3 +217,115 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - At equal levels the node from the current row's side becomes the parent, so the older one becomes a
        child and retires when its subtree ends.
      - model peak live IDs on noise
+   * - N1
+     - The SRAM clock leads by 0.6 to 1.0 ns, and the macros need up to 1.05 ns of data hold; at a lead of
+       0.6 ns a register beside the pins (0.34 ns) misses data hold by about 0.16 ns. The enables' setup
+       sentence gave no budget.
+     - high
+     - The lead is not meant to cover hold: the flow repairs hold at the macro pins at both corners with a
+       0.1 ns margin after the tree, and the specification now says so and gives the enables' setup budget
+       (5.95 ns, 5.63 ns at 7.843 ns).
+     - sign-off ``slack`` (hold at every macro pin, slow and fast, both modes) on each routed run and on
+       the ECO
+   * - N2
+     - No rule said which requests open a per-SRAM clock gate; the distributor writes a stripe buffer while
+       its lane is idle, and the first beat after a core reset meets a closed gate.
+     - medium
+     - The gates share the engine gate's enable, which is registered state of the lane, and every access to
+       a gated macro comes from registers behind the engine gate. The stripe buffer's write port takes the
+       ungated clock. Written in the specification ("SRAM clock branches").
+     - ``test=resets`` (first beat through a core reset), every data run, sign-off ``gatesim``
+   * - N3
+     - Design B takes the next engine command early; a read of the next command could pass a held write of
+       the one before (row 0 = 5, 2, 5, then row 1 = 5, 5, 1), and retirement could sample the flags before
+       the end-of-row walk's last write.
+     - medium
+     - The engine takes a command only when no write is left, a held write included, and retirement starts
+       only when the engine is idle. Written in the specification ("Node engine schedule"); the RTL asserts
+       that a held write never meets a new one.
+     - every data run compares records exactly; the engine's assertions
+   * - N4
+     - Retirement reads ahead: an entry whose word a fold writes (the surviving parent behind an alias)
+       could be read before the fold.
+     - medium
+     - The next entry is read beside the last read of the alias chain only when it is not that surviving
+       parent, and no other read goes ahead of a fold. Written in the specification ("Retirement
+       schedule").
+     - ``test=random``, ``shapes``, ``frames`` and ``workload`` each fail with the guard removed (records
+       differ)
+   * - N5
+     - The free flags settle in two clocks and the find-first loads group flags at a pass's start; an ID
+       freed at the end of one pass could be seen live by the next, or be missed by the next row's open.
+     - low
+     - Every record and every ID is compared with the reference model, so a retired-twice ID or a different
+       ID choice fails a run; the specification's retirement schedule gives the pass start clocks.
+     - every data run compares records and IDs exactly
+   * - N6
+     - The interface said that a short stripe's nodes all retire with the lane's last row as bottom row,
+       and the specification gave ``k - 1`` to nodes that row ``k`` does not reach.
+     - low
+     - The interface now says that the records are those of a frame that ends at the lane's last row, the
+       unreached nodes first.
+     - ``test=short``, ``tests/test_model.py`` (short frames)
+   * - N7
+     - The bottom row of an alias record was given two ways ("the row after which it retired" against "as a
+       node record"); an unstamped alias below ``mk`` gets ``k - 1``.
+     - low
+     - One rule in the specification ("Retirement"), which the interface cites.
+     - every data run compares records exactly
+   * - N8
+     - Width 512, four rows, a cut at row 2, column 300: lane 0 holds rows 0 to 2 and lane 1 rows 0 and 1,
+       and the seam dropped lane 0's row 2, so the diagonal pair (a2, b1) was lost and two level-200 pixels
+       that touch across the seam joined only at level 10.
+     - high
+     - The seam sends every pair whose two entries exist: the left lane's extra row is paired with the
+       right lane's last row, under the same repeat rule (specification, "Seams"; interface, "Short
+       frames").
+     - ``test=short``; ``tests/test_stitch.py`` stitches short frames from the records alone and compares
+       them with the brute-force tree of the received pixels (the review's two cases and 120 random cuts)
+   * - N9
+     - After a cut the documents did not say how a begun row's slot and credit come back, so repeated cuts
+       could leak credits and stall the input.
+     - medium
+     - The distributor returns the credit of a begun row and the lane frees its last row's buffer at the
+       cut (specification, "Input distributor" and "Short stripes").
+     - ``test=short`` (seven cuts, then full frames)
+   * - N10
+     - The 4-bit frame tag could wrap if 16 frames were open while the output is stalled.
+     - low
+     - None needed: lane 0 is active in every frame and holds at most two records, and a source holds a
+       record of a later frame until the earlier frame's ``tlast`` has left, so a lane can run only a few
+       frames ahead of the output and the tag cannot wrap.
+     - ``test=backpressure`` (output stalls); argued, not tested at 16 frames
+   * - N11
+     - A core reset in mid-frame leaves records of the dropped frame with no end record, and the next frame
+       starts again at tag 0.
+     - low
+     - The interface now says that the consumer discards the frame in progress at a core reset.
+     - ``test=resets``
+   * - N12
+     - The pixel port budget left out the clock's insertion delay, and no minimum input delay was given.
+     - low
+     - The budgets count from the clock edge at the block's registers, as the sign-off times them with the
+       real tree; the integration notes give the insertion delay and the ports' budgets, and the hold check
+       uses a minimum input delay of 0.
+     - sign-off ``slack`` (port budgets), ``make timing-groups``
+   * - N13
+     - The specification kept an alias flag per ID in flip-flops, while the lane designs offered one as a
+       lever not taken.
+     - low
+     - The alias bit lives only in the node's word; the specification says so.
+     - document
+   * - N14
+     - The throughput section gave the model's access count (11 clocks a pixel) as the lane's clocks, while
+       the RTL needs about 21.
+     - medium
+     - The section "Lane schedule and throughput" gives the clocks as the RTL spends them, and the access
+       count is marked as a lower bound.
+     - ``tests/test_schedule.py`` (model against the RTL within 5% a lane)
+   * - N15
+     - The record chain's text had the skid word leave first, which would let a later record of one source
+       pass an earlier one.
+     - low
+     - The held word leaves first and the skid word takes its place; the specification says so.
+     - ``test=backpressure`` (output stalls with every source active) compares each source's order

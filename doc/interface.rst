@@ -177,9 +177,11 @@ its rows finishes as in any frame. Every other lane's stripe is short: the lane'
 frame whose last row is the lane's own last row would give, though the nodes that this row does not reach
 leave first, and its lane end record has the short bit set and gives that row. A
 lane that has received no row of the frame sends its lane end record alone, with 1023 as its last row.
-Each seam pairs rows only while both of its lanes have them and drops the extra row of the longer side.
-Its seam end record has the short bit set when the stripe of either lane is short. The rules of the
-section "Record output" hold for a short frame as for any other.
+A seam sends a pair only when the block received both of its pixels. When lane ``k`` holds the cut row
+``r`` and lane ``k + 1`` does not, the seam pairs lane ``k``'s pixel in row ``r`` with lane ``k + 1``'s
+pixel in row ``r - 1``, which touches it across the diagonal, and skips the pairs that need row ``r`` of
+lane ``k + 1``. Its seam end record has the short bit set when the stripe of either lane is short. The
+rules of the section "Record output" hold for a short frame as for any other.
 
 Record output
 -------------

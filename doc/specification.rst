@@ -411,10 +411,13 @@ gives a seam record and becomes the remembered pair. An ID can name another node
 has been freed and taken again, so a repeat is judged only within one row. After the last row it sends its seam end record. A seam is active
 in a frame only if lane ``k + 1`` is active.
 
-In a short frame the seam pairs only the rows that both lanes built. It works through the rows as usual
-until the entry from one side is a cut entry. A row entry facing a cut entry is dropped, unless it comes
-from the lane's last ROI row, because lane ``k`` can hold one row more than lane ``k + 1``. Once both
-sides have reached their end, the seam sends its seam end record with the short bit set.
+In a short frame lane ``k`` can hold one row more than lane ``k + 1``, but never one row less, because
+only the lanes left of the cut keep the row that the cut ends. The seam works through that extra row ``r``
+as through any other, with the cut entry of lane ``k + 1`` in place of ``b_r``. It sends only pairs whose
+two entries exist, so the row's one pair is ``(a_r, b_(r-1))`` for ``r > 0``, under the same repeat rule.
+The extra row can be an inner row, which lane ``k`` follows with its own cut entry, or the ROI's last row,
+after which lane ``k`` sends no cut entry because its stripe is complete. Once both sides have reached
+their end, the seam sends its seam end record with the short bit set.
 
 Control and clocks
 ------------------

@@ -685,16 +685,23 @@ def run_lane(image, lane=0, tag=0, active_lanes=1, counters=None, rules=SPECIFIE
 def run_seam(seam, tag, left_entries, right_entries, short=False):
     """Return the records of seam ``seam`` from lane entries at column 255 (left) and column 0 (right).
 
-    After a short frame the seam pairs only the rows that both lanes built.
+    In a short frame the left lane can hold one row more than the right one, and a pair that lacks a side
+    is skipped.
     """
+    if not 0 <= len(left_entries) - len(right_entries) <= 1:
+        raise ModelError(f"seam {seam} has {len(left_entries)} rows on the left and {len(right_entries)} "
+                         f"on the right")
     records = []
     last = None
-    for row in range(min(len(left_entries), len(right_entries))):
-        pairs = [(left_entries[row], right_entries[row])]
+    for row in range(len(left_entries)):
+        pairs = [(row, row)]
         if row > 0:
-            pairs.append((left_entries[row], right_entries[row - 1]))
-            pairs.append((left_entries[row - 1], right_entries[row]))
-        for entry_a, entry_b in pairs:
+            pairs += [(row, row - 1), (row - 1, row)]
+        for row_a, row_b in pairs:
+            if row_b >= len(right_entries):
+                continue
+            entry_a = left_entries[row_a]
+            entry_b = right_entries[row_b]
             if entry_a is None or entry_b is None or entry_a[0] is None or entry_b[0] is None:
                 continue
             # An ID names the same node only within one row of the pair remembered, and a repeat moves each

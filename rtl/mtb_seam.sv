@@ -45,9 +45,6 @@ module mtb_seam #(
   logic        both_valid;
   logic        left_cut;
   logic        right_cut;
-  logic        any_cut;
-  logic        drop_left;
-  logic        drop_right;
   logic        cut_end;
   logic        pair_step;
   logic        row_zero;
@@ -88,7 +85,9 @@ module mtb_seam #(
   // Row 0 starts a frame and has no earlier pair to repeat.
   // An ID names the same node only within one row of the pair sent, since a freed ID is taken again two rows
   // later at the earliest.
-  assign pair_known = entry_a[27] && entry_b[27];
+  // Against a cut entry on the right, only the pair with the right lane's last row (a_r, b_(r-1)) has two
+  // entries.
+  assign pair_known = entry_a[27] && entry_b[27] && !(right_cut && pair != PAIR_RIGHT_ABOVE);
   // The neighbouring rows are kept in registers, so that only equality compares stand in the path.
   assign left_later = entry_a[26:17] == last_left_next;
   assign right_later = entry_b[26:17] == last_right_next;
@@ -103,18 +102,15 @@ module mtb_seam #(
   assign pair_send = pair == PAIR_END || (pair_known && !pair_repeat);
 
   // End the frame at a cut stripe
-  // A lane left of the cut can hold one row more than its neighbor. That row is dropped, unless it is the
-  // lane's last row, which ends the frame at once.
+  // A lane left of the cut can hold one row more than its neighbor, never one row less, so a cut on the left
+  // always faces a cut on the right. The left lane's extra row steps through its pairs as usual.
   assign left_cut = left_data[33];
   assign right_cut = right_data[33];
-  assign any_cut = left_cut || right_cut;
-  assign drop_left = !left_cut && right_cut && !left_data[28];
-  assign drop_right = left_cut && !right_cut && !right_data[28];
-  assign cut_end = any_cut && !drop_left && !drop_right;
+  assign cut_end = left_cut;
 
   // Move one pair a clock while the output can take a record
   assign step = both_valid && (!rec_valid || rec_ready);
-  assign pair_step = step && !any_cut;
+  assign pair_step = step && !left_cut;
   assign emit = (pair_step && pair_send) || (step && cut_end);
 
   // Choose the next pair of the row
@@ -147,8 +143,12 @@ module mtb_seam #(
     endcase
   end
 
-  assign left_ready = any_cut ? step && !drop_right : pair_step && pair_done;
-  assign right_ready = any_cut ? step && !drop_left : pair_step && pair_done;
+  // Keep the right cut entry until the left lane's last row is done
+  assign left_ready = cut_end ? step : pair_step && pair_done;
+  assign right_ready = cut_end ? step : pair_step && pair_done && (!right_cut || pair == PAIR_END);
+
+  // A cut on the left meets only a cut on the right
+  assert property (@(posedge clk) disable iff (!rst_n) !(both_valid && left_cut) || right_cut);
 
   // Step through the pairs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,8 +217,8 @@ module mtb_seam #(
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      out_end <= pair == PAIR_END || any_cut;
-      out_short <= any_cut;
+      out_end <= pair == PAIR_END || cut_end;
+      out_short <= right_cut;
       out_frame <= left_data[32:29];
       out_a <= entry_a[26:0];
       out_b <= entry_b[26:0];

@@ -378,9 +378,10 @@ def test_cut_in_mid_row_leaves_the_left_lanes_one_row_longer():
         assert brute_force.compare(stripe, records, 256 * lane) == []
         assert max(mtb_model.decode(record).get("bottom", 0) for record in records) == rows - 1
 
-    # Seam 0 pairs rows 0 and 1 only, and both seams end short
+    # Seam 0 pairs row 2 of lane 0 only with row 1 of lane 1, and both seams end short
     seam = [mtb_model.decode(record) for record in frame_records(results, 0)[("seam", 0)]]
-    assert all(record["row_a"] <= 1 and record["row_b"] <= 1 for record in seam[:-1])
+    assert all(record["row_b"] <= 1 and record["row_a"] - record["row_b"] <= 1 for record in seam[:-1])
+    assert any(record["row_a"] == 2 for record in seam[:-1])
     assert [(record["type"], record["short"]) for record in seam[-1:]] == [(5, 1)]
     assert mtb_model.decode(frame_records(results, 0)[("seam", 1)][-1])["short"] == 1
 

@@ -3,12 +3,15 @@
 import os
 import random
 import sys
+from collections import Counter
 
 import pytest
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
+import brute_force
+import gen_cases
 import mtb_model
 import stitch
 
@@ -148,6 +151,100 @@ def test_random_frames_match_the_brute_force_tree():
         assert faults == [], (index, len(image), len(image[0]), faults)
         if (index + 1) % 50 == 0:
             print(f"random frames checked: {index + 1}", flush=True)
+
+
+# Short frames
+
+def short_frame(image, row, column):
+    """Cut ``image`` at ``column`` of ``row`` by the next start of frame and run the model on it.
+
+    Return the short frame's records and the pixels that its lanes received.
+    """
+    config = mtb_model.Config(0, 0, len(image[0]), len(image))
+    results = mtb_model.run_frames([gen_cases.cut_frame(image, row, column), image], config)
+    records = {source: [record for record in items if mtb_model.decode(record)["tag"] == 0]
+               for source, items in results.items()}
+
+    # Keep the cut row in the lanes that received all of their columns
+    kept = 0
+    for lane in range(config.active_lanes()):
+        end = lane * mtb_model.STRIPE_WIDTH + config.lane_width(lane)
+        if end <= column:
+            kept = end
+    pixels = [list(line) for line in image[:row]]
+    if kept:
+        pixels.append(list(image[row][:kept]))
+    return records, pixels
+
+
+def received_tree(pixels):
+    """Return the brute-force (node, parent) pairs of the received pixels, whose last row can be short."""
+    # Fill the missing part of the last row below every level. The fill only adds a root above the real one.
+    width = len(pixels[0])
+    filled = [line + [-1] * (width - len(line)) for line in pixels]
+    nodes = brute_force.max_tree(filled)
+    pairs = Counter()
+    for node in nodes:
+        if node["level"] < 0:
+            continue
+        parent = nodes[node["parent"]] if node["parent"] is not None else None
+        if parent is not None and parent["level"] < 0:
+            parent = None
+        pairs[(brute_force.node_key(node), brute_force.node_key(parent) if parent else None)] += 1
+    return pairs
+
+
+def short_frame_faults(image, row, column, rng):
+    """Stitch a short frame's records in a random order and compare them with the received pixels' tree."""
+    records, pixels = short_frame(image, row, column)
+    components = stitch.stitch(stitch.interleave(records, rng))
+    expected = received_tree(pixels)
+    found = stitch.component_pairs(components)
+    faults = [f"missing node {item[0]} with parent {item[1]}" for item in sorted(expected - found, key=str)]
+    faults += [f"unexpected node {item[0]} with parent {item[1]}" for item in sorted(found - expected, key=str)]
+    return faults
+
+
+def diagonal_at_the_cut(height, width, row):
+    # Two level-200 pixels touch only across the seam's diagonal, with the left one in the cut row
+    image = seam_image(height, width, 10)
+    image[row - 1][256] = 200
+    image[row][255] = 200
+    return image
+
+
+@pytest.mark.parametrize("height", [4, 3], ids=["inner row", "last row"])
+def test_extra_left_row_pairs_with_the_right_lanes_last_row(height):
+    image = diagonal_at_the_cut(height, 512, 2)
+    records, pixels = short_frame(image, 2, 300)
+    assert [len(line) for line in pixels] == [512, 512, 256]
+
+    # Check that the two pixels make one node at level 200
+    assert short_frame_faults(image, 2, 300, random.Random(7)) == []
+    components = stitch.stitch(stitch.interleave(records, random.Random(8)))
+    assert [(item["area"], item["top"], item["bottom"]) for item in components if item["level"] == 200] == [
+        (2, 1, 2)]
+
+    # Check the pair across the diagonal and the short seam end
+    seam = [mtb_model.decode(record) for record in records[("seam", 0)]]
+    assert [(item["row_a"], item["level_a"], item["row_b"], item["level_b"]) for item in seam
+            if item["type"] == mtb_model.TYPE_SEAM and item["row_a"] == 2] == [(2, 200, 1, 200)]
+    assert (seam[-1]["type"], seam[-1]["short"]) == (mtb_model.TYPE_SEAM_END, 1)
+
+
+def test_random_short_frames_match_the_received_pixels():
+    rng = random.Random(31)
+    for index in range(120):
+        image = stitch.random_frame(rng, max_height=8)
+        width = len(image[0])
+        row = rng.randrange(len(image))
+        column = rng.choice([rng.randrange(2, width, 2), 256, 258, 510, 512, 514])
+        if column >= width or (row == 0 and column < 256):
+            column = 256 if row == 0 else 0
+        faults = short_frame_faults(image, row, column, rng)
+        assert faults == [], (index, len(image), width, row, column, faults[:4])
+        if (index + 1) % 40 == 0:
+            print(f"short frames checked: {index + 1}", flush=True)
 
 
 # Failing inputs
