@@ -537,9 +537,9 @@ enable and test enable. The enable is a combination of lane registers, so the ga
 cycle ahead: it is set while the lane holds a row or a cut to build, while the row tree or the engine is
 busy, while retirement runs, while a record or a seam entry waits, and during the reset and the cycle after
 it. Every access to these macros comes from registers behind the engine gate, and the macros' gates share
-its enable, so a macro is clocked in every cycle in which those registers are. The stripe buffer's write port is not gated: it takes the
-ungated clock, so the distributor writes a row into an idle lane. In ``shift`` mode ``test_mode`` opens
-every gate. Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off their
+its enable, so a macro is clocked in every cycle in which those registers are. The stripe buffer's write
+port is not gated: it takes the ungated clock, so the distributor writes a row into an idle lane. In
+``shift`` mode ``test_mode`` opens every gate. Before the tree is built, ``flow/cts_pre.tcl`` takes the SRAM clock pins off their
 nets, so that the builder does not balance them with the registers, and moves each macro's own gate beside
 its pins; that gate's clock input stands in for the macro's gated pins. After the tree,
 ``flow/cts_post.tcl`` hangs each of these inputs on the point of the ungated tree that gives the planned
@@ -1149,10 +1149,36 @@ Noise of 8 grey levels and uniform noise overflow because the true tree that rea
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c0b96ec``. The last changes before it came from the sign-off runs: the lane's
-engine gate takes its enable from a register (the crossings check and the worst setup path of run P3), and
-each SRAM behind the engine gate has a clock gate of its own (the rtl check of run P5). From this commit on,
-an RTL change needs a reason from a report, a review or a failing test, given in its commit and in a run
-record. The sustained rate (review row L7) stays open at the freeze. A frame shorter than the ROI (row L8)
-was closed after it by the frame cut, and ``tready`` was moved onto a flip-flop for the pixel input's port
-budget.
+The RTL was first frozen at commit ``c0b96ec``, after the sign-off runs had given the lane's engine gate a
+registered enable (the crossings check and the worst setup path of run P3) and each SRAM behind the engine
+gate a clock gate of its own (the rtl check of run P5). The freeze was lifted because the sustained rate, a
+goal of the sign-off run, missed by a factor of 8.4, and the RTL is frozen again at commit ``21e899b``.
+The changes in between, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Retirement by find-first and back-to-back reads, an early link write, an open finished in the clock
+       of its canonical ID, the next engine command taken where nothing is left to write
+     - the sustained rate (review row L7); the lane's clocks fall from about 21.5 to 20 a pixel with the
+       same records (section "Lane schedule and throughput")
+   * - The frame cut at a start of frame before the ROI's last row, the short flag in the end records and
+       ``STATUS``, and the seam's pair of a longer left stripe
+     - review rows L8 and N8: a short frame hung the block
+   * - ``tready`` from a flip-flop behind a two-entry input register
+     - the path from ``tuser`` to ``tready`` kept 1.96 ns of the port budgets, 1.64 ns at 127.5 MHz
+   * - A registered stall with a skid word at each record chain stage
+     - the one-cycle stall reached about 1,300 enables over 4.4 mm
+   * - ``STATUS`` bits 21:16 for six lanes, a ring packet too short for its command answered with command 0,
+       and the ring's read kept in range
+     - findings noted at the first freeze
+   * - The pixel bus's one-bit stages and the retirement's valid flags as packed vectors
+     - the sign-off rtl check paired each flop of these unpacked arrays with another lane's or slot's,
+       because the RTL reader and synthesis flattened them in opposite orders
+   * - Record bits 28:0, which every record type keeps at 0, left out of the chain's registers
+     - to pay for the skid words inside the frozen outline
+
+From this commit on, an RTL change needs a reason from a report, a review or a failing test, given in its
+commit and in a run record. The sustained rate stays open at the freeze (``signoff/pending``).
