@@ -37,8 +37,10 @@ routed: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack,electrical,structure,crossings -j $(SIGNOFF_JOBS) --out build/signoff/routed
 
 # Whole sign-off
-signoff:
+# Whole sign-off of both revisions, one run at a time, after the project's own checks on each layout
+signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-eco scan-shift-eco eqcheck-eco targets-eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run signoff/mtb_eco.toml -j $(SIGNOFF_JOBS)
 
 # Everything that continuous integration runs
 # The project's own checks on the layout follow the flow to GDS, each beside the run that shows it failing.
