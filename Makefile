@@ -56,7 +56,8 @@ CTS_INPUTS = $(PLACE_DB) $(RESULTS)/3_place.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FIL
              scripts/clock_report.tcl
 GLOBAL_ROUTE_INPUTS = $(CTS_DB) $(RESULTS)/4_cts.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
                       flow/write_def.tcl flow/modes.tcl flow/grt_layers.tcl \
-                      $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/stage_report.tcl scripts/clock_report.tcl
+                      $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/clock_arrival.tcl flow/stage_report.tcl \
+                      scripts/clock_report.tcl
 ROUTE_INPUTS = $(GLOBAL_ROUTE_DB) $(RESULTS)/5_1_grt.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
                flow/write_def.tcl $(POST_FILLCELL_TCL) flow/modes.tcl flow/stage_report.tcl scripts/clock_report.tcl
 GDS_INPUTS = $(ROUTE_DB) $(RESULTS)/5_route.sdc flow/config.mk tools/tools.mk
