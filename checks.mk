@@ -37,6 +37,9 @@ routed: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack,electrical,structure,crossings -j $(SIGNOFF_JOBS) --out build/signoff/routed
 
 # Whole sign-off
+# Hand-off views of both revisions
+views: views-eco
+
 # Whole sign-off of both revisions, one run at a time, after the project's own checks on each layout
 signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-eco scan-shift-eco eqcheck-eco targets-eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
