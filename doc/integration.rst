@@ -79,19 +79,42 @@ the chip's budget must leave the block its 3%.
 Clocks
 ------
 
-``clk`` (122.5 MHz, 127.5 MHz after the timing ECO) and ``ring_clk`` (25 MHz) are asynchronous to each
-other. Each enters at the west edge into a port buffer and the block's own tree. The port budgets of the
-interface count from the mean clock arrival at the registers that the port meets, so the chip's clock at
-the block's pin has to be balanced against the chip's registers at the ports by the block's insertion
-delay, which the run record gives per corner. In ``shift`` mode the tester drives both clocks with the same
-25 MHz waveform.
+``clk`` is the pixel clock of the ISP's output, 122.5 MHz for the base and 127.5 MHz for the ECO, and
+``ring_clk`` is the control ring's 25 MHz clock. The two are asynchronous to each other. Each enters at the
+west edge into the block's own tree. The port budgets of the interface count from the mean clock arrival
+at the registers that the port meets, so the chip's clock at the block's pin has to be balanced against the
+chip's registers at the ports by the block's insertion delay.
+
+.. list-table:: Insertion delay and skew at the registers (run P9; the ECO leaves the tree as it is)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+     - Skew, slow corner
+   * - ``clk``, 21,940 registers
+     - 2.274 ns (2.198 to 2.348)
+     - 1.061 ns
+     - 0.150 ns
+   * - ``ring_clk``, 245 registers
+     - 0.922 ns
+     - 0.419 ns
+     - 0.024 ns
+
+Each SRAM's clock leads the registers around it by 0.645 to 0.892 ns at the slow corner, inside the
+specification's window of 0.6 to 1.0 ns, so that its read data has time to reach the lane's registers. In
+``shift`` mode the tester drives both clocks with the same 25 MHz waveform.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low and independent. Each is asserted at once inside
 the block and released through a two-stage synchronizer of its own clock, so the chip may release them at
-any time. Hold each for at least three edges of its clock.
+any time. Hold each for at least three edges of its clock. The two may be released in either order: after
+its reset the core asks the ring side for the held set again, and it starts a frame only once it holds a
+committed set, so the usual order is both resets released, then the ring's configuration and ``COMMIT``,
+then the first frame. A commit written while the core is in reset waits and is taken when the reset ends
+(interface, "Resets").
 
 Test
 ----
