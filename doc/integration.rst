@@ -124,10 +124,50 @@ record gives the lengths). Set ``test_mode`` to 1 for every scan pattern: it ope
 connects ``rst_n`` and ``ring_rst_n`` straight to the flops' resets. Hold both resets inactive while
 shifting. Set ``scan_en`` to 1 to shift and to 0 to capture. In functional mode both inputs are 0.
 
+Revisions
+---------
+
+Two revisions ship from the same RTL, floorplan, pins, power grid and clock tree. They differ only in the
+core clock and in 51 cells that the timing ECO added or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO
+   * - ``clk`` period
+     - 8.163 ns (122.5 MHz)
+     - 7.843 ns (127.5 MHz)
+   * - Functional constraints
+     - ``constraints/func.sdc``
+     - ``constraints/func_eco.sdc`` (the same budgets in ns)
+   * - Routed database
+     - ``build/flow/results/ihp-sg13g2/mtb/base/``, run P9
+     - ``build/eco/results/ihp-sg13g2/mtb/eco/``, round E1 on P9
+   * - Cells
+     - 155,862 and fill
+     - 50 hold buffers more, one buffer resized
+   * - Power on the workload, typical corner
+     - 166.6 mW (clock 44.4 mW, macros 19.2 mW)
+     - 173.3 mW (clock 46.2 mW, macros 19.9 mW)
+   * - Static IR drop, VDD and VSS
+     - 0.170% and 0.120%
+     - 0.176% and 0.125%
+   * - SRAM clock lead, slow corner
+     - 0.645 to 0.892 ns
+     - the same tree
+
+The LEF abstract is the same for both. The Liberty views, netlists, SPEF and GDS differ, so the chip must
+take the views of the revision that it builds. The IR drop above is this level's share: it counts from the
+chip's TopMetal2 crossings down to the cells, and the 3% of each rail that the limits give this level leave
+the rest of the chip's budget to its own grid and bumps.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the routed layout: the GDS, the LEF
+``make views`` writes the hand-off views of the base into ``build/views/`` and those of the ECO into
+``build/views/eco/``, each from its routed layout: the GDS, the LEF
 abstract, Liberty timing models for the slow and the fast corner, each written in a session of its own,
 the netlist, the SPEF and the SDC of each mode. The timing models are written from the block's flat timing,
 which is also its sign-off timing, and from the functional constraints without their port drivers. The

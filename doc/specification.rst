@@ -1014,11 +1014,15 @@ Design B was built. It gives the same records in all eleven bench runs, and the 
 Retirement's find-first and back-to-back reads give most of it (0.2490). The engine states that were
 dropped and the canonical ID taken together with the push or the closing give the rest, 2.4% (680,802 to
 664,677 clocks a lane in the workload run). Lane 0 makes 8,551 inheritances on the workload, and each now
-ends in ``R_CANON_WAIT`` without a clock in ``R_OPEN_DONE``, which falls from 58,227 to 49,293 clocks. Design B2 would add only 1.3% (0.2583), and every
+ends in ``R_CANON_WAIT`` without a clock in ``R_OPEN_DONE``, which falls from 58,227 to 49,293 clocks.
+Design B2 would add only 1.3% (0.2583), and every
 state that it adds decides on the word just read, so it would put the node table's read data on the row
 tree's issue path and lengthen the path that sets the lane's clock. It was left out. Designs C and D give
-1.11 and 1.43 times the rate of B for 10 to 23% more standard cells, which the frozen outline cannot hold,
-and they still need 7.2 and 5.5 times the target's clocks.
+1.11 and 1.43 times the rate of B for 10 to 23% more standard cells, and they still need 7.2 and 5.5 times
+the target's clocks. Neither fits the outline limit of 7 mm2. Run P9 fills 4,216,487 um2 of its core with
+cells and macros. Routing grows synthesized cell area by about 23% (scan flops, tree, repair), so C's
+200,000 to 230,000 um2 and D's 380,000 to 460,000 um2 become about 0.26 and 0.52 mm2 more, and at 62%
+the core would need about 7.2 and 7.6 mm2, before the die's margins.
 
 Running the model
 ~~~~~~~~~~~~~~~~~

@@ -108,6 +108,39 @@ extracted layout. The record of each run that decided something is beside this f
      - 2.514
      - 62.0%
      - ``p7_rtl_sram_gates.rst``
+   * - P9a to P9e
+     - ``138155d`` to ``21e899b``
+     - detailed route and GDS, then the checks that decided them
+     - +0.450 to +0.714 (sign-off +0.247 at P9d)
+     - 0
+     - +0.058 to +0.099
+     - none
+     - 0
+     - 2.594 to 2.610
+     - 63.2% to 63.4%
+     - ``p9_lane_schedule.rst``
+   * - P9
+     - ``16da60d``
+     - whole sign-off, open on the listed rate
+     - +0.456 (sign-off +0.168)
+     - 0
+     - +0.058 (sign-off +0.080)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.595
+     - 63.2%
+     - ``p9_lane_schedule.rst``
+   * - E1
+     - ``16da60d``
+     - ECO round 1 on P9 at 7.843 ns, whole sign-off
+     - +0.456 (sign-off +0.168 at 7.843 ns; register to register +0.591)
+     - 0
+     - +0.102 (sign-off +0.080)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.596
+     - 63.2%
+     - ``e1_eco_round_1.rst``
 
 Function runs
 -------------
@@ -163,3 +196,14 @@ configuration's syntax.
 
 The whole run on P8 (48 minutes at eight jobs) caught 29 of 30 mutants and 18 of 20 in control logic; the
 three survivors are 26, 91 and 100 above (13 is no longer drawn).
+
+The whole run on P9 caught 27 of 30 mutants and 18 of 20 in control logic, against bars of 85% and 70%.
+Five survived, and each changes only when something happens, not what the ports see, so no run of the
+testbench can catch it as it stands. 8 holds a lane's stack SRAM clock gate open, which costs only power.
+26 makes the retirement's find-first think that a group holds several candidates, which costs scan clocks.
+91 stops the merge engine from starting an alias chain early. 31 gives the end-of-row closings the column
+before the column register as their right column, which is the same value, since that register stands one
+past the last column by then. 107 leaves a register of the early take without a reset,
+although it is written in every clock before it is read. 26 and 91 would fail a check of each lane's clocks
+against the schedule model, which predicts them exactly (``tests/test_schedule.py``), but the testbench
+asserts no clock count, so they stay listed. These were argued from the RTL, not each simulated.

@@ -3,56 +3,62 @@
 `mtb` is the block of a smart-camera SoC that turns the ISP's 8-bit monochrome stream into the max-tree of
 every frame, as a stream of 128-bit node records for on-chip area and shape filtering. Five lanes build the
 tree of one 256-column stripe each, seam recorders log the joins across stripes, and a 256-bit AXI4-Stream
-carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros, closed at
-122.5 MHz, to be raised to 127.5 MHz by a timing ECO.
+carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros. It ships in two
+revisions: the base, closed at 122.5 MHz, and the timing ECO of the same database at 127.5 MHz.
 
-![Routed layout, run P8](doc/images/mtb_routed.jpg)
+![Routed layout, run P9](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. The whole sign-off run on the routed full-size layout of run P8 passes
-every check in both modes at every corner but one goal: the sustained rate, 0.238 pixels a clock against 2.0,
-which stands in `signoff/pending` with its cause, so the verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`.
-The last whole run (`signoff run signoff/mtb.toml -j 12`, 42 minutes, after the commit that lists the
-registers that the rtl check cannot hold one by one) ended `SIGNOFF OPEN mtb (not signed off): 29 passed;
-open: goals`, and its figures agree with `runs/signoff.csv`.
+The block is **not signed off**. Both revisions pass every check of their whole sign-off runs in both modes
+at every corner but one goal, the sustained rate: 0.255 pixels a clock against 2.0, which stands in
+`signoff/pending` with its cause after four lane designs were timed clock by clock (specification, "Lane
+schedule and throughput"). The base's whole run on run P9 ended `SIGNOFF OPEN mtb (not signed off): 28
+passed; open: goals`, and the ECO's whole run on round E1 ended `SIGNOFF OPEN mtb-eco (not signed off): 29
+passed; open: goals`. Release 1.0 has not been made: the release run requires that nothing is open
+(`doc/release.rst` lists what ships, with the checksums of both routed databases).
 
 ## Targets and results
 
-Layout figures come from run P8 at commit `8a7ecfa` (`runs/p7_rtl_sram_gates.rst`), sign-off figures from
-the whole runs `signoff run signoff/mtb.toml` on that layout (runs/README.rst), the project's own checks from `make targets`,
-`make scan-shift`, `make eqcheck` and `make reset-x` on the same build, and the model's figures from the
-specification (section "Measured on the model"). The block is one flat level, so the sign-off command's
-timing is its flat timing. The RTL is frozen at commit `c0b96ec` (specification, section "RTL freeze").
+Base figures come from run P9 at commit `16da60d` (`runs/p9_lane_schedule.rst`), ECO figures from round E1
+on that base (`runs/e1_eco_round_1.rst`). Sign-off figures come from the whole runs `signoff run
+signoff/mtb.toml` and `signoff run signoff/mtb_eco.toml` on those layouts (`runs/signoff.csv`), the project's
+own checks from `make targets`, `make scan-shift`, `make eqcheck`, `make reset-x-netlist`, `make
+timing-groups` and their ECO twins on the same builds. The RTL is frozen at commit `21e899b` (specification,
+section "RTL freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
 
-| Target | Specification | Measured | Status |
-| --- | --- | --- | --- |
-| Core clock | 8.163 ns, setup uncertainty 0.24 ns, 5% OCV, hold at slow and fast | setup WNS +0.440 ns slow, +1.027 typical, +1.268 fast; hold WNS +0.150 slow, +0.103 typical, +0.034 fast; TNS 0 (func, P8) | met |
-| Shift mode | 25 MHz, every clock gate open | setup WNS +2.630 ns slow; hold WNS +0.034 ns fast; TNS 0 (P8) | met |
-| ECO clock | 7.843 ns within 4% of instances | not run | open |
-| Outline | 3.5:1, under 7 mm2 | 4882.08 x 1394.82 um, 6.810 mm2, aspect 3.500 (P8) | met |
-| Utilization | 62% | 60.89% placed, 61.98% routed (P8; sign-off 61.98%) | met |
-| Cells | about 103,000 | 131,012 synthesized, 151,077 routed (P8) | over the estimate |
-| SRAM macros | 20 | 20 | met |
-| Sustained rate | 2 pixels a clock | 0.238 pixels a clock (bench workload) | missed, listed |
-| Static IR drop | 3% a rail | VDD 0.162% (1.94 mV), VSS 0.134% (1.61 mV), fed at the chip's TopMetal2 crossings (P8) | met |
-| Power | reported | 163.4 mW on the workload at the typical corner, 45.7 mW of it clock (P8) | reported |
-| DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release), LVS 13 of 13 items, 0 opens and shorts (P8) | met |
-| Routing | no overflow, no router violation | global route 0 edges over the adjusted capacity (map in `doc/images/mtb_congestion.png`); router 0 violations; sign-off routing 6 of 6 (P8) | met |
-| Scan | ten chains within 1%, lockup latches | 10 chains of 2,146 flops, 5 lockup latches; shift simulation 10 of 10 chains (P8) | met |
-| Clock tree | gates balanced, SRAM clocks about 0.8 ns early | registers below the six gates within 0.078 ns; skew 0.064 to 0.208 ns; insertion 2.168 ns; SRAM lead 0.661 to 0.992 ns (P8, `make targets`) | met |
-| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved (4,068 points); sign-off equiv 6 of 6 and rtl 7 of 7, with the registers that it cannot pair one by one listed under [[retimed]] and 70 of 68,365 points resting on random cycles | met |
-| Reset | no control output unknown after reset | `make reset-x` and `reset-x-netlist`: 0 unknown in both release orders | met |
-| Testbench | ten runs, self-checking | 14 of 14 items on the RTL, gate simulation 20 of 20 on the synthesized and routed netlists (147 s for the ten runs, against the 40 s aim) | met, run time open |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 (3 survivors, runs/README.rst) | met |
+| Target | Specification | Base, 122.5 MHz (P9) | ECO, 127.5 MHz (E1) | Status |
+| --- | --- | --- | --- | --- |
+| Core clock | 8.163 ns base, 7.843 ns ECO; setup uncertainty 0.24 ns, 5% OCV, hold at slow and fast | setup WNS +0.168 ns slow (a scan input under its 22 ns bound; register to register +0.911), +1.505 typical, +2.285 fast; hold WNS +0.160 slow, +0.118 typical, +0.080 fast; TNS 0 | setup WNS +0.168 ns slow (the same scan input bound; register to register +0.591), +1.505 typical, +2.285 fast; hold WNS +0.244 slow, +0.171 typical, +0.080 fast; TNS 0 | met |
+| Shift mode | 25 MHz, every clock gate open | setup WNS +14.835 ns slow; hold WNS +0.080 ns fast; TNS 0 | setup WNS +14.835 ns slow; hold WNS +0.080 ns fast; TNS 0 | met |
+| ECO share | at most 4% of instances touched | - | 51 of 155,882 (0.03%): 50 hold buffers added, 1 buffer resized, none moved or removed (`make eco-touched`) | met |
+| Outline | 3.5:1, under 7 mm2; 6,810,000 um2 at RTL freeze | 4882.08 x 1394.82 um, 6.810 mm2, aspect 3.500 | the same | met |
+| Utilization | 62% | 61.96% placed, 63.20% routed | 63.21% routed | met |
+| Cells | about 103,000 | 136,969 synthesized, 155,862 routed | 155,912 routed | over the estimate |
+| SRAM macros | 20 | 20 | 20 | met |
+| Sustained rate | 2 pixels a clock | 0.2551 pixels a clock (bench workload; lanes 19.85 to 20.23 clocks a pixel) | the same netlist function | missed, listed |
+| Static IR drop | 3% a rail | VDD 0.170% (2.03 mV), VSS 0.120% (1.44 mV), fed at the chip's TopMetal2 crossings | VDD 0.176% (2.12 mV), VSS 0.125% (1.50 mV) | met |
+| Power | reported | 166.6 mW on the workload at the typical corner, 44.4 mW of it clock, 19.2 mW macros | 173.3 mW on the workload at 7.843 ns, typical corner, 46.2 mW of it clock, 19.9 mW macros | reported |
+| DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release; density not checked), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | met |
+| Routing | no overflow, no router violation | global route 0 edges over the adjusted capacity (29.6% of the tracks; map in `doc/images/mtb_congestion.png`); router 0 violations; sign-off routing 6 of 6 | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 (102 nets rerouted) | met |
+| Scan | ten chains within 1%, lockup latches | 10 chains of 2,218 to 2,219 flops, 9 lockup latches; shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | met |
+| Clock tree | gates balanced, SRAM clocks 0.6 to 1.0 ns early | registers below the six gates within 0.072 ns; skew 0.047 to 0.150 ns; insertion 2.274 ns; SRAM lead 0.645 to 0.892 ns (`make targets`, 41 of 41) | tree unchanged; `make targets-eco` 41 of 41 | met |
+| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved; sign-off equiv 6 of 6 and rtl 6 of 6 with every register paired and proved | `make eqcheck-eco` proved; sign-off equiv 6 of 6 and rtl 6 of 6, every register proved | met |
+| Reset | no control output unknown after reset | `make reset-x` and `reset-x-netlist`: 0 unknown in both release orders | `make reset-x-eco`: 0 unknown | met |
+| Testbench | eleven runs, self-checking | 15 of 15 items on the RTL, gate simulation 22 of 22 on the synthesized and routed netlists | 15 of 15 on the RTL, gate simulation 22 of 22 | met, run time open |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | - | met |
+| Mutants | 85% and 70% caught | 27 of 30 and 18 of 20 (5 survivors, `runs/README.rst`) | - | met |
 
-The sustained rate is the main open item. The node table's single port serves every open, closing, ancestor
-step and retirement of a lane, and noise makes a row node for about every 1.5 pixels. A lane needs about 21
-clocks a pixel on the workload, against the budget of 2.5. The miss stands in `signoff/pending` with its
-cause, and it keeps the block from being signed off.
+The sustained rate is the main open item. A lane needs about 20 clocks a pixel on the workload against the
+budget of 2.5: noise makes a row node for about every 1.5 pixels, and the workload needs about 3.9 dependent
+node table reads a pixel at three clocks each through the node table's single port, the kit having no
+two-port 512 x 64 SRAM. Four lane designs were timed clock by clock with a model that follows the RTL's
+schedule within 0.24% in every lane. The one built (design B) raised the rate from 0.238 to 0.255 pixels a
+clock with the same records. The best design timed (D, with an eight-word node cache) would reach 0.365,
+and it and design C need 10 to 23% more standard cells, which the outline limit of 7 mm2 cannot take at
+62% utilization (specification, "Lane schedule and throughput").
 
-Also open: the timing ECO to 127.5 MHz; an independent review of the per-SRAM clock
-gates added at the freeze; review rows L6 (node table capacity), L7 (throughput), L8 (a frame shorter than
-the ROI hangs the block) and L9 (no directed test for commits during a core reset).
+Also open: release 1.0, which `signoff run --release` bars while the rate is open; `make congestion`, which
+needs OpenROAD's interface off screen and is not in CI; the kit's extra DRC rules and density, which the
+sign-off left out; five mutant survivors that change only timing or power (`runs/README.rst`).
 
 ## Building and testing
 
@@ -60,23 +66,33 @@ The test command is
 
     make ci
 
-It runs the model's tests (including whole frames stitched from the records alone) and checks the committed
-cases against the model; the testbench, coverage and mutants through the sign-off command (`signoff run
-signoff/mtb.toml --only lock,design,bench,coverage,mutants`); the four-state reset check on the RTL and on
-the synthesized netlist; synthesis, floorplan and placement, the floorplan check and the early sign-off run
-on the placed layout; the clock tree, routing and GDS; the sign-off command's routing, slack, electrical,
-structure and crossings checks on the routed layout; and the scan shift simulation, the equivalence proof of
-the routed netlist against the RTL, and the utilization and clock target check, each beside a run that must
-fail on a broken input. `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`,
-`make route` and `make gds` run one stage each, and a stage is redone only when the content of its inputs
-changes. `make congestion` draws the global route's congestion map into `doc/images/`, and `make views` writes the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
-SPEF and SDC) into `build/views/`, and `make signoff` runs the whole sign-off. `make model` runs the
-brute-force comparison and prints the model's workload figures, and `make cases` writes `tests/cases/` again.
+It runs the model's tests (including whole frames stitched from the records alone, short frames among
+them, and the schedule model against the RTL's clocks) and checks the committed cases against the model;
+the testbench, coverage and mutants through the sign-off command (`signoff run signoff/mtb.toml --only
+lock,design,bench,coverage,mutants`); the four-state reset check on the RTL and on the synthesized netlist;
+synthesis, floorplan and placement, the floorplan check and the early sign-off run on the placed layout;
+the clock tree, routing and GDS; the sign-off command's routing, slack, electrical, structure and crossings
+checks on the routed layout; and the scan shift simulation, the equivalence proof of the routed netlist
+against the RTL, and the utilization and clock target check, each beside a run that must fail on a broken
+input.
+
+`make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route` and `make gds`
+run one stage each, and a stage is redone only when the content of its inputs changes. `make eco` builds the
+base and then the ECO database (`eco/README.rst`), and `make eco-touched` counts the instances that the ECO
+touched against the 4% limit. `make views` writes the hand-off views of both revisions (GDS, LEF, Liberty
+at the slow and fast corners, netlist, SPEF and the SDC of each mode) into `build/views/` and
+`build/views/eco/`. `make signoff` runs the project's own checks on both layouts and then the whole
+sign-off of the base and of the ECO, one after the other, and `make signoff-eco` the ECO's alone.
+`make timing-groups` gives the worst path of each path group and the endpoints near failing,
+`make congestion` draws the global route's congestion map and `make picture` the layout picture into
+`doc/images/`, `make floorplan-report` writes `doc/floorplan.rst`, and `make pin-order` writes the pin order
+table that the floorplan reads. `make model` runs the brute-force comparison and prints the model's
+workload figures, and `make cases` writes `tests/cases/` again.
 
 The project needs the machine's sign-off command `signoff`, the team's synthesis, place-and-route,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow scripts with the
 `ihp-sg13g2` platform, Verilator, Yosys, KLayout and Python 3 with pytest. Only `SIGNOFF PASS` from
-`signoff run signoff/mtb.toml` signs the block off.
+`signoff run signoff/mtb.toml` (and `signoff/mtb_eco.toml` for the ECO) signs a revision off.
 
 ## Contents
 
@@ -84,12 +100,13 @@ simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench, the scan shift bench and the four-state reset bench |
-| `model/` | Python reference model, brute-force check, case generator, workload figures |
+| `model/` | Python reference model, schedule model, brute-force check, case generator, workload figures |
 | `tests/` | model tests, the generated cases and the reset check's patches |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock tree, routing and view scripts |
+| `constraints/` | SDC for the `func` and `shift` modes, and the ECO's `func` SDC at 127.5 MHz |
+| `flow/` | flow settings, the pin order, and the floorplan, macro, pin, grid, scan, clock tree, routing and view scripts |
+| `eco/` | the timing ECO's round script and settings |
 | `tools/` | the binding to the team's tools and the checks that run them |
-| `scripts/` | the floorplan check, the target check, the scan check, the feed point writer, the layout picture and the congestion map |
-| `signoff/` | sign-off configuration, locked limits, feed points and the open items |
-| `doc/` | specification, interface, integration notes, verification plan and design review |
+| `scripts/` | the floorplan check and description, the target check, the timing groups, the ECO's touched count, the scan check, the feed point writer, the layout picture and the congestion map |
+| `signoff/` | sign-off configurations of the base and the ECO, shared settings, locked limits, feed points and the open items |
+| `doc/` | specification, interface, floorplan, integration notes, verification plan and design review |
 | `runs/` | runs table, run records and the recorded sign-off figures |
