@@ -207,3 +207,11 @@ past the last column by then. 107 leaves a register of the early take without a 
 although it is written in every clock before it is read. 26 and 91 would fail a check of each lane's clocks
 against the schedule model, which predicts them exactly (``tests/test_schedule.py``), but the testbench
 asserts no clock count, so they stay listed. These were argued from the RTL, not each simulated.
+
+A clean clone run of ``.ci/run`` at commit ``5d249a5``, with an empty HOME, passed in 40.6 minutes, beside the
+ECO's whole sign-off run on the same machine: bench 15 of 15, coverage 3 of 3 and mutants 2 of 2 (685 s),
+the reset checks, placement and the floorplan check, the early run, the flow to GDS, the sign-off
+command's structure, crossings, electrical, slack and routing checks, the scan shift simulation, the
+equivalence proof and the target check, each with its failing run. It rebuilt P9's routed DEF bit for bit.
+Later commits change documents only. Its time is over the 30-minute aim; the mutants and the routing check
+take most of it.
