@@ -243,7 +243,8 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - The engine takes a command only when no write is left, a held write included, and retirement starts
        only when the engine is idle. Written in the specification ("Node engine schedule"); the RTL asserts
        that a held write never meets a new one.
-     - every data run compares records exactly; the engine's assertions
+     - ``test=shapes`` (a frame of the review's rows, 5, 2, 5 over 5, 5, 1, across the stripe), every data
+       run compares records exactly; the engine's assertions
    * - N4
      - Retirement reads ahead: an entry whose word a fold writes (the surviving parent behind an alias)
        could be read before the fold.

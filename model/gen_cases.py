@@ -162,6 +162,10 @@ def case_shapes():
     ramp = [[column if column < 256 else 511 - column for column in range(width)] for _ in range(height)]
     rows = [[row * 10 for _ in range(width)] for row in range(height)]
     noise = [[100 + rng.randint(-1, 1) for _ in range(width)] for _ in range(height)]
+    # Rows 5, 2, 5 over 5, 5, 1: the column merge that makes the second level-5 node an alias is followed
+    # at once by a closing that reads the absorbing node (design review, row N3)
+    alias_then_close = [[(5, 2, 5)[column % 3] if row % 2 == 0 else (5, 5, 1)[column % 3]
+                         for column in range(width)] for row in range(height)]
     yield "shapes", config, [
         nested_runs(width, height),
         ramp,
@@ -169,6 +173,7 @@ def case_shapes():
         widening_disc(width, height, 256),
         ring_around_blob(width, height, 250),
         noise,
+        alias_then_close,
     ]
 
 
