@@ -2,8 +2,10 @@ Release notes
 =============
 
 These notes list what the block ``mtb`` hands to chip integration and how far it is signed off. Release 1.0
-has not been made. The release run, ``signoff run signoff/mtb.toml --release``, requires that nothing is
-open, and the sustained rate is open in both revisions.
+has not been made. The release run requires that nothing is open, and the sustained rate is open in both
+revisions. ``signoff run signoff/mtb.toml --release`` on run P9 ended ``SIGNOFF FAIL mtb (not signed off):
+29 passed; failed: goals``, the one failed goal being the rate, and its record check found all 21 recorded
+figures within 2%. The release run of ``signoff/mtb_eco.toml`` has not been made.
 
 What ships
 ----------
@@ -62,7 +64,7 @@ Open items
        best would reach 0.365 and does not fit the 7 mm2 outline (specification, "Lane schedule and
        throughput").
    * - Release run
-     - not passed
+     - base: ``SIGNOFF FAIL`` on the rate alone; ECO: not run
      - ``--release`` requires nothing open, and the rate is open.
    * - DRC extra rules and density
      - not run

@@ -13,7 +13,8 @@ at every corner but one goal, the sustained rate: 0.255 pixels a clock against 2
 `signoff/pending` with its cause after four lane designs were timed clock by clock (specification, "Lane
 schedule and throughput"). The base's whole run on run P9 ended `SIGNOFF OPEN mtb (not signed off): 28
 passed; open: goals`, and the ECO's whole run on round E1 ended `SIGNOFF OPEN mtb-eco (not signed off): 29
-passed; open: goals`. Release 1.0 has not been made: the release run requires that nothing is open
+passed; open: goals`. Release 1.0 has not been made: the release run requires that nothing is open, and
+on the base it ended `SIGNOFF FAIL mtb (not signed off): 29 passed; failed: goals` on the rate alone
 (`doc/release.rst` lists what ships, with the checksums of both routed databases).
 
 ## Targets and results
