@@ -215,3 +215,6 @@ command's structure, crossings, electrical, slack and routing checks, the scan s
 equivalence proof and the target check, each with its failing run. It rebuilt P9's routed DEF bit for bit.
 Later commits change documents only. Its time is over the 30-minute aim; the mutants and the routing check
 take most of it.
+
+After the review's rows became a frame of ``test=shapes``, a second clean clone run at commit ``037a960``
+passed in 46.1 minutes, beside the base's release run, and again rebuilt P9's routed DEF bit for bit.
