@@ -7,7 +7,7 @@ include tools/checks.mk
 include scripts/targets.mk
 include scripts/timing.mk
 
-.PHONY: test model cases check-cases bench early routed signoff ci congestion picture \
+.PHONY: test model cases check-cases bench early routed signoff ci ci-layout congestion picture \
         signoff-eco eco-touched eco-touched-broken targets-eco
 
 # Model tests and the committed cases against the model
@@ -46,8 +46,21 @@ signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-
 	signoff run signoff/mtb_eco.toml -j $(SIGNOFF_JOBS)
 
 # Everything that continuous integration runs
-# The project's own checks on the layout follow the flow to GDS, each beside the run that shows it failing.
-ci: tools-check test bench reset-x reset-x-broken place check-floorplan early routed reset-x-netlist \
+# The testbench, coverage and mutants need only the RTL, so they run beside the flow, and their log is
+# printed once both have ended. The project's own checks on the layout follow the flow to GDS, each beside
+# the run that shows it failing.
+CI_BENCH_LOG := build/ci/bench.log
+ci: tools-check test
+	@mkdir -p $(dir $(CI_BENCH_LOG))
+	@echo "ci: bench, coverage and mutants beside the flow, log in $(CI_BENCH_LOG)"
+	@$(MAKE) --no-print-directory bench > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$bench; bench_status=$$?; \
+	echo "ci: bench log follows"; cat $(CI_BENCH_LOG); \
+	echo "ci: bench exit $$bench_status, layout exit $$layout"; \
+	test $$bench_status -eq 0 && test $$layout -eq 0
+
+ci-layout: reset-x reset-x-broken place check-floorplan early routed reset-x-netlist \
     scan-shift scan-shift-broken eqcheck eqcheck-broken targets targets-broken
 
 # Congestion map of the global route, committed for the run records
