@@ -206,7 +206,9 @@ before the column register as their right column, which is the same value, since
 past the last column by then. 107 leaves a register of the early take without a reset,
 although it is written in every clock before it is read. 26 and 91 would fail a check of each lane's clocks
 against the schedule model, which predicts them exactly (``tests/test_schedule.py``), but the testbench
-asserts no clock count, so they stay listed. These were argued from the RTL, not each simulated.
+asserts no clock count, so they stay listed. These were argued from the RTL. Three were then run on the
+workload test of P9's mutant bench: 26 raised lane 1's clocks a pixel from 19.991 to 20.211, and 8 and 91
+left every figure of the run unchanged; 31 and 107 were not simulated.
 
 A clean clone run of ``.ci/run`` at commit ``5d249a5``, with an empty HOME, passed in 40.6 minutes, beside the
 ECO's whole sign-off run on the same machine: bench 15 of 15, coverage 3 of 3 and mutants 2 of 2 (685 s),
@@ -218,3 +220,15 @@ take most of it.
 
 After the review's rows became a frame of ``test=shapes``, a second clean clone run at commit ``037a960``
 passed in 46.1 minutes, beside the base's release run, and again rebuilt P9's routed DEF bit for bit.
+
+With ``make ci`` running the testbench, coverage and mutants beside the flow, a clean clone run of
+``.ci/run`` at commit ``bfbda58``, with an empty HOME, passed in 61.9 minutes on a newly started machine
+that it shared with the clean checkout's ``make signoff`` below: bench 15 of 15, coverage 3 of 3 and
+mutants 2 of 2 (814 s, beside the flow), the layout side as before, with the routing check taking 1,942 s,
+and ``ci: bench exit 0, layout exit 0``. It rebuilt P9's routed DEF bit for bit. Its time, taken on a
+shared machine, says nothing firm about CI's own; the routing check is now the longest step.
+
+Release 1.0: ``make signoff SIGNOFF_JOBS=12`` from a clean checkout of commit ``bfbda58`` rebuilt both
+revisions, passed the project's own checks on both and ended ``SIGNOFF OPEN`` for the base (28 passed)
+and the ECO (29 passed), open on the rate alone, with every figure the same as runs P9 and E1
+(``r1_release_1_0.rst``).
