@@ -156,3 +156,24 @@ the earlier builds in checksum but not in content: a GDS file holds the time it 
 and structure headers, and a record by record comparison of this base GDS with the one that the clean
 clone CI run built from the same commit an hour later found 513 header date records different and none of
 the other 20,144,630 records.
+
+Release runs
+------------
+
+From a checkout of ``bfbda58`` beside the lock, on the build above, one run at a time at 12 jobs:
+
+.. code-block:: text
+
+   signoff run signoff/mtb.toml --release -j 12      (69 minutes)
+   PASS  lock         1 of 1 items passed, 0 s
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail bench_pixels_per_clock: 0.2551 (at least 2) [open: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL mtb (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+Views
+-----
+
+``make views`` in a second clean clone of ``bfbda58`` built both databases and wrote the GDS, LEF, slow and
+fast Liberty (one corner a session), netlist, SPEF and the SDC of both modes for each revision in 17
+minutes, exit 0. Its ODB, DEF and netlist files of both revisions have the same checksums as above.

@@ -8,14 +8,16 @@ revisions: the base, closed at 122.5 MHz, and the timing ECO of the same databas
 
 ![Routed layout, run P9](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. Both revisions pass every check of their whole sign-off runs in both modes
-at every corner but one goal, the sustained rate: 0.255 pixels a clock against 2.0, which stands in
-`signoff/pending` with its cause after four lane designs were timed clock by clock (specification, "Lane
-schedule and throughput"). The base's whole run on run P9 ended `SIGNOFF OPEN mtb (not signed off): 28
-passed; open: goals`, and the ECO's whole run on round E1 ended `SIGNOFF OPEN mtb-eco (not signed off): 29
-passed; open: goals`. Release 1.0 has not been made: the release run requires that nothing is open, and
-on the base it ended `SIGNOFF FAIL mtb (not signed off): 29 passed; failed: goals` on the rate alone
-(`doc/release.rst` lists what ships, with the checksums of both routed databases).
+The block is **not signed off**. Release 1.0 is made at commit `bfbda58`, under the requirements' rule for a
+target that three well-founded attempts have missed: both revisions pass every check of their whole
+sign-off runs in both modes at every corner but one goal, the sustained rate, 0.255 pixels a clock against
+2.0, which stands in `signoff/pending` with its cause after four lane designs were timed clock by clock
+(specification, "Lane schedule and throughput"). `make signoff` from a clean checkout of that commit
+rebuilt both databases and ended `SIGNOFF OPEN mtb (not signed off): 28 passed; open: goals` and `SIGNOFF
+OPEN mtb-eco (not signed off): 29 passed; open: goals`, with every figure below the same
+(`runs/r1_release_1_0.rst`). The release runs (`--release`), which bar anything open, fail on the rate
+alone. `doc/release.rst` lists what ships, its figures, the checksums of both routed databases and every
+open item.
 
 ## Targets and results
 
@@ -23,7 +25,8 @@ Base figures come from run P9 at commit `16da60d` (`runs/p9_lane_schedule.rst`),
 on that base (`runs/e1_eco_round_1.rst`). Sign-off figures come from the whole runs `signoff run
 signoff/mtb.toml` and `signoff run signoff/mtb_eco.toml` on those layouts (`runs/signoff.csv`), the project's
 own checks from `make targets`, `make scan-shift`, `make eqcheck`, `make reset-x-netlist`, `make
-timing-groups` and their ECO twins on the same builds. The RTL is frozen at commit `21e899b` (specification,
+timing-groups` and their ECO twins on the same builds. `make signoff` from a clean checkout of release 1.0
+(commit `bfbda58`) gave the same figures (`runs/r1_release_1_0.rst`). The RTL is frozen at commit `21e899b` (specification,
 section "RTL freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
 
 | Target | Specification | Base, 122.5 MHz (P9) | ECO, 127.5 MHz (E1) | Status |
@@ -57,9 +60,12 @@ clock with the same records. The best design timed (D, with an eight-word node c
 and it and design C need 10 to 23% more standard cells, which the outline limit of 7 mm2 cannot take at
 62% utilization (specification, "Lane schedule and throughput").
 
-Also open: release 1.0, which `signoff run --release` bars while the rate is open; `make congestion`, which
-needs OpenROAD's interface off screen and is not in CI; the kit's extra DRC rules and density, which the
-sign-off left out; five mutant survivors that change only timing or power (`runs/README.rst`).
+Also open: the release runs, which fail on the open rate; `make congestion`, which needs OpenROAD's
+interface off screen and is not in CI; the kit's extra DRC rules and density, which the sign-off left out;
+five mutant survivors that change only timing or power (`runs/README.rst`); the testbench's run time
+(310 s in the base's whole run of `make signoff`, over the sign-off command's 40 s mark); and the stages' stamps, which hold make's command-line
+variables, so that `make views` after `make signoff SIGNOFF_JOBS=12` runs the flow again unless it is given
+the same variables.
 
 ## Building and testing
 
@@ -69,8 +75,9 @@ The test command is
 
 It runs the model's tests (including whole frames stitched from the records alone, short frames among
 them, and the schedule model against the RTL's clocks) and checks the committed cases against the model;
-the testbench, coverage and mutants through the sign-off command (`signoff run signoff/mtb.toml --only
-lock,design,bench,coverage,mutants`); the four-state reset check on the RTL and on the synthesized netlist;
+then, side by side, the testbench, coverage and mutants through the sign-off command (`signoff run
+signoff/mtb.toml --only lock,design,bench,coverage,mutants`, log in `build/ci/bench.log`, printed when both
+sides end) and the layout side: the four-state reset check on the RTL and on the synthesized netlist;
 synthesis, floorplan and placement, the floorplan check and the early sign-off run on the placed layout;
 the clock tree, routing and GDS; the sign-off command's routing, slack, electrical, structure and crossings
 checks on the routed layout; and the scan shift simulation, the equivalence proof of the routed netlist
