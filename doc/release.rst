@@ -67,10 +67,10 @@ Sign-off
      - ``SIGNOFF OPEN mtb-eco (not signed off): 29 passed; open: goals``
    * - ``--release`` on that build, from a checkout beside the lock
      - ``SIGNOFF FAIL mtb (not signed off): 29 passed; failed: goals`` (69 minutes)
-     - running when these notes were written
+     - ``SIGNOFF FAIL mtb-eco (not signed off): 30 passed; failed: goals`` (71 minutes)
 
 In every run the one goal not met is the sustained rate, and the record check found all 21 recorded
-figures within 2% of ``runs/signoff.csv``. The base's release run also passed the lock check, which the
+figures within 2% of ``runs/signoff.csv``. Both release runs also passed the lock check, which the
 clean clone outside the workspace could not make. The project's own checks passed on both layouts in the same
 ``make signoff``: the four-state reset check (0 unknown in both release orders, on the RTL, the
 synthesized netlist and the ECO netlist), the scan shift simulation (10 of 10 chains), ``make eqcheck`` and

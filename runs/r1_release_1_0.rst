@@ -171,6 +171,14 @@ From a checkout of ``bfbda58`` beside the lock, on the build above, one run at a
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF FAIL mtb (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
 
+   signoff run signoff/mtb_eco.toml --release -j 12  (71 minutes)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 1539 s
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail bench_pixels_per_clock: 0.2551 (at least 2) [open: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL mtb-eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
 Views
 -----
 
