@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 
 include tools/checks.mk
+include tools/activity.mk
 include scripts/targets.mk
 include scripts/timing.mk
 
