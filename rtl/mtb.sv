@@ -286,6 +286,7 @@ module mtb #(
       ) u_record_stage (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
         .stall      (chain_stall_east[k]),
         .stall_west (chain_stall_west[k]),
         .up_valid   (2'b00),
@@ -311,6 +312,7 @@ module mtb #(
       ) u_seam (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .test_mode   (test_mode),
         .left_valid  (seam_right_valid[k - 1]),
         .left_data   (seam_right_data[k - 1]),
         .left_ready  (seam_right_ready[k - 1]),
@@ -325,6 +327,7 @@ module mtb #(
       mtb_record_stage u_record_stage (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
         .stall      (chain_stall_east[k]),
         .stall_west (chain_stall_west[k]),
         .up_valid   (chain_valid[k - 1]),

@@ -126,6 +126,8 @@ module mtb_lane #(
   logic [1:0]   left_tail;
   logic [2:0]   left_count;
   logic [33:0]  right_fifo [SEAM_DEPTH];
+  logic         clk_left_queue;
+  logic         clk_right_queue;
   logic [1:0]   right_head;
   logic [1:0]   right_tail;
   logic [2:0]   right_count;
@@ -189,6 +191,7 @@ module mtb_lane #(
     .clk_engine    (clk_engine),
     .clk_memory    (clk_stripe_memory),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .pix_write     (pix_write),
     .pix_word      (pix_word),
     .pix_data      (pix_data),
@@ -226,6 +229,7 @@ module mtb_lane #(
     .clk              (clk_engine),
     .clk_memory       (clk_stack_memory),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .row_available    (row_available),
     .meta_first       (meta_first),
     .meta_last        (meta_last),
@@ -296,6 +300,7 @@ module mtb_lane #(
     .clk_node_table   (clk_node_table),
     .clk_row_map      (clk_row_map),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .command_valid    (command_valid),
     .command_op       (command_op),
     .command_a        (command_a),
@@ -337,6 +342,7 @@ module mtb_lane #(
   ) u_retire (
     .clk            (clk_engine),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .retire_start   (retire_start),
     .lane_end_start (lane_end_start),
     .row_number     (row_number),
@@ -374,13 +380,27 @@ module mtb_lane #(
   assign seam_left_data = left_fifo[left_head];
   assign seam_right_data = right_fifo[right_head];
 
-  always_ff @(posedge clk_engine) begin
-    if (seam_left_push) begin
-      left_fifo[left_tail] <= seam_entry;
-    end
-    if (seam_right_push) begin
-      right_fifo[right_tail] <= seam_entry;
-    end
+  // Clock each queue's words only in a push
+  mtb_clock_gate u_left_clock_gate (
+    .clk         (clk_engine),
+    .enable      (seam_left_push),
+    .test_enable (test_mode),
+    .clk_gated   (clk_left_queue)
+  );
+
+  mtb_clock_gate u_right_clock_gate (
+    .clk         (clk_engine),
+    .enable      (seam_right_push),
+    .test_enable (test_mode),
+    .clk_gated   (clk_right_queue)
+  );
+
+  always_ff @(posedge clk_left_queue) begin
+    left_fifo[left_tail] <= seam_entry;
+  end
+
+  always_ff @(posedge clk_right_queue) begin
+    right_fifo[right_tail] <= seam_entry;
   end
 
   always_ff @(posedge clk_engine or negedge rst_n) begin

@@ -5,6 +5,7 @@ module mtb_merge (
   input  logic        clk_node_table,
   input  logic        clk_row_map,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Node operations from the row tree builder
   input  logic        command_valid,
@@ -876,20 +877,47 @@ module mtb_merge (
       stamp_a_id_q <= '0;
       stamp_b_q <= 1'b0;
       stamp_b_id_q <= '0;
-      stamp_q <= '0;
     end else begin
       stamp_a_q <= stamp_a;
       stamp_a_id_q <= stamp_a_id;
       stamp_b_q <= stamp_b;
       stamp_b_id_q <= stamp_b_id;
-      for (int i = 0; i < 512; i++) begin
-        if (stamp_clear) begin
-          stamp_q[i] <= 1'b0;
-        end else if ((stamp_a_q && stamp_a_id_q == 9'(i)) || (stamp_b_q && stamp_b_id_q == 9'(i))) begin
-          stamp_q[i] <= 1'b1;
+    end
+  end
+
+  // Stamp flags in groups of 64, each behind a clock gate that opens for a stamp into the group or a clear
+  for (genvar group = 0; group < 8; group++) begin : gen_stamp_group
+    logic        set_a;
+    logic        set_b;
+    logic        clk_group;
+    logic [63:0] bits;
+
+    assign set_a = stamp_a_q && stamp_a_id_q[8:6] == 3'(group);
+    assign set_b = stamp_b_q && stamp_b_id_q[8:6] == 3'(group);
+
+    mtb_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stamp_clear || set_a || set_b),
+      .test_enable (test_mode),
+      .clk_gated   (clk_group)
+    );
+
+    always_ff @(posedge clk_group or negedge rst_n) begin
+      if (!rst_n) begin
+        bits <= '0;
+      end else if (stamp_clear) begin
+        bits <= '0;
+      end else begin
+        if (set_a) begin
+          bits[stamp_a_id_q[5:0]] <= 1'b1;
+        end
+        if (set_b) begin
+          bits[stamp_b_id_q[5:0]] <= 1'b1;
         end
       end
     end
+
+    assign stamp_q[group * 64 +: 64] = bits;
   end
 
   // Walk length, for the checks below

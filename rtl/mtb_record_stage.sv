@@ -5,6 +5,7 @@ module mtb_record_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             stall,
   output logic             stall_west,
   input  logic [1:0]       up_valid,
@@ -60,6 +61,8 @@ module mtb_record_stage #(
   end else begin : gen_skid
     logic [1:0]                 skid_valid;
     logic [1:0][127:RECORD_LOW] skid_data;
+    logic                       skid_load;
+    logic                       clk_skid;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -71,11 +74,20 @@ module mtb_record_stage #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!skid_valid[0]) begin
-        skid_data[0] <= up_data[0][127:RECORD_LOW];
-        skid_data[1] <= up_data[1][127:RECORD_LOW];
-      end
+    // Clock the skid word only when an upstream word can land in it
+    // The word is read only while skid_valid[0] is set, which happens in a clock in which it loads.
+    assign skid_load = !skid_valid[0] && up_valid[0];
+
+    mtb_clock_gate u_skid_clock_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (test_mode),
+      .clk_gated   (clk_skid)
+    );
+
+    always_ff @(posedge clk_skid) begin
+      skid_data[0] <= up_data[0][127:RECORD_LOW];
+      skid_data[1] <= up_data[1][127:RECORD_LOW];
     end
 
     assign stall_west = skid_valid[0];
@@ -112,6 +124,8 @@ module mtb_record_stage #(
       assign down_data[slot] = '0;
     end else begin : gen_register
       logic [127:RECORD_LOW] slot_data;
+      logic                  slot_load;
+      logic                  clk_slot;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -121,15 +135,23 @@ module mtb_record_stage #(
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (out_free) begin
-          if (in_valid[slot]) begin
-            slot_data <= in_data[slot][127:RECORD_LOW];
-          end else if (seam_into[slot]) begin
-            slot_data <= seam_data[127:RECORD_LOW];
-          end else if (lane_into[slot]) begin
-            slot_data <= lane_data[127:RECORD_LOW];
-          end
+      // Clock the slot's word only when a record moves into it
+      assign slot_load = out_free && (in_valid[slot] || seam_into[slot] || lane_into[slot]);
+
+      mtb_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (test_mode),
+        .clk_gated   (clk_slot)
+      );
+
+      always_ff @(posedge clk_slot) begin
+        if (in_valid[slot]) begin
+          slot_data <= in_data[slot][127:RECORD_LOW];
+        end else if (seam_into[slot]) begin
+          slot_data <= seam_data[127:RECORD_LOW];
+        end else begin
+          slot_data <= lane_data[127:RECORD_LOW];
         end
       end
 

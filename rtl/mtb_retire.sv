@@ -6,6 +6,7 @@ module mtb_retire #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Commands from the row tree builder
   input  logic         retire_start,
@@ -118,6 +119,11 @@ module mtb_retire #(
   // Record queue of two, without the low bits that every record leaves at zero
   logic [98:0] queue_first;
   logic [98:0] queue_second;
+  logic        push_first;
+  logic        push_second;
+  logic        clk_first;
+  logic        clk_second;
+  logic        clk_node;
   logic [1:0]  queue_count;
   logic        queue_pop;
   logic        queue_push;
@@ -599,11 +605,20 @@ module mtb_retire #(
     end
   end
 
-  // Candidate data and the node being retired
+  // Clock the node word only when a node arrives
+  mtb_clock_gate u_node_clock_gate (
+    .clk         (clk),
+    .enable      (arrival),
+    .test_enable (test_mode),
+    .clk_gated   (clk_node)
+  );
+
+  always_ff @(posedge clk_node) begin
+    node_word <= data;
+  end
+
+  // Candidate data
   always_ff @(posedge clk) begin
-    if (arrival) begin
-      node_word <= data;
-    end
     if (insert) begin
       for (int i = 0; i < SORT_DEPTH; i++) begin
         if (!greater[i] && (i == 0 || greater[i == 0 ? 0 : i - 1])) begin
@@ -629,17 +644,31 @@ module mtb_retire #(
   assign rec_data = {queue_first, 29'd0};
   assign queue_pop = rec_valid && rec_ready;
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_first <= queue_second;
-    end
-    if (queue_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue_first <= queue_in;
-      end else begin
-        queue_second <= queue_in;
-      end
-    end
+  // Clock each queue register only when it loads
+  // A push goes to the first register when that is empty or being emptied, and to the second otherwise.
+  assign push_first = queue_push && (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop));
+  assign push_second = queue_push && !push_first;
+
+  mtb_clock_gate u_first_clock_gate (
+    .clk         (clk),
+    .enable      (queue_pop || push_first),
+    .test_enable (test_mode),
+    .clk_gated   (clk_first)
+  );
+
+  mtb_clock_gate u_second_clock_gate (
+    .clk         (clk),
+    .enable      (push_second),
+    .test_enable (test_mode),
+    .clk_gated   (clk_second)
+  );
+
+  always_ff @(posedge clk_first) begin
+    queue_first <= push_first ? queue_in : queue_second;
+  end
+
+  always_ff @(posedge clk_second) begin
+    queue_second <= queue_in;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

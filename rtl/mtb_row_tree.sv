@@ -6,6 +6,7 @@ module mtb_row_tree #(
   input  logic         clk,
   input  logic         clk_memory,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Row slots
   input  logic         row_available,
@@ -183,6 +184,7 @@ module mtb_row_tree #(
   logic [8:0]  second_id;
   logic [6:0]  second_count;
   logic [255:0] open_levels;
+  logic        open_clear;
   logic [7:0]  highest_open;
   logic        any_open;
   logic        stack_enable_q;
@@ -981,10 +983,48 @@ module mtb_row_tree #(
   assign highest_open_next = highest_set(open_levels);
   assign any_open_next = open_levels != 256'd0;
 
+  // Open levels, in groups of 64 with a clock gate each
+  // A push sets its level's bit a clock later, a pop clears the second entry's bit and a new row clears them
+  // all. Only a group that one of these reaches is clocked.
+  assign open_clear = !stack_push && stack_pop;
+
+  for (genvar group = 0; group < 4; group++) begin : gen_open_group
+    logic        set;
+    logic        clear;
+    logic        clk_group;
+    logic [63:0] bits;
+
+    assign set = push_q && push_level_q[7:6] == 2'(group);
+    assign clear = open_clear && second_level[7:6] == 2'(group);
+
+    mtb_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (take_row || set || clear),
+      .test_enable (test_mode),
+      .clk_gated   (clk_group)
+    );
+
+    always_ff @(posedge clk_group or negedge rst_n) begin
+      if (!rst_n) begin
+        bits <= '0;
+      end else if (take_row) begin
+        bits <= '0;
+      end else begin
+        if (set) begin
+          bits[push_level_q[5:0]] <= 1'b1;
+        end
+        if (clear) begin
+          bits[second_level[5:0]] <= 1'b0;
+        end
+      end
+    end
+
+    assign open_levels[group * 64 +: 64] = bits;
+  end
+
   // Second entry of the stack, refetched after each pop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_levels <= '0;
       second_state <= SECOND_EMPTY;
       second_level <= '0;
       second_id <= '0;
@@ -1004,11 +1044,7 @@ module mtb_row_tree #(
       stack_write_q <= 1'b0;
       push_q <= stack_push;
       push_level_q <= top_level;
-      if (push_q) begin
-        open_levels[push_level_q] <= 1'b1;
-      end
       if (take_row) begin
-        open_levels <= '0;
         second_state <= SECOND_EMPTY;
       end else if (stack_push) begin
         second_state <= SECOND_VALID;
@@ -1020,7 +1056,6 @@ module mtb_row_tree #(
         stack_address_q <= top_level;
         stack_data_q <= {top_count[6:0], top_id};
       end else if (stack_pop) begin
-        open_levels[second_level] <= 1'b0;
         second_state <= SECOND_FIND;
       end else begin
         case (second_state)
@@ -1069,10 +1104,39 @@ module mtb_row_tree #(
     stack_read_q <= stack_read_data;
   end
 
-  // Free map and lowest free ID
+  // Free map, in groups of 64 with a clock gate each
+  // A group is clocked only when an update falls into it or the whole map is freed, which is rare on the
+  // workload, so most of the map's flops see no clock edge.
+  for (genvar group = 0; group < 8; group++) begin : gen_free_group
+    logic       load;
+    logic       clk_group;
+    logic [63:0] bits;
+
+    assign load = free_all || ((allocate || free_set) && free_update_id[8:6] == 3'(group));
+
+    mtb_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_mode),
+      .clk_gated   (clk_group)
+    );
+
+    always_ff @(posedge clk_group or negedge rst_n) begin
+      if (!rst_n) begin
+        bits <= '1;
+      end else if (free_all) begin
+        bits <= '1;
+      end else begin
+        bits[free_update_id[5:0]] <= free_set;
+      end
+    end
+
+    assign free_q[group * 64 +: 64] = bits;
+  end
+
+  // Lowest free ID
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_q <= '1;
       free_changed_1 <= 1'b0;
       free_changed_2 <= 1'b0;
       group_any_q <= '1;
@@ -1084,11 +1148,6 @@ module mtb_row_tree #(
     end else begin
       free_changed_1 <= allocate || free_set || free_all;
       free_changed_2 <= free_changed_1;
-      if (free_all) begin
-        free_q <= '1;
-      end else if (allocate || free_set) begin
-        free_q[free_update_id] <= free_set;
-      end
 
       // First stage: lowest free bit of each group of 64
       for (int g = 0; g < 8; g++) begin

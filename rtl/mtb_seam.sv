@@ -5,6 +5,7 @@ module mtb_seam #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         left_valid,
   input  logic [33:0]  left_data,
   output logic         left_ready,
@@ -63,6 +64,7 @@ module mtb_seam #(
   logic [3:0]  out_frame;
   logic [26:0] out_a;
   logic [26:0] out_b;
+  logic        clk_seam;
 
   // Entry fields: [33] cut, [32:29] frame, [28] last row, [27] node valid, [26:17] row, [16:9] level,
   // [8:0] node ID
@@ -113,6 +115,15 @@ module mtb_seam #(
   assign pair_step = step && !left_cut;
   assign emit = (pair_step && pair_send) || (step && cut_end);
 
+  // Gate the recorder's clock while both queues wait and no record is held
+  // Every register below changes only in a step or while a record waits for the chain.
+  mtb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (step || rec_valid),
+    .test_enable (test_mode),
+    .clk_gated   (clk_seam)
+  );
+
   // Choose the next pair of the row
   always_comb begin
     pair_done = 1'b0;
@@ -151,7 +162,7 @@ module mtb_seam #(
   assert property (@(posedge clk) disable iff (!rst_n) !(both_valid && left_cut) || right_cut);
 
   // Step through the pairs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_seam or negedge rst_n) begin
     if (!rst_n) begin
       pair <= PAIR_SAME_ROW;
       left_above <= '0;
@@ -166,7 +177,7 @@ module mtb_seam #(
   end
 
   // Remember the last pair sent in the frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_seam or negedge rst_n) begin
     if (!rst_n) begin
       last_known <= 1'b0;
       last_left_id <= '0;
@@ -205,7 +216,7 @@ module mtb_seam #(
 
   // Hold the record for the chain
   // Only the varying fields are registered. The type, the seam index and the unused bits are wired.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_seam or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
     end else if (emit) begin
@@ -215,7 +226,7 @@ module mtb_seam #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_seam) begin
     if (emit) begin
       out_end <= pair == PAIR_END || cut_end;
       out_short <= right_cut;

@@ -5,6 +5,7 @@ module mtb_stripe_buffer (
   input  logic        clk_engine,
   input  logic        clk_memory,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Row writes from the distributor
   input  logic        pix_write,
@@ -91,6 +92,7 @@ module mtb_stripe_buffer (
   logic [15:0] hold_current;
   logic [2:0]  pairs_pending;
   logic [31:0] fifo_data [DEPTH];
+  logic        clk_queue;
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [2:0]  fifo_count;
@@ -332,10 +334,16 @@ module mtb_stripe_buffer (
   assign head_pair = fifo_data[fifo_head];
   assign fifo_pop = atom_pop && column_odd;
 
-  always_ff @(posedge clk_engine) begin
-    if (fifo_push) begin
-      fifo_data[fifo_tail] <= pair_data;
-    end
+  // Clock the queue's words only in a push
+  mtb_clock_gate u_queue_clock_gate (
+    .clk         (clk_engine),
+    .enable      (fifo_push),
+    .test_enable (test_mode),
+    .clk_gated   (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue) begin
+    fifo_data[fifo_tail] <= pair_data;
   end
 
   always_ff @(posedge clk_engine or negedge rst_n) begin
