@@ -1,5 +1,6 @@
 # After global placement
 
-# Pull the SRAM read flops to their pins, then stitch the scan chains by the new locations
+# Pull the SRAM read flops and the reset synchronizers to their pins, then stitch the scan chains by the new locations
 source $::env(FLOW_DIR)/read_flops.tcl
+source $::env(FLOW_DIR)/reset_flops.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
