@@ -6,6 +6,7 @@
 set bounds {
   utilization     60.5  63.5  %   "Floorplan"
   below_spread    -     0.10  ns  "Clock tree"
+  bank_offset     -     0.10  ns  "Clock tree"
   group_skew      -     0.25  ns  "Clock tree"
   sram_lead       0.6   1.0   ns  "Clock tree"
   insertion_mean  -     2.5   ns  "Clock tree"
@@ -299,6 +300,25 @@ if {$stage eq "routed"} {
   }
   set ungated [lmap pin [dict get $clock_pins clk] { expr {[dict exists $gated [get_full_name $pin]] ? [continue] : $pin} }]
 
+  # Find the register bank gates and their registers
+  # Every other gate cell that clocks registers is one, nested below a lane's gate or on the ungated tree.
+  set banks [dict create]
+  foreach cell [dict values $cells_by_name] {
+    set name [get_full_name $cell]
+    if {$name in $gate_names || ![string match *slgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    set members [lmap pin [get_fanout -from $output -endpoints_only] {
+      expr {[dict exists $registers [get_full_name $pin]] ? $pin : [continue]}
+    }]
+    if {[llength $members]} {
+      set first [get_full_name [lindex $members 0]]
+      dict set banks $name [list [expr {[dict exists $gated $first] ? "below [dict get $gated $first]" : "ungated"}] $members]
+    }
+  }
+  puts "targets: [dict size $banks] register bank gates"
+
   # List the SRAM clock pins that each macro should have
   # The wrappers tie the BIST clocks, so only the functional clock pins are expected to carry clk.
   set sram_pins {}
@@ -368,6 +388,7 @@ if {$stage eq "routed"} {
     }
     dict set groups "ungated" $ungated
     set group_means [dict create]
+    set all_means [dict create]
     set lane_means [dict create]
     dict for {group pins} $groups {
       set times [lmap pin $pins {
@@ -382,6 +403,9 @@ if {$stage eq "routed"} {
       if {$complete && $group ne "ungated"} {
         dict set group_means $group $mean
       }
+      if {$complete} {
+        dict set all_means $group $mean
+      }
       if {$complete && [regexp {gen_lane\[(\d+)\]} $group -> lane]} {
         dict set lane_means $lane $mean
       }
@@ -391,6 +415,27 @@ if {$stage eq "routed"} {
                       [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] : ""}]
     add_row "clk spread of the mean arrival below the [llength $gate_names] gates" $corner $spread ns \
       [expr {$binding ? "below_spread" : ""}]
+
+    # Mean arrival below each register bank gate against the mean of its group
+    # The tree builder balances a nested gate's registers with the rest of the group, so the offset stays small.
+    set offsets {}
+    dict for {name entry} $banks {
+      lassign $entry group pins
+      set times [lmap pin $pins {
+        set pin_name [get_full_name $pin]
+        expr {[dict exists $arrivals clk $pin_name] ? [dict get $arrivals clk $pin_name] : [continue]}
+      }]
+      set offset ""
+      if {[llength $times] == [llength $pins] && [dict exists $all_means $group]} {
+        set offset [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $all_means $group])}]
+        lappend offsets $offset
+      }
+      add_row "clk mean below bank gate $name, [llength $pins] registers, off the $group mean" $corner $offset ns \
+        [expr {$binding ? "bank_offset" : ""}]
+    }
+    if {[llength $offsets]} {
+      add_note "largest offset of the [llength $offsets] bank gates" $corner [tcl::mathfunc::max {*}$offsets]
+    }
 
     # SRAM clock lead over its own lane's registers
     # The lane's registers are those below its clock gate. The lead over the registers that trade data with the

@@ -83,6 +83,26 @@ def read_instances(path):
     return instances
 
 
+# Read the cells of a layout, for a count without power
+def read_components(path):
+    instances = {}
+    in_components = False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS "):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            found = re.match(r"\s*- (\S+) (\S+)", line)
+            if in_components and found:
+                instances[found.group(1).replace("\\", "")] = (found.group(2), 0.0, 0.0, 0.0, 0.0)
+    if not instances:
+        sys.exit(f"power_breakdown: no components in {path}")
+    print(f"power_breakdown: {len(instances)} cells from {path}", file=sys.stderr)
+    return instances
+
+
 # Read the nets of the layout
 def read_nets(path):
     nets = []
@@ -119,12 +139,12 @@ def read_nets(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--instances", required=True)
+    parser.add_argument("--instances", help="power/instances.tsv; without it, only cells are counted by unit")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--banks", type=int, default=25)
     args = parser.parse_args()
 
-    instances = read_instances(args.instances)
+    instances = read_instances(args.instances) if args.instances else read_components(args.layout)
     nets = read_nets(args.layout)
 
     # Find each instance's loads and the clock drivers
@@ -179,13 +199,14 @@ def main():
             scan_loads = any(pin in SCAN_PINS for _, pin in loads.get(name, []))
             if scan_loads:
                 unit[name] = "scan enable and chains"
-            elif re.match(r"sg13g2_(fill|decap|antenna|tie)", cell) or name.startswith(("TAP_", "FILLER", "ANTENNA")):
+            elif re.match(r"sg13g2_(fill|decap|antenna|tie)", cell) or name.startswith(("TAP_", "FILLER", "ANTENNA", "PHY_")):
                 unit[name] = "taps, fill and antenna cells"
             else:
                 unit[name] = "ports and unloaded"
 
     # Sum power by unit and kind
     table = collections.defaultdict(lambda: collections.Counter())
+    cells = collections.Counter()
     kinds = collections.Counter()
     banks = collections.defaultdict(lambda: [0, 0.0])
     for name, (cell, internal, switching, leakage, total) in instances.items():
@@ -201,6 +222,8 @@ def main():
         else:
             kind = "combinational"
         table[unit[name]][kind] += (internal + switching) * 1e3
+        if not re.match(r"sg13g2_(fill|decap|antenna|tiehi|tielo)", cell):
+            cells[re.sub(r"^lane \d ", "lanes: ", unit[name])] += 1
         table[unit[name]]["leakage"] += leakage * 1e3
         kinds[kind] += (internal + switching) * 1e3
         kinds["leakage"] += leakage * 1e3
@@ -215,6 +238,21 @@ def main():
         if name.startswith("lane "):
             lanes[name.split()[1]] += sum(row.values())
 
+    # Count cells and registers alone where no power was given
+    if not args.instances:
+        registers = collections.Counter()
+        for name, (cell, *_) in instances.items():
+            if re.match(r"sg13g2_(s?dfrbp|dll|dlh)", cell):
+                registers[re.sub(r"^lane \d ", "lanes: ", unit[name])] += 1
+        print("Cells by unit (five lanes summed), fill, decap, antenna and tie cells aside")
+        print()
+        print(f"   {'unit':<40} {'cells':>7} {'registers':>9}")
+        for name, count in sorted(cells.items(), key=lambda item: -item[1]):
+            if name != "taps, fill and antenna cells":
+                print(f"   {name:<40} {count:7d} {registers[name]:9d}")
+        print(f"   {'total':<40} {sum(cells.values()) - cells['taps, fill and antenna cells']:7d} {sum(registers.values()):9d}")
+        return
+
     total = sum(kinds.values())
     print("Power by kind, mW")
     print()
@@ -224,11 +262,12 @@ def main():
     print()
     print("Power by unit and kind, mW (five lanes summed)")
     print()
-    print(f"   {'unit':<40} " + " ".join(f"{kind[:10]:>10}" for kind in KINDS) + f" {'total':>9} {'share':>6}")
+    print(f"   {'unit':<40} " + " ".join(f"{kind[:10]:>10}" for kind in KINDS) + f" {'total':>9} {'share':>6} {'cells':>7}")
     for name, row in sorted(folded.items(), key=lambda item: -sum(item[1].values())):
         row_total = sum(row.values())
         print(f"   {name:<40} " + " ".join(f"{row[kind]:10.3f}" for kind in KINDS)
-              + f" {row_total:9.3f} {100 * row_total / total:5.1f}%")
+              + f" {row_total:9.3f} {100 * row_total / total:5.1f}% {cells[name]:7d}")
+    print(f"   {'cells, fill, decap, antenna and tie cells aside':<40} {sum(cells.values()):7d}")
     print()
     print("Power of each lane, mW")
     print()
