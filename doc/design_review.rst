@@ -6,6 +6,12 @@ and the plan. A second review read the plan again, and a third read the specific
 algorithm had been rewritten (rows L1 to L9), working cases through a model of its own. A fourth review read
 only the requirements and the specification and interface after the lane schedule, the short-frame rule,
 the registered record chain and ``tready``, and the per-SRAM clock gates had been added (rows N1 to N15).
+A fifth review read the requirements, the specification, the interface and the change that put the register
+banks behind clock gates of their own (section "Power"), looking for a register that must load while its
+gate is closed, an enable unknown after reset or moving while the clock is high, scan through the new gates,
+a reset of one domain in mid-traffic, and the crossings (rows G1 and G2). It compared every rewritten load
+rule with the one it replaced and ran the old and new RTL side by side on seven tests with the same seeds,
+with identical logs (2,225 timed lines), and found no functional fault.
 Each row below gives a failing case that a review showed, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows marked open are listed in
 ``signoff/pending`` or in the README.
@@ -330,3 +336,19 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - low
      - The held word leaves first and the skid word takes its place; the specification says so.
      - ``test=backpressure`` (output stalls with every source active) compares each source's order
+   * - G1
+     - The bank gates change the RTL, the netlist and the clock tree below the lane gates after the RTL
+       freeze at ``21e899b``, so a rebuild no longer gives release 1.0's database, and the ECO's frozen table
+       would compare against a different base.
+     - high
+     - The freeze is lifted for release 1.1 on the workload power table and declared again with each change
+       and its reason (section "RTL freeze"). Release 1.0 stays buildable from its commit, and the ECO round
+       runs again on the new base.
+     - both whole sign-off runs (``frozen``, ``equiv``, ``rtl``) on release 1.1
+   * - G2
+     - The clock tree plan named only the six top gates, and the target check put the registers below the
+       seam recorders' and record chain's gates into the ungated group unbounded as gated registers.
+     - low
+     - The plan names the bank gates and bounds the mean arrival below each within 0.10 ns of its group's;
+       ``scripts/measure_targets.tcl`` finds every gate cell by query and checks that bound.
+     - ``make targets``

@@ -504,13 +504,20 @@ the west edge, records, ring output and scan outputs on the east edge, all insid
 between Metal3 and Metal5 three tracks apart. The clock enters at the west end of the spine. The floorplan
 check (``scripts/check_floorplan.tcl``) holds the placed layout to these rules.
 
+After global placement, ``flow/read_flops.tcl`` pulls each SRAM's read data flops to its pins, and
+``flow/reset_flops.tcl`` moves the flops that a reset port clears (the two stages of each reset synchronizer)
+to the core's edge in front of that port. A reset's assertion must reach them within its 22 ns budget from
+an input delay of 18 ns, and the placer once left the core synchronizer 1.6 mm from its port, 0.51 ns short.
+
 Clock tree
 ----------
 
 ``clk`` enters at the west edge and is built by the tree builder with the sinks of each gate clustered
 (eight at most, the Liberty fanout limit) and a skew bound of 0.15 ns below each gate. The five lane gates
 and the formatter gate are sinks of the ungated tree, and the builder balances the registers below them, so
-a gate with a shallower tree below it, such as the formatter's, is fed later than the others.
+a gate with a shallower tree below it, such as the formatter's, is fed later than the others. The register
+bank gates (section "Power") are sinks of their lane's tree, or of the ungated tree for the seam recorders
+and the record chain, and the builder balances their registers with the rest of that tree.
 The plan's bounds, which ``scripts/measure_targets.tcl`` measures at the slow corner on the routed layout,
 are these:
 
@@ -521,6 +528,8 @@ are these:
      - Bound
    * - Mean arrival of the registers below each of the six clock gates
      - within 0.10 ns of each other
+   * - Mean arrival of the registers below each register bank gate
+     - within 0.10 ns of the mean of its lane's registers, or of the ungated registers
    * - Skew of the registers below one gate, or of the ungated registers
      - 0.25 ns
    * - Insertion delay at the registers, mean
@@ -559,6 +568,77 @@ no Metal5, which the spine's signals use. The chip feeds the block from its TopM
 integration notes say, and the sign-off IR drop analysis feeds the grid at those points
 (``signoff/mtb.sources.toml``, written by ``scripts/power_sources.py``).
 
+Power
+-----
+
+On the workload at the typical corner, release 1.0 took 166.6 mW at 122.5 MHz and 173.3 mW at 127.5 MHz
+(run record ``runs/w1_workload_power.rst``). Registers took 60% of it and the clock network 27%, at about
+4.6 uW a flop whatever its data does, because a flop's clock pin costs more than its output. Combinational
+logic took 2.1% and the SRAMs 11.5%. Most register banks change in few clocks, while the lane's engine gate
+is open in 97 to 99.7% of them, so power is recovered by clocking each such bank only in the clocks in which
+it loads. The levers, largest first, with the register power of release 1.0 (five lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Register power, mW
+     - Loads in
+     - Taken
+   * - Free map, stamp flags and open levels, each in groups of 64 flops behind a gate of their own that
+       opens for an update into the group or a clear of the whole vector
+     - 29.8
+     - under 1% of the clocks a group (open levels: under 3.8%)
+     - yes
+   * - Record chain slot and skid words, each behind a gate that opens when a record moves into it
+     - 7.5
+     - 0 to 9.1%
+     - yes
+   * - The retirement's record queue, one gate a register
+     - 4.9
+     - 0 to 3.0%
+     - yes
+   * - Each lane's two seam entry queues, one gate a queue that opens on a push
+     - 4.5
+     - under 0.02%
+     - yes
+   * - Each seam recorder, one gate that opens in a step of the recorder or while a record waits
+     - 3.5
+     - under 0.05%
+     - yes
+   * - The stripe buffer's pair queue, one gate that opens on a push
+     - 2.7
+     - 0.6% an entry
+     - yes
+   * - The retirement's node word, one gate that opens when a node arrives
+     - 1.4
+     - under 2%
+     - yes
+   * - The merge engine's ``y_word`` and ``queue_word``
+     - 2.9
+     - 4.5 to 7.7%
+     - no: each loads in several states of the node engine's schedule, whose enables sit on the merge loop
+   * - The merge engine's read, port and ``x_word`` registers
+     - 4.7
+     - 17 to 36%
+     - no: too busy to gain much
+   * - SRAM clocks only in access clocks
+     - 19.2 (macros)
+     - most clocks
+     - no: the kit's Liberty charges nothing to a clock edge with neither read nor write
+   * - Buses held still while their valid is low
+     - 3.5 (all logic)
+     - -
+     - no: combinational logic takes 2.1%
+
+Every bank gate is a ``mtb_clock_gate`` with ``test_mode`` as its test enable, so scan shifts and captures
+through it, and the four-state reset check samples its enable like every other gate's. The registers behind a
+gate load unconditionally on its clock where the whole bank loads, so the gate's enable is the bank's load
+enable. Where a group holds one bit that changes (free map, stamp flags, open levels), the bit's own
+condition stays inside. Most bank gates sit below a lane's engine gate. The tree builder balances their
+registers with the rest of the lane, and the mean arrival of the registers below each bank gate must lie
+within 0.10 ns of its group's mean (``make targets``).
+
 Scan
 ----
 
@@ -566,8 +646,9 @@ After the floorplan every flop is swapped for its scan twin (``flow/scan_swap.tc
 placement ``flow/scan_stitch.tcl`` orders the flops into ten chains by location, from ``scan_in[k]`` on the
 west edge to ``scan_out[k]`` on the east edge, within one flop of each other in length. Where a chain passes
 from one clock tree to another it passes a lockup latch (``sg13g2_dllrq_1``, ``scan_lockup_*``). No chain
-ends on the first stage of a synchronizer. In ``shift`` mode ``test_mode`` opens every clock gate and
-bypasses both reset synchronizers, and ``scan_en`` reaches the flops through a buffer tree.
+ends on the first stage of a synchronizer. A chain passes through the register bank gates without a lockup
+latch, since their registers belong to the same clock tree. In ``shift`` mode ``test_mode`` opens every clock
+gate and bypasses both reset synchronizers, and ``scan_en`` reaches the flops through a buffer tree.
 
 Budgets
 -------

@@ -15,3 +15,9 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Workload power of release 1.1
+# At least 15% below release 1.0's 166.6 mW on the workload at the typical corner (specification, "Power").
+[[goal]]
+figure = "power_mw"
+max = 141.5

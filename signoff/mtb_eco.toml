@@ -43,3 +43,9 @@ workload = "test=workload +period_ns=7.843"
 [[goal]]
 figure = "period_ns"
 max = 7.843
+
+# Workload power of release 1.1 at the ECO clock
+# At least 15% below release 1.0's 173.3 mW at 7.843 ns (specification, "Power").
+[[goal]]
+figure = "power_mw"
+max = 147.3
