@@ -64,6 +64,10 @@ GDS_INPUTS = $(ROUTE_DB) $(RESULTS)/5_route.sdc flow/config.mk tools/tools.mk
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
 # Make then redoes a stage after a change of content, never after a mere change of date.
+# Command-line variables that a stage's result depends on
+# Job and thread counts of the sign-off command and of the project's checks change no layout.
+STAGE_OVERRIDES = $(filter-out SIGNOFF_JOBS=% %_THREADS=%,$(MAKEOVERRIDES))
+
 define stamp
 	@mkdir -p $(STAMPS)
 	@hash=$$( { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -c1-64 ); \
@@ -89,7 +93,7 @@ $(NETLIST): $(STAMPS)/synth
 floorplan: $(FLOORPLAN_DB)
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(STAGE_OVERRIDES))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
@@ -102,7 +106,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan
 place: $(PLACE_DB)
 
 $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+	$(call stamp,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(STAGE_OVERRIDES))
 
 $(PLACE_DB): $(STAMPS)/place
 	$(ORFS) do-place
@@ -112,7 +116,7 @@ $(PLACE_DB): $(STAMPS)/place
 cts: $(CTS_DB)
 
 $(STAMPS)/cts: $(PLACE_DB) FORCE
-	$(call stamp,$(CTS_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+	$(call stamp,$(CTS_INPUTS),$(TOOL_VERSIONS) $(STAGE_OVERRIDES))
 
 $(CTS_DB): $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -122,7 +126,7 @@ $(CTS_DB): $(STAMPS)/cts
 global-route: $(GLOBAL_ROUTE_DB)
 
 $(STAMPS)/global-route: $(CTS_DB) FORCE
-	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(TOOL_VERSIONS) $(STAGE_OVERRIDES))
 
 $(GLOBAL_ROUTE_DB): $(STAMPS)/global-route
 	$(ORFS) do-5_1_grt
@@ -132,7 +136,7 @@ $(GLOBAL_ROUTE_DB): $(STAMPS)/global-route
 route: $(ROUTE_DB)
 
 $(STAMPS)/route: $(GLOBAL_ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+	$(call stamp,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(STAGE_OVERRIDES))
 
 $(ROUTE_DB): $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -143,7 +147,7 @@ $(ROUTE_DB): $(STAMPS)/route
 gds: $(GDS)
 
 $(STAMPS)/gds: $(ROUTE_DB) FORCE
-	$(call stamp,$(GDS_INPUTS),$(TOOL_VERSIONS) $(MAKEOVERRIDES))
+	$(call stamp,$(GDS_INPUTS),$(TOOL_VERSIONS) $(STAGE_OVERRIDES))
 
 $(GDS): $(STAMPS)/gds
 	$(ORFS) do-finish
