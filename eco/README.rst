@@ -19,18 +19,22 @@ Each round is a script on the routed base (``build/flow/results/ihp-sg13g2/mtb/b
 2. It extracts the routed wires and counts the ends under zero and under the margins.
 3. It puts every clock net and its driver under dont_touch, and notes each instance and the pins of each
    net.
-4. It removes the fill, repairs setup to the flow's setup margin after the tree (0.3 ns) and then hold to
-   the flow's hold margin (0.1 ns), at both corners and in both modes.
+4. It removes the fill, repairs setup to a margin of 0.35 ns and then hold to 0.13 ns, at both corners and
+   in both modes.
 5. It legalizes the new and resized cells with every unchanged cell locked, takes the wires off each net
    whose pins changed or moved, and routes these nets again, with antenna repair.
 6. It fills the rows, joins the supplies and writes ``5_route.odb`` and ``5_route.sdc``. The flow's own
    finishing steps then write the final database, DEF, netlist, parasitics and GDS as the variant ``eco``.
 
 The script finds the clock tree, the touched cells and the changed nets by query, so it runs unchanged on a
-later base. The round extracts with nominal capacitance, as the flow does, while sign-off reads the slow
-corner with 12% more. On run P8 the round read the worst register path 0.17 ns better than sign-off (+0.42
-against +0.25 ns), so the 0.3 ns setup margin covers that difference. The settings are in ``config.mk``,
-and the router's own repair options in ``tools/eco.mk``.
+later base. The round extracts with nominal capacitance, as the flow does, while sign-off extracts each
+corner on its own, the slow one with 12% more. On the routed base of release 1.1, the same timing script
+read the worst path of each group with both extractions: the round's wires read the register to register
+group 0.344 ns better than sign-off's at the slow corner, the other setup groups up to 0.179 ns better, and
+hold up to 0.025 ns better at the fast corner (run record ``runs/w2_release_1_1.rst``). The margins are
+these offsets on top of what sign-off must keep, 0 for setup and the flow's 0.1 ns for hold, so that a
+round's margin carries over to sign-off: 0.35 ns for setup and 0.13 ns for hold. The settings are in
+``config.mk``, and the router's own repair options in ``tools/eco.mk``.
 
 Targets
 -------

@@ -19,10 +19,14 @@ ECO_SDC := $(ECO_RESULTS)/6_final.sdc
 # Constraints at 127.5 MHz
 ECO_FUNC_SDC_FILE := constraints/func_eco.sdc
 
-# Repair
-# The round extracts its wires with nominal capacitance, as the flow does, so it keeps the setup margin of the
-# flow's repairs after the tree. Hold keeps the flow's margin, which the SRAM inputs need at the slow corner.
-ECO_SETUP_MARGIN = $(TREE_SETUP_MARGIN)
+# Repair margins
+# The round extracts its wires with nominal capacitance, as the flow does, while sign-off extracts each corner
+# on its own. On the routed base of release 1.1 the flow's extraction read the worst register path 0.344 ns
+# better than sign-off's at the slow corner, and the worst hold end up to 0.025 ns better at the fast corner
+# (run record runs/w2_release_1_1.rst). Each margin adds that offset to what sign-off must keep: 0 for setup,
+# the flow's 0.1 ns for hold.
+ECO_SETUP_MARGIN = 0.35
+ECO_HOLD_MARGIN = 0.13
 ECO_ROUTE_ARGS = -droute_end_iter 64 -verbose 1
 
 # Touched instances

@@ -23,10 +23,9 @@ read_spef $::env(RESULTS_DIR)/eco_start.spef
 stage_report eco_start
 
 # Count the ends under zero and under the margins
-# Repair aims at the setup margin that the flow's repairs after the tree keep, since these wires are extracted
-# with nominal capacitance and sign-off reads the slow corner with the maximum.
+# Each margin adds the measured offset of these nominal wires from sign-off's extraction of the corner.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 foreach {scene side margin} [list slow max 0.0 slow max $setup_margin slow min 0.0 slow min $hold_margin \
                                fast min 0.0 shift_slow min 0.0 shift_fast min 0.0] {
   set ends [llength [sta::find_timing_paths -path_delay $side -scene $scene -slack_max $margin \
