@@ -115,6 +115,77 @@ the tag at its stage shows that frame, which keeps the frame boundary rule of th
 the lane end records that it takes, and holds them for the last frame sent until the status crossing
 copies them to ``STATUS``.
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements' figure of about 103,000 cells came from the plan's estimate of 1.85 mm2 of cells at 18 um2
+a cell, made before trial synthesis, and the plan counted only the open-node arrays among the registers. The
+RTL holds 22,185 registers, about 4,400 in each lane with its chain stage and seam, and synthesis gives
+each register about 4.6 cells of load and read logic. The planned size at five lanes is therefore about
+125,000 synthesized cells (release 1.1, with the register bank gates; 137,200 at release 1.0) and 144,400
+routed, where scan, the clock tree (4,067 cells), repair and tie cells add about 16%. By unit, from the netlist
+of the floorplan, tie cells aside (``scripts/power_breakdown.py --def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, five lanes summed
+     - Registers
+     - Cells, release 1.1
+     - Cells, release 1.0
+   * - retirement (16-entry level sorter, record queue, node word, fold)
+     - 3,755
+     - 32,429
+     - 34,081
+   * - row tree builder, open-level vector included
+     - 3,965
+     - 30,983
+     - 30,609
+   * - vertical merge, 512 stamp flags included
+     - 5,500
+     - 28,028
+     - 28,147
+   * - free map, 512 flags a lane
+     - 2,560
+     - 8,567
+     - 16,336
+   * - stripe buffer
+     - 1,685
+     - 5,923
+     - 5,891
+   * - seam recorders
+     - 792
+     - 5,337
+     - 5,284
+   * - record chain stages
+     - 1,740
+     - 4,564
+     - 8,273
+   * - lane control and seam entry queues
+     - 1,075
+     - 3,822
+     - 3,868
+   * - distributor and pixel bus
+     - 363
+     - 1,537
+     - 1,529
+   * - formatter
+     - 431
+     - 1,514
+     - 1,513
+   * - ring and register handshake
+     - 315
+     - 1,010
+     - 1,016
+   * - clock gates, buffers and logic that several units share
+     - 4
+     - 1,099
+     - 646
+   * - total
+     - 22,185
+     - 124,813
+     - 137,193
+
 Lane algorithm
 --------------
 
@@ -1267,3 +1338,27 @@ The changes in between, each with its reason:
 
 From this commit on, an RTL change needs a reason from a report, a review or a failing test, given in its
 commit and in a run record. The sustained rate stays open at the freeze (``signoff/pending``).
+
+For release 1.1 the freeze was lifted on the workload power table of release 1.0 (run record
+``runs/w1_workload_power.rst``), and the RTL is frozen again at commit ``232b2fc``. Every record, the rate and
+the testbench's items stay as they were. The changes, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The free map, the stamp flags and the open-level vector in groups of 64 flops, each group behind a
+       clock gate that opens for an update into it or a clear of the vector
+     - 29.8 mW of register power in flops whose groups change in under 1% of the clocks (open levels under
+       3.8%)
+   * - Each record chain stage's slot and skid words behind gates that open when a record moves into them;
+       the skid word loads only when an upstream word can land in it
+     - 7.5 mW in words that change in 0 to 9.1% of the clocks
+   * - Each seam recorder behind one gate that opens in a step or while a record waits
+     - 3.5 mW in registers that change in under 0.05% of the clocks
+   * - Each lane's seam entry queues and the stripe buffer's pair queue, one gate a queue that opens on a push
+     - 7.2 mW in queues that change in under 0.6% of the clocks
+   * - The retirement's record queue, one gate a register, and its node word behind a gate that opens when a
+       node arrives
+     - 6.3 mW in registers that change in under 3% of the clocks
