@@ -209,11 +209,23 @@ def main():
     cells = collections.Counter()
     kinds = collections.Counter()
     banks = collections.defaultdict(lambda: [0, 0.0])
+    levels = collections.defaultdict(lambda: [0, 0.0])
     for name, (cell, internal, switching, leakage, total) in instances.items():
         if cell.startswith("RM_"):
             kind = "macros"
         elif name in clock_drivers or cell.startswith("sg13g2_slgcp"):
             kind = "clock network"
+            level = re.match(r"clkbuf_(\d+)_", name)
+            if cell.startswith("sg13g2_slgcp"):
+                level = "clock gates"
+            elif name.startswith("clkbuf_leaf_"):
+                level = "leaf buffers"
+            elif level:
+                level = f"level {int(level.group(1)):2d} buffers"
+            else:
+                level = "other clock cells (SRAM branches, port buffers)"
+            levels[level][0] += 1
+            levels[level][1] += (internal + switching) * 1e3
         elif re.match(r"sg13g2_(s?dfrbp|dll|dlh|dfrbpq)", cell):
             kind = "registers"
             bank = bank_of(name)
@@ -273,6 +285,11 @@ def main():
     print()
     for lane in sorted(lanes):
         print(f"   lane {lane} {lanes[lane]:9.3f}")
+    print()
+    print("Clock network by level, mW (internal power and the switching of the nets that each cell drives)")
+    print()
+    for level, (count, power) in sorted(levels.items()):
+        print(f"   {level:<50} {count:6d} {power:9.3f}")
     print()
     print(f"Largest register banks, mW (register cells only, internal and switching)")
     print()
