@@ -5,19 +5,19 @@ mtb,bench_lane_clocks_per_pixel_2,20.226
 mtb,bench_lane_clocks_per_pixel_3,19.876
 mtb,bench_lane_clocks_per_pixel_4,19.852
 mtb,bench_pixels_per_clock,0.2551
-mtb,cell_area_um2,2.59533e+06
+mtb,cell_area_um2,2.50991e+06
 mtb,core_area_um2,6.67123e+06
 mtb,die_area_um2,6.80962e+06
-mtb,excepted_endpoints,179
+mtb,excepted_endpoints,178
 mtb,exceptions,14
-mtb,hold_slack_ns,0.079551
+mtb,hold_slack_ns,0.08342
 mtb,max_delays_ns,30.163
 mtb,period_ns,8.163
-mtb,power_mw,166.556
-mtb,setup_slack_ns,0.168136
-mtb,synth_cells,136969
-mtb,timed_endpoints,114355
-mtb,wire_length_um,8.74329e+06
+mtb,power_mw,95.149
+mtb,setup_slack_ns,0.400219
+mtb,synth_cells,124352
+mtb,timed_endpoints,114368
+mtb,wire_length_um,8.70853e+06
 mtb-eco,bench_lane_clocks_per_pixel_0,20.21
 mtb-eco,bench_lane_clocks_per_pixel_1,19.991
 mtb-eco,bench_lane_clocks_per_pixel_2,20.226
