@@ -24,16 +24,16 @@ mtb-eco,bench_lane_clocks_per_pixel_2,20.226
 mtb-eco,bench_lane_clocks_per_pixel_3,19.876
 mtb-eco,bench_lane_clocks_per_pixel_4,19.852
 mtb-eco,bench_pixels_per_clock,0.2551
-mtb-eco,cell_area_um2,2.59573e+06
+mtb-eco,cell_area_um2,2.5147e+06
 mtb-eco,core_area_um2,6.67123e+06
 mtb-eco,die_area_um2,6.80962e+06
-mtb-eco,excepted_endpoints,179
+mtb-eco,excepted_endpoints,178
 mtb-eco,exceptions,14
-mtb-eco,hold_slack_ns,0.079551
+mtb-eco,hold_slack_ns,0.108144
 mtb-eco,max_delays_ns,29.843
 mtb-eco,period_ns,7.843
-mtb-eco,power_mw,173.321
-mtb-eco,setup_slack_ns,0.168136
-mtb-eco,synth_cells,136969
-mtb-eco,timed_endpoints,114355
-mtb-eco,wire_length_um,8.74357e+06
+mtb-eco,power_mw,99.018
+mtb-eco,setup_slack_ns,0.193214
+mtb-eco,synth_cells,124352
+mtb-eco,timed_endpoints,114368
+mtb-eco,wire_length_um,8.71174e+06
