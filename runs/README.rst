@@ -141,6 +141,28 @@ extracted layout. The record of each run that decided something is beside this f
      - 2.596
      - 63.2%
      - ``e1_eco_round_1.rst``
+   * - P10
+     - ``cdffa13``
+     - register bank gates, reset synchronizers at their ports; whole sign-off, open on the listed rate
+     - +0.618 (sign-off +0.400; register to register +1.190)
+     - 0
+     - +0.078 (sign-off +0.083)
+     - 17 tracks on 11 edges, cleared by the router
+     - 0 (sign-off deck 0)
+     - 2.510
+     - 61.9%
+     - ``w2_release_1_1.rst``
+   * - E2
+     - ``ee65257``
+     - ECO round 1 on P10 at 7.843 ns with the measured margins, whole sign-off
+     - +0.411 (sign-off +0.193 at 7.843 ns; register to register +0.870)
+     - 0
+     - +0.129 (sign-off +0.108)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.515
+     - 62.0%
+     - ``w2_release_1_1.rst``
 
 Function runs
 -------------
@@ -232,3 +254,18 @@ Release 1.0: ``make signoff SIGNOFF_JOBS=12`` from a clean checkout of commit ``
 revisions, passed the project's own checks on both and ended ``SIGNOFF OPEN`` for the base (28 passed)
 and the ECO (29 passed), open on the rate alone, with every figure the same as runs P9 and E1
 (``r1_release_1_0.rst``).
+
+Release 1.1 in progress: the whole run on P10 caught 28 of 30 mutants and 18 of 20 in control logic. The
+survivors are 9 (a lane's stack SRAM clock gate held open, which costs only power), 28 (the retirement's
+find-first taking a group for several candidates, which costs clocks), 91 (as before) and 107 (a merge engine
+flag without a reset, written before it is read); none lies in the new bank gates. A clean clone run of
+``.ci/run`` at commit ``cf692e7`` drew the same four. Each figure in the README and the run records names the
+run that drew its survivors, because a survivor set can change between runs where a proof of equivalence is
+undecided: the whole run of P9 drew 8, 26, 31, 91 and 107, while ``make signoff`` from a clean checkout of
+``82d12ef`` drew 8, 14, 26, 91 and 107, with survivor 14 (``u_config_sync.u_sync_status_seen.data_out`` never
+reset) in place of 31.
+
+``.ci/run`` in a clean clone of commit ``cf692e7``, with an empty HOME, passed in 26.2 minutes (1,572 s) on a
+machine that it shared with the base's whole sign-off run: bench 15 of 15 (the runs took 98 s), coverage 3
+of 3, mutants 2 of 2 (596 s), the layout side with the routing check at 581 s, and ``ci: bench exit 0,
+layout exit 0``. It rebuilt P10's routed DEF and ODB bit for bit.
