@@ -120,7 +120,8 @@ Test
 ----
 
 Scan has ten chains from ``scan_in[k]`` to ``scan_out[k]``, within one flop of each other in length (the run
-record gives the lengths). Set ``test_mode`` to 1 for every scan pattern: it opens every clock gate and
+record gives the lengths). Set ``test_mode`` to 1 for every scan pattern: it opens every clock gate, the 145
+register bank gates of release 1.1 among them, and
 connects ``rst_n`` and ``ring_rst_n`` straight to the flops' resets. Hold both resets inactive while
 shifting. Set ``scan_en`` to 1 to shift and to 0 to capture. In functional mode both inputs are 0.
 
@@ -128,7 +129,8 @@ Revisions
 ---------
 
 Two revisions ship from the same RTL, floorplan, pins, power grid and clock tree. They differ only in the
-core clock and in 51 cells that the timing ECO added or resized.
+core clock and in the cells that the timing ECO added or resized. The figures below are those of release 1.1
+(runs P10 and E2); release 1.0's are in the release notes.
 
 .. list-table::
    :header-rows: 1
@@ -143,19 +145,19 @@ core clock and in 51 cells that the timing ECO added or resized.
      - ``constraints/func.sdc``
      - ``constraints/func_eco.sdc`` (the same budgets in ns)
    * - Routed database
-     - ``build/flow/results/ihp-sg13g2/mtb/base/``, run P9
-     - ``build/eco/results/ihp-sg13g2/mtb/eco/``, round E1 on P9
+     - ``build/flow/results/ihp-sg13g2/mtb/base/``, run P10
+     - ``build/eco/results/ihp-sg13g2/mtb/eco/``, round E2 on P10
    * - Cells
-     - 155,862 and fill
-     - 50 hold buffers more, one buffer resized
+     - 144,380 and fill
+     - 568 hold buffers more, 146 cells resized
    * - Power on the workload, typical corner
-     - 166.6 mW (clock 44.4 mW, macros 19.2 mW)
-     - 173.3 mW (clock 46.2 mW, macros 19.9 mW)
+     - 95.1 mW (clock 26.6 mW, macros 19.2 mW); 166.6 mW in release 1.0
+     - 99.0 mW (clock 27.7 mW, macros 19.9 mW); 173.3 mW in release 1.0
    * - Static IR drop, VDD and VSS
-     - 0.170% and 0.120%
-     - 0.176% and 0.125%
+     - 0.163% and 0.068%
+     - 0.169% and 0.070%
    * - SRAM clock lead, slow corner
-     - 0.645 to 0.892 ns
+     - 0.664 to 0.885 ns
      - the same tree
 
 The LEF abstract is the same for both. The Liberty views, netlists, SPEF and GDS differ, so the chip must

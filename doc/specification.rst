@@ -647,7 +647,9 @@ On the workload at the typical corner, release 1.0 took 166.6 mW at 122.5 MHz an
 4.6 uW a flop whatever its data does, because a flop's clock pin costs more than its output. Combinational
 logic took 2.1% and the SRAMs 11.5%. Most register banks change in few clocks, while the lane's engine gate
 is open in 97 to 99.7% of them, so power is recovered by clocking each such bank only in the clocks in which
-it loads. The levers, largest first, with the register power of release 1.0 (five lanes):
+it loads. Release 1.1 aims at 15% less than release 1.0 in each revision, at most 141.5 mW for the base and
+147.3 mW for the ECO, held as goals on ``power_mw`` in each revision's sign-off configuration. The levers,
+largest first, with the register power of release 1.0 (five lanes):
 
 .. list-table::
    :header-rows: 1
@@ -709,6 +711,10 @@ enable. Where a group holds one bit that changes (free map, stamp flags, open le
 condition stays inside. Most bank gates sit below a lane's engine gate. The tree builder balances their
 registers with the rest of the lane, and the mean arrival of the registers below each bank gate must lie
 within 0.10 ns of its group's mean (``make targets``).
+
+With these gates the base takes 95.1 mW on the workload and the ECO 99.0 mW, 42.9% less than release 1.0 in
+each (runs P10 and E2, ``runs/w2_release_1_1.rst``). Registers still take 48% and the clock network 28%, now
+mostly in the merge engine's and the retirement's busy registers, and the SRAMs 20%.
 
 Scan
 ----

@@ -6,50 +6,52 @@ tree of one 256-column stripe each, seam recorders log the joins across stripes,
 carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros. It ships in two
 revisions: the base, closed at 122.5 MHz, and the timing ECO of the same database at 127.5 MHz.
 
-![Routed layout, run P9](doc/images/mtb_routed.jpg)
+![Routed layout, run P10](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. Release 1.0 is made at commit `bfbda58`, under the requirements' rule for a
-target that three well-founded attempts have missed: both revisions pass every check of their whole
-sign-off runs in both modes at every corner but one goal, the sustained rate, 0.255 pixels a clock against
-2.0, which stands in `signoff/pending` with its cause after four lane designs were timed clock by clock
-(specification, "Lane schedule and throughput"). `make signoff` from a clean checkout of that commit
-rebuilt both databases and ended `SIGNOFF OPEN mtb (not signed off): 28 passed; open: goals` and `SIGNOFF
-OPEN mtb-eco (not signed off): 29 passed; open: goals`, with every figure below the same
-(`runs/r1_release_1_0.rst`). The release runs (`--release`), which bar anything open, fail on the rate
-alone. `doc/release.rst` lists what ships, its figures, the checksums of both routed databases and every
-open item.
+The block is **not signed off**. The current release is 1.0, made at commit `bfbda58` under the requirements'
+rule for a target that three well-founded attempts have missed: both revisions pass every check of their
+whole sign-off runs but the sustained rate, 0.255 pixels a clock against 2.0, which stands in
+`signoff/pending` with its cause (specification, "Lane schedule and throughput"). `doc/release.rst` lists what
+it ships, its figures and checksums.
+
+This commit carries release 1.1, which is not yet made. It puts the register banks that load in few clocks
+behind clock gates of their own (specification, "Power"), with the records, the rate and the testbench
+unchanged, and cuts the workload power from 166.6 to 95.1 mW in the base and from 173.3 to 99.0 mW in the
+ECO. Both whole sign-off runs on this design end `SIGNOFF OPEN`, open on the rate alone
+(`runs/w2_release_1_1.rst`), and `make views` in a clean clone rebuilt both databases bit for bit. Release
+1.1 waits for `make signoff` from a clean checkout and its release notes.
 
 ## Targets and results
 
-Base figures come from run P9 at commit `16da60d` (`runs/p9_lane_schedule.rst`), ECO figures from round E1
-on that base (`runs/e1_eco_round_1.rst`). Sign-off figures come from the whole runs `signoff run
-signoff/mtb.toml` and `signoff run signoff/mtb_eco.toml` on those layouts (`runs/signoff.csv`), the project's
-own checks from `make targets`, `make scan-shift`, `make eqcheck`, `make reset-x-netlist`, `make
-timing-groups` and their ECO twins on the same builds. `make signoff` from a clean checkout of release 1.0
-(commit `bfbda58`) gave the same figures (`runs/r1_release_1_0.rst`). The RTL is frozen at commit `21e899b` (specification,
-section "RTL freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
+The table is of the design at this commit. Base figures come from run P10 (layout of commit `cdffa13`), ECO
+figures from round E2 on that base (margins of commit `ee65257`); sign-off figures come from the whole runs
+`signoff run signoff/mtb.toml --record` and `signoff run signoff/mtb_eco.toml --record` on those layouts
+(`runs/signoff.csv`), and the project's own checks from `make targets`, `make scan-shift`, `make eqcheck`,
+`make reset-x-netlist`, `make timing-groups` and their ECO twins on the same builds (`runs/w2_release_1_1.rst`).
+Release 1.0's figures are in `doc/release.rst`. The RTL is frozen at commit `232b2fc` (specification, section
+"RTL freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
 
-| Target | Specification | Base, 122.5 MHz (P9) | ECO, 127.5 MHz (E1) | Status |
+| Target | Specification | Base, 122.5 MHz (P10) | ECO, 127.5 MHz (E2) | Status |
 | --- | --- | --- | --- | --- |
-| Core clock | 8.163 ns base, 7.843 ns ECO; setup uncertainty 0.24 ns, 5% OCV, hold at slow and fast | setup WNS +0.168 ns slow (a scan input under its 22 ns bound; register to register +0.911), +1.505 typical, +2.285 fast; hold WNS +0.160 slow, +0.118 typical, +0.080 fast; TNS 0 | setup WNS +0.168 ns slow (the same scan input bound; register to register +0.591), +1.505 typical, +2.285 fast; hold WNS +0.244 slow, +0.171 typical, +0.080 fast; TNS 0 | met |
-| Shift mode | 25 MHz, every clock gate open | setup WNS +14.835 ns slow; hold WNS +0.080 ns fast; TNS 0 | setup WNS +14.835 ns slow; hold WNS +0.080 ns fast; TNS 0 | met |
-| ECO share | at most 4% of instances touched | - | 51 of 155,882 (0.03%): 50 hold buffers added, 1 buffer resized, none moved or removed (`make eco-touched`) | met |
+| Core clock | 8.163 ns base, 7.843 ns ECO; setup uncertainty 0.24 ns, 5% OCV, hold at slow and fast | setup WNS +0.400 ns slow (a scan input under its 22 ns bound; register to register +1.190), +1.687 typical, +2.437 fast; hold WNS +0.192 slow, +0.135 typical, +0.083 fast; TNS 0 | setup WNS +0.193 ns slow (the same scan input bound; register to register +0.870), +1.564 typical, +2.354 fast; hold WNS +0.330 slow, +0.198 typical, +0.108 fast; TNS 0 | met |
+| Shift mode | 25 MHz, every clock gate open | setup WNS +13.074 ns slow; hold WNS +0.083 ns fast; TNS 0 | setup WNS +13.074 ns slow; hold WNS +0.108 ns fast; TNS 0 | met |
+| ECO share | at most 4% of instances touched | - | 714 of 144,400 (0.49%): 568 hold buffers added, 146 cells resized, none moved or removed (`make eco-touched`) | met |
 | Outline | 3.5:1, under 7 mm2; 6,810,000 um2 at RTL freeze | 4882.08 x 1394.82 um, 6.810 mm2, aspect 3.500 | the same | met |
-| Utilization | 62% | 61.96% placed, 63.20% routed | 63.21% routed | met |
-| Cells | about 103,000 | 136,969 synthesized, 155,862 routed | 155,912 routed | over the estimate |
+| Utilization | 62% | 60.52% placed, 61.92% routed | 62.00% routed | met |
+| Cells | about 103,000; planned 125,000 synthesized at five lanes (specification, "Planned size") | 124,352 synthesized, 144,380 routed | 144,948 routed | as planned |
 | SRAM macros | 20 | 20 | 20 | met |
 | Sustained rate | 2 pixels a clock | 0.2551 pixels a clock (bench workload; lanes 19.85 to 20.23 clocks a pixel) | the same netlist function | missed, listed |
-| Static IR drop | 3% a rail | VDD 0.170% (2.03 mV), VSS 0.120% (1.44 mV), fed at the chip's TopMetal2 crossings | VDD 0.176% (2.12 mV), VSS 0.125% (1.50 mV) | met |
-| Power | reported | 166.6 mW on the workload at the typical corner, 44.4 mW of it clock, 19.2 mW macros | 173.3 mW on the workload at 7.843 ns, typical corner, 46.2 mW of it clock, 19.9 mW macros | reported |
+| Static IR drop | 3% a rail | VDD 0.163% (1.95 mV), VSS 0.068%, fed at the chip's TopMetal2 crossings | VDD 0.169% (2.03 mV), VSS 0.070% | met |
+| Power | at most 141.5 mW base, 147.3 mW ECO (15% under release 1.0), on the workload at the typical corner | 95.1 mW (release 1.0: 166.6): clock 26.6, registers 45.9, logic 3.4, macros 19.2 | 99.0 mW at 7.843 ns (release 1.0: 173.3): clock 27.7, registers 47.8, logic 3.6, macros 19.9 | met |
 | DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release; density not checked), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | met |
-| Routing | no overflow, no router violation | global route 0 edges over the adjusted capacity (29.6% of the tracks; map in `doc/images/mtb_congestion.png`); router 0 violations; sign-off routing 6 of 6 | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 (102 nets rerouted) | met |
-| Scan | ten chains within 1%, lockup latches | 10 chains of 2,218 to 2,219 flops, 9 lockup latches; shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | met |
-| Clock tree | gates balanced, SRAM clocks 0.6 to 1.0 ns early | registers below the six gates within 0.072 ns; skew 0.047 to 0.150 ns; insertion 2.274 ns; SRAM lead 0.645 to 0.892 ns (`make targets`, 41 of 41) | tree unchanged; `make targets-eco` 41 of 41 | met |
-| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved; sign-off equiv 6 of 6 and rtl 6 of 6 with every register paired and proved | `make eqcheck-eco` proved; sign-off equiv 6 of 6 and rtl 6 of 6, every register proved | met |
+| Routing | no overflow, no router violation | global route 17 tracks over the adjusted capacity on 11 gcell edges at the west end of lane 0 (map in `doc/images/mtb_congestion.png`, no gcell over); router 0 violations; sign-off routing 6 of 6 | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 (ports, logic, clock tree, pins, pin order, outline unchanged) | router clean, overflow open |
+| Scan | ten chains within 1%, lockup latches | 10 chains of 2,218 to 2,219 flops, 10 lockup latches; shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | met |
+| Clock tree | gates balanced, SRAM clocks 0.6 to 1.0 ns early | mean arrival below the six gates within 0.078 ns, below each of the 145 bank gates within 0.073 ns of its group; skew 0.094 to 0.241 ns; insertion 2.287 ns; SRAM lead 0.664 to 0.885 ns (`make targets`, 186 of 186) | tree unchanged; `make targets-eco` 186 of 186 | met |
+| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved; sign-off equiv 6 of 6 and rtl 6 of 6 | `make eqcheck-eco` proved; sign-off equiv 6 of 6 and rtl 6 of 6; frozen 6 of 6 | met |
 | Reset | no control output unknown after reset | `make reset-x` and `reset-x-netlist`: 0 unknown in both release orders | `make reset-x-eco`: 0 unknown | met |
-| Testbench | eleven runs, self-checking | 15 of 15 items on the RTL, gate simulation 22 of 22 on the synthesized and routed netlists | 15 of 15 on the RTL, gate simulation 22 of 22 | met, run time open |
+| Testbench | eleven runs, self-checking | 15 of 15 items on the RTL (92 s), gate simulation 22 of 22 on the synthesized and routed netlists | 15 of 15 on the RTL, gate simulation 22 of 22 | met, run time open |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | - | met |
-| Mutants | 85% and 70% caught | 27 of 30 and 18 of 20 (5 survivors, `runs/README.rst`) | - | met |
+| Mutants | 85% and 70% caught | 28 of 30 and 18 of 20; survivors 9, 28, 91, 107 (`runs/README.rst`) | - | met |
 
 The sustained rate is the main open item. A lane needs about 20 clocks a pixel on the workload against the
 budget of 2.5: noise makes a row node for about every 1.5 pixels, and the workload needs about 3.9 dependent
@@ -60,12 +62,11 @@ clock with the same records. The best design timed (D, with an eight-word node c
 and it and design C need 10 to 23% more standard cells, which the outline limit of 7 mm2 cannot take at
 62% utilization (specification, "Lane schedule and throughput").
 
-Also open: the release runs, which fail on the open rate; `make congestion`, which needs OpenROAD's
-interface off screen and is not in CI; the kit's extra DRC rules and density, which the sign-off left out;
-five mutant survivors that change only timing or power (`runs/README.rst`); the testbench's run time
-(310 s in the base's whole run of `make signoff`, over the sign-off command's 40 s mark); and the stages' stamps, which hold make's command-line
-variables, so that `make views` after `make signoff SIGNOFF_JOBS=12` runs the flow again unless it is given
-the same variables.
+Also open: release 1.1 itself (the clean checkout's `make signoff` and the release notes); the global route's overflow of 17 tracks on P10, which the router cleared; the release runs, which
+fail on the open rate; `make congestion`, which needs OpenROAD's interface off screen and is not in CI; the
+kit's extra DRC rules and density, which the sign-off left out; four mutant survivors that change only timing
+or power (`runs/README.rst`); and the testbench's run time (92 s in the base's whole run, over the sign-off
+command's 40 s mark).
 
 ## Building and testing
 
@@ -95,7 +96,9 @@ sign-off of the base and of the ECO, one after the other, and `make signoff-eco`
 `make congestion` draws the global route's congestion map and `make picture` the layout picture into
 `doc/images/`, `make floorplan-report` writes `doc/floorplan.rst`, and `make pin-order` writes the pin order
 table that the floorplan reads. `make model` runs the brute-force comparison and prints the model's
-workload figures, and `make cases` writes `tests/cases/` again.
+workload figures, and `make cases` writes `tests/cases/` again. `make bank-activity` counts, on the
+workload, the clocks in which each large register bank changes, and `scripts/power_breakdown.py` splits the
+sign-off power check's instance table by unit, kind, clock tree level and register bank.
 
 The project needs the machine's sign-off command `signoff`, the team's synthesis, place-and-route,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow scripts with the
@@ -114,7 +117,7 @@ simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow
 | `flow/` | flow settings, the pin order, and the floorplan, macro, pin, grid, scan, clock tree, routing and view scripts |
 | `eco/` | the timing ECO's round script and settings |
 | `tools/` | the binding to the team's tools and the checks that run them |
-| `scripts/` | the floorplan check and description, the target check, the timing groups, the ECO's touched count, the scan check, the feed point writer, the layout picture and the congestion map |
+| `scripts/` | the floorplan check and description, the target check, the timing groups, the ECO's touched count, the scan check, the feed point writer, the power breakdown, the bank activity monitor, the layout picture and the congestion map |
 | `signoff/` | sign-off configurations of the base and the ECO, shared settings, locked limits, feed points and the open items |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan and design review |
 | `runs/` | runs table, run records and the recorded sign-off figures |
