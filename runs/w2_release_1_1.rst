@@ -338,7 +338,7 @@ Global route overflow
 ---------------------
 
 The global router's congestion report of P10 lists nine gcells over their vertical capacity by one to four
-tracks, all in a strip 70 um wide at x = 86 to 166 um and y = 994 to 1,008 um, at the west end of lane 0.
+tracks, all in a strip 80 um wide at x = 86 to 166 um and y = 994 to 1,008 um, at the west end of lane 0.
 Every one of them carries the outputs of lane 0's stamp flags (groups 1, 2, 5 and 6) and the clock nets of
 their gates, which the placer packed into that strip beside the row tree's readers. Release 1.0's flat
 stamp vector routed there without overflow. The next base should spread these groups, for example with
