@@ -130,7 +130,9 @@ Round 1 ran unchanged on P10 at 7.843 ns. It found no setup end under 0.35 ns an
    eco_route: fast setup wns 2.423 ns, tns 0.00 ns; hold wns 0.129 ns, tns 0.00 ns
    eco-touched: touched      714, 0.49% of the base's instances, limit 4.00%
 
-``make targets-eco`` passed 186 of 186 rows, and the reset check, the scan shift simulation and
+The 568 added cells are hold buffers (529 ``sg13g2_buf_1``, 14 ``buf_2``, 6 ``buf_4``, 10 ``dlygate4sd1_1`` and
+9 ``dlygate4sd2_1``), and the 146 resized ones are buffers and delay cells of the base (41 ``buf_1``, 15
+``buf_2``, 27 ``buf_4``, 39 ``dlygate4sd1_1``, 24 ``dlygate4sd2_1``). ``make targets-eco`` passed 186 of 186 rows, and the reset check, the scan shift simulation and
 ``make eqcheck-eco`` passed on the ECO's netlist.
 
 Whole sign-off of the base
