@@ -132,7 +132,8 @@ Round 1 ran unchanged on P10 at 7.843 ns. It found no setup end under 0.35 ns an
 
 The 568 added cells are hold buffers (529 ``sg13g2_buf_1``, 14 ``buf_2``, 6 ``buf_4``, 10 ``dlygate4sd1_1`` and
 9 ``dlygate4sd2_1``), and the 146 resized ones are buffers and delay cells of the base (41 ``buf_1``, 15
-``buf_2``, 27 ``buf_4``, 39 ``dlygate4sd1_1``, 24 ``dlygate4sd2_1``). ``make targets-eco`` passed 186 of 186 rows, and the reset check, the scan shift simulation and
+``buf_2``, 27 ``buf_4``, 39 ``dlygate4sd1_1``, 24 ``dlygate4sd2_1``). ``make targets-eco`` passed 186 of
+186 rows, and the reset check, the scan shift simulation and
 ``make eqcheck-eco`` passed on the ECO's netlist.
 
 Whole sign-off of the base
