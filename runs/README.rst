@@ -269,3 +269,8 @@ reset) in place of 31.
 machine that it shared with the base's whole sign-off run: bench 15 of 15 (the runs took 98 s), coverage 3
 of 3, mutants 2 of 2 (596 s), the layout side with the routing check at 581 s, and ``ci: bench exit 0,
 layout exit 0``. It rebuilt P10's routed DEF and ODB bit for bit.
+
+Release 1.1: ``make signoff SIGNOFF_JOBS=12`` from a clean checkout of commit ``d334f44``, beside the lock,
+rebuilt both revisions bit for bit, passed the project's own checks on both and ended ``SIGNOFF OPEN`` for
+the base (29 passed) and the ECO (30 passed), open on the rate alone, with the lock and record checks passed
+and the figures of runs P10 and E2 (``r2_release_1_1.rst``, 1 h 40 min).

@@ -350,6 +350,6 @@ padding on their flops, and judge the change at global route; this run leaves it
 Not done here
 -------------
 
-``make signoff`` from a clean checkout and the release notes of 1.1 are not part of this record. The global
+``make signoff`` from a clean checkout has a record of its own (``r2_release_1_1.rst``). The global
 route's overflow on P10 is open. The tree above the leaves, 7.9 mW, and post-route downsizing were not tried:
 registers and SRAMs take 68% of what is left, and combinational logic 3.6%.
