@@ -1,27 +1,33 @@
 Release notes
 =============
 
-These notes list what the block ``mtb`` hands to chip integration in release 1.0, and how far it is signed
-off. **Release 1.0 is not signed off.** It is made at commit ``bfbda58`` under the rule of the requirements
+These notes list what the block ``mtb`` hands to chip integration in release 1.1, and how far it is signed
+off. **Release 1.1 is not signed off.** It is made at commit ``d334f44`` under the rule of the requirements
 for a target that three well-founded attempts have missed: the sustained rate stays listed with its best
 figure and cause, and the release goes on from the best routed database. Every other check of both
-revisions passes.
+revisions passes, the goal on workload power among them.
+
+Release 1.1 cuts the workload power of release 1.0 by 42.9% in both revisions, with the same function: the
+register banks that load in few clocks sit behind 145 clock gates of their own (specification, "Power"), and
+every record, the sustained rate and the testbench are unchanged. Release 1.0 stays buildable from its commit
+``bfbda58``, and its notes are in that commit's ``doc/release.rst``.
 
 What ships
 ----------
 
-Two revisions of one database, both built by ``make`` from a clean checkout of commit ``bfbda58``:
+Two revisions of one database, both built by ``make`` from a clean checkout of commit ``d334f44``:
 
-- the base, closed at 122.5 MHz (8.163 ns), run P9 of the flow (``runs/p9_lane_schedule.rst``);
-- the timing ECO at 127.5 MHz (7.843 ns), round E1 on the base's routed database (``runs/e1_eco_round_1.rst``),
-  which touches 51 of the base's 155,882 instances (0.03%).
+- the base, closed at 122.5 MHz (8.163 ns), run P10 of the flow (``runs/w2_release_1_1.rst``);
+- the timing ECO at 127.5 MHz (7.843 ns), round E2 on the base's routed database, which touches 714 of the
+  base's 144,400 instances (0.49%).
 
 ``make eco`` builds both; ``make views`` writes their hand-off views (GDS, LEF, Liberty at the slow and fast
 corners, one corner a session, the netlist, SPEF and the SDC of each mode) into ``build/views/`` and
-``build/views/eco/``; from a second clean clone of ``bfbda58`` it built both databases and all of these
-views in 17 minutes. The floorplan is described in ``doc/floorplan.rst``, the pin order is
-``flow/pin_order.csv``, and ``doc/integration.rst`` gives clocks, resets, port budgets, feed points, IR
-drop, power, the SRAMs' clock lead and the differences between the revisions.
+``build/views/eco/``. From a clean clone of commit ``44ce490``, whose design files are those of ``d334f44``,
+it built both databases and all of these views in 312 s. The floorplan is described in ``doc/floorplan.rst``
+(unchanged from release 1.0), the pin order is ``flow/pin_order.csv``, and ``doc/integration.rst`` gives
+clocks, resets, port budgets, feed points, IR drop, power, the SRAMs' clock lead and the differences between
+the revisions.
 
 .. list-table:: Routed databases (sha256)
    :header-rows: 1
@@ -29,29 +35,29 @@ drop, power, the SRAMs' clock lead and the differences between the revisions.
    * - File
      - Checksum
    * - base ``6_final.odb``
-     - ``65c85c012ad617d758aace36f5217f6a5c7c4d48e2d57ca9962d39495bf1ffd6``
+     - ``84573e8c61ad276bdda4cfe0e9c1d087050c8f1c17f64ae0ffa1a1ae4d364726``
    * - base ``6_final.def``
-     - ``6fabe163679ccab8f1f8e21c26340e7c30cf53e76c9dadc97d8a79ee5ccefb8d``
+     - ``6d47f797ddc6b3fde9e4d4edb31d62c23c4d91ea583360eb16c8e3080be37d41``
    * - base ``6_final.gds``
-     - ``acd0f20ededeb1e9043e766263ab6f37bbbc43c13175ac28ca0ef1382083eaee`` (see below)
+     - ``8b4fc13e3ccf92aecd67cdaf808d779edf305b63b6a2db03f8be18fbd0b03568`` (see below)
    * - base ``6_final.v``
-     - ``c0bba022faec78f7446e208a453fff260bf61496e02002677f3077c43e9763ba``
+     - ``5dedfe0c969228d6c37b1071aa72d2d529faefbefc8dd5d8a23b50f297a14bd5``
    * - ECO ``6_final.odb``
-     - ``dddb1852433e0685dc103e6ec4768307ffae87574a0c0aeee58f47ee9e004c7f``
+     - ``3a8ff062253838ce46138e55a1fb902dbe1210f1562529d03530047437eab2f6``
    * - ECO ``6_final.def``
-     - ``33f8b470339b6038c5a84a1cb9f54934b42a55e8142cac67f6d069f642c3131b``
+     - ``d839747772bd85a11ce94cc045adab4dc1b3b27f9848630899fd0eaa6afe1d31``
    * - ECO ``6_final.gds``
-     - ``ce710fa3bb694f26b06335fd10863fb4dfa7753e101ad4546b6eb2c466574a8a`` (see below)
+     - ``3d056df6ac6f25f0542ffde362216a5aa439ca3442b769dc660adf338fdd9839`` (see below)
    * - ECO ``6_final.v``
-     - ``ca5ad069fb57a254c0fe8ebdab0d5bf8cccefccd4bb5e68afecd72d956f5c065``
+     - ``9e518df59edc4a09878738dab88ee2261aec47fa16be6c50594f1ff03e5748de``
 
 The base files live in ``build/flow/results/ihp-sg13g2/mtb/base/`` and the ECO's in
 ``build/eco/results/ihp-sg13g2/mtb/eco/``. The checksums are those of the clean checkout's ``make signoff``
-(``runs/r1_release_1_0.rst``). Its ODB, DEF and netlist files are the same, bit for bit, as those of the
-earlier builds that the sign-off runs of P9 and E1 judged, and the base's DEF is also the same as that of
-each clean clone CI run. A GDS file holds the time it was written in its library and structure headers, so
-a rebuilt GDS keeps its content but not its checksum: the base GDS of the clean checkout and that of a CI
-run an hour later differ in 513 header date records and in none of the other 20,144,630 records.
+(``runs/r2_release_1_1.rst``). Its ODB, DEF and netlist files are the same, bit for bit, as those of the builds
+that the recorded whole runs of P10 and E2 judged, of the clean clone that wrote the views, and (for the
+base) of a clean clone CI run. A GDS file holds the time it was written in its headers, so a rebuilt GDS
+keeps its content but not its checksum; the GDS files of the clean checkout were not compared record by
+record with the earlier builds'.
 
 Sign-off
 --------
@@ -62,26 +68,25 @@ Sign-off
    * - Run
      - Base (``signoff/mtb.toml``)
      - ECO (``signoff/mtb_eco.toml``)
-   * - ``make signoff``, clean checkout of ``bfbda58``
+   * - whole runs with ``--record`` (P10 at ``66e8dac``, E2 at ``44ce490``)
      - ``SIGNOFF OPEN mtb (not signed off): 28 passed; open: goals``
      - ``SIGNOFF OPEN mtb-eco (not signed off): 29 passed; open: goals``
-   * - ``--release`` on that build, from a checkout beside the lock
-     - ``SIGNOFF FAIL mtb (not signed off): 29 passed; failed: goals`` (69 minutes)
-     - ``SIGNOFF FAIL mtb-eco (not signed off): 30 passed; failed: goals`` (71 minutes)
+   * - ``make signoff``, clean checkout of ``d334f44``
+     - ``SIGNOFF OPEN mtb (not signed off): 29 passed; open: goals`` (1 h 40 min for both)
+     - ``SIGNOFF OPEN mtb-eco (not signed off): 30 passed; open: goals``
 
-In every run the one goal not met is the sustained rate, and the record check found all 21 recorded
-figures within 2% of ``runs/signoff.csv``. Both release runs also passed the lock check, which the
-clean clone outside the workspace could not make. The project's own checks passed on both layouts in the same
-``make signoff``: the four-state reset check (0 unknown in both release orders, on the RTL, the
-synthesized netlist and the ECO netlist), the scan shift simulation (10 of 10 chains), ``make eqcheck`` and
-``make eqcheck-eco`` (equivalent), the utilization and clock target check (41 of 41 rows) and the ECO's
-touched count (51, 0.03%, limit 4%).
+In every run the one goal not met is the sustained rate; the clean checkout stood beside the lock, so its
+runs passed the lock check too, and its record check found all 21 recorded figures within 2%. The goal on workload power (at most 141.5 mW for
+the base and 147.3 mW for the ECO, 15% under release 1.0) passed in each. The release runs (``--release``),
+which bar anything open, were not run for this release: they fail on the open rate by construction, as both
+did at release 1.0. The project's own checks passed on both layouts in the clean checkout's ``make
+signoff``: the four-state reset check (0 unknown in both release orders, on the RTL, the synthesized netlist
+and the ECO netlist), the scan shift simulation (10 of 10 chains on each), ``make eqcheck`` and ``make
+eqcheck-eco`` (equivalent), the utilization and clock target check (186 of 186 rows on each) and the ECO's
+touched count (714, 0.49%, limit 4%).
 
 Figures
 -------
-
-Every figure that these runs report is the same, to the digits given, as the README's table of targets,
-whose figures come from runs P9 and E1 (``runs/r1_release_1_0.rst`` sets them side by side). In short:
 
 .. list-table::
    :header-rows: 1
@@ -89,27 +94,36 @@ whose figures come from runs P9 and E1 (``runs/r1_release_1_0.rst`` sets them si
    * - Figure
      - Base, 122.5 MHz
      - ECO, 127.5 MHz
+   * - power on the workload, typical corner
+     - 95.1 mW (release 1.0: 166.6)
+     - 99.0 mW (release 1.0: 173.3)
+   * - of it clock network / registers / logic / macros
+     - 26.6 / 45.9 / 3.4 / 19.2 mW
+     - 27.7 / 47.8 / 3.6 / 19.9 mW
    * - setup WNS, func, slow / typical / fast
-     - +0.168 / +1.505 / +2.285 ns
-     - +0.168 / +1.505 / +2.285 ns
+     - +0.400 / +1.687 / +2.437 ns
+     - +0.193 / +1.564 / +2.354 ns
    * - hold WNS, func, slow / typical / fast
-     - +0.160 / +0.118 / +0.080 ns
-     - +0.244 / +0.171 / +0.080 ns
+     - +0.192 / +0.135 / +0.083 ns
+     - +0.330 / +0.198 / +0.108 ns
    * - setup WNS, shift, slow / typical / fast
-     - +14.835 / +17.477 / +18.665 ns
-     - +14.835 / +17.477 / +18.665 ns
+     - +13.074 / +16.484 / +18.388 ns
+     - +13.074 / +16.484 / +18.388 ns
    * - hold WNS, shift, slow / typical / fast
-     - +0.161 / +0.118 / +0.080 ns
-     - +0.244 / +0.171 / +0.080 ns
+     - +0.192 / +0.135 / +0.083 ns
+     - +0.330 / +0.198 / +0.108 ns
    * - TNS, setup and hold
      - 0
      - 0
-   * - power on the workload, typical corner
-     - 166.6 mW
-     - 173.3 mW
+   * - cells, synthesized / routed
+     - 124,352 / 144,380
+     - 124,352 / 144,948
+   * - utilization, routed
+     - 61.92%
+     - 62.00%
    * - static IR drop, VDD / VSS
-     - 0.170% / 0.120%
-     - 0.176% / 0.125%
+     - 0.163% / 0.068%
+     - 0.169% / 0.070%
    * - DRC, LVS
      - 0 markers, 13 of 13
      - 0 markers, 13 of 13
@@ -118,7 +132,26 @@ whose figures come from runs P9 and E1 (``runs/r1_release_1_0.rst`` sets them si
      - 0.2551 pixels a clock
 
 The worst setup path of both revisions is a scan input under its 22 ns bound; register to register the
-base has +0.911 ns and the ECO +0.591 ns.
+base has +1.190 ns and the ECO +0.870 ns.
+
+Changes from release 1.0
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect for integration
+   * - 145 register bank clock gates (RTL frozen again at ``232b2fc``)
+     - Same ports, function and timing budgets. ``test_mode`` opens these gates too. Workload power 42.9%
+       lower.
+   * - Reset synchronizers placed at their ports
+     - None; the reset's assertion path is shorter.
+   * - ECO margins from the measured extraction offset (0.35 ns setup, 0.13 ns hold)
+     - The ECO adds 568 hold buffers and resizes 146 cells, against 50 and 1 at release 1.0; fast-corner hold
+       at sign-off is +0.108 ns.
+   * - Different netlists, parasitics, Liberty views and GDS
+     - Take the views of release 1.1; the LEF abstract's outline, pins and supply straps are unchanged.
 
 Open items
 ----------
@@ -132,26 +165,24 @@ Open items
    * - Sustained rate
      - 0.2551 pixels a clock against 2.0, in both revisions
      - Each lane needs about 20 clocks a pixel, because the workload needs about 3.9 dependent node table
-       reads a pixel through the table's single port. Four lane designs were timed clock by clock and two
-       were built (0.238 at P8, 0.255 at P9); the best timed would reach 0.365 and does not fit the 7 mm2
-       outline (specification, "Lane schedule and throughput"). Listed in ``signoff/pending`` for both
-       configurations.
+       reads a pixel through the table's single port (specification, "Lane schedule and throughput").
+       Listed in ``signoff/pending`` for both configurations.
+   * - Global route overflow of the base
+     - 17 tracks over the adjusted capacity on 11 gcell edges
+     - Lane 0's stamp flag groups and their gate clocks crowd a strip at the west end of the lane; the router
+       cleared it with 0 violations (``runs/w2_release_1_1.rst``).
    * - Release runs
-     - ``SIGNOFF FAIL`` on the rate alone, in both revisions
+     - not run
      - ``--release`` requires that nothing is open, and the rate is open.
    * - DRC extra rules and density
      - not run
      - The kit's extra rules are left out above 10,000 cells, and no metal fill is drawn in the block.
    * - Mutant survivors
-     - 5 survivors (27 of 30 and 18 of 20 caught)
-     - Each changes only timing or power; the testbench asserts no lane's clock count (``runs/README.rst``).
+     - 4 survivors (28 of 30 and 18 of 20 caught): 9, 28, 91, 107
+     - Each changes only timing or power; none lies in the new gates (``runs/README.rst``).
    * - Testbench run time
-     - 310 s for the bench's runs in the base's whole run, 298 s in the ECO's
+     - 92 s for the bench's runs in the base's whole run
      - Over the sign-off command's 40 s mark, which makes its gate simulation and mutants slow.
-   * - ``make views`` after ``make signoff SIGNOFF_JOBS=N``
-     - the flow runs again
-     - The stages' stamps hold the variables of make's command line, so a later ``make`` with other
-       variables runs the flow again (to the same layout). Give ``make views`` the same variables.
    * - Congestion map
      - not in CI
      - ``make congestion`` needs OpenROAD's interface off screen.

@@ -8,27 +8,28 @@ revisions: the base, closed at 122.5 MHz, and the timing ECO of the same databas
 
 ![Routed layout, run P10](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. The current release is 1.0, made at commit `bfbda58` under the requirements'
+The block is **not signed off**. The current release is 1.1, made at commit `d334f44` under the requirements'
 rule for a target that three well-founded attempts have missed: both revisions pass every check of their
 whole sign-off runs but the sustained rate, 0.255 pixels a clock against 2.0, which stands in
-`signoff/pending` with its cause (specification, "Lane schedule and throughput"). `doc/release.rst` lists what
-it ships, its figures and checksums.
-
-This commit carries release 1.1, which is not yet made. It puts the register banks that load in few clocks
-behind clock gates of their own (specification, "Power"), with the records, the rate and the testbench
-unchanged, and cuts the workload power from 166.6 to 95.1 mW in the base and from 173.3 to 99.0 mW in the
-ECO. Both whole sign-off runs on this design end `SIGNOFF OPEN`, open on the rate alone
-(`runs/w2_release_1_1.rst`), and `make views` in a clean clone rebuilt both databases bit for bit. Release
-1.1 waits for `make signoff` from a clean checkout and its release notes.
+`signoff/pending` with its cause (specification, "Lane schedule and throughput"). Release 1.1 puts the
+register banks that load in few clocks behind clock gates of their own (specification, "Power"), with the
+records, the rate and the testbench unchanged, and cuts the workload power from release 1.0's 166.6 to 95.1 mW
+in the base and from 173.3 to 99.0 mW in the ECO. `make signoff` from a clean checkout of `d334f44`, beside
+the lock, rebuilt both databases bit for bit and ended `SIGNOFF OPEN mtb (not signed off): 29 passed; open:
+goals` and `SIGNOFF OPEN mtb-eco (not signed off): 30 passed; open: goals`, with every figure below the same
+(`runs/r2_release_1_1.rst`), and `make views` in a clean clone rebuilt both databases and every view.
+`doc/release.rst` lists what ships, its figures, the checksums of both routed databases and every open item.
+Release 1.0 (commit `bfbda58`) stays buildable from its commit.
 
 ## Targets and results
 
-The table is of the design at this commit. Base figures come from run P10 (layout of commit `cdffa13`), ECO
+The table is of release 1.1. Base figures come from run P10 (layout of commit `cdffa13`), ECO
 figures from round E2 on that base (margins of commit `ee65257`); sign-off figures come from the whole runs
 `signoff run signoff/mtb.toml --record` and `signoff run signoff/mtb_eco.toml --record` on those layouts
 (`runs/signoff.csv`), and the project's own checks from `make targets`, `make scan-shift`, `make eqcheck`,
 `make reset-x-netlist`, `make timing-groups` and their ECO twins on the same builds (`runs/w2_release_1_1.rst`).
-Release 1.0's figures are in `doc/release.rst`. The RTL is frozen at commit `232b2fc` (specification, section
+`make signoff` from a clean checkout of `d334f44` gave the same figures (`runs/r2_release_1_1.rst`);
+release 1.0's figures are in its own release notes at commit `bfbda58`. The RTL is frozen at commit `232b2fc` (specification, section
 "RTL freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
 
 | Target | Specification | Base, 122.5 MHz (P10) | ECO, 127.5 MHz (E2) | Status |
@@ -62,7 +63,7 @@ clock with the same records. The best design timed (D, with an eight-word node c
 and it and design C need 10 to 23% more standard cells, which the outline limit of 7 mm2 cannot take at
 62% utilization (specification, "Lane schedule and throughput").
 
-Also open: release 1.1 itself (the clean checkout's `make signoff` and the release notes); the global route's overflow of 17 tracks on P10, which the router cleared; the release runs, which
+Also open: the global route's overflow of 17 tracks on P10, which the router cleared; the release runs, which
 fail on the open rate; `make congestion`, which needs OpenROAD's interface off screen and is not in CI; the
 kit's extra DRC rules and density, which the sign-off left out; four mutant survivors that change only timing
 or power (`runs/README.rst`); and the testbench's run time (92 s in the base's whole run, over the sign-off
