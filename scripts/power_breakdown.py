@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Power by unit and by kind
-
-Reads the sign-off power check's instance table (power/instances.tsv) and the layout that it judged
-(layout/final.def), and writes reStructuredText tables of the workload power by unit and kind, and of the
-largest register banks.
-"""
+"""Power by unit and by kind"""
 
 import argparse
 import collections
@@ -129,8 +124,6 @@ def read_nets(path):
                     current["pins"].append((inst.replace("\\", ""), pin))
             if "USE CLOCK" in stripped:
                 current["clock"] = True
-            if stripped.startswith("- ") and "+ USE" in stripped:
-                current["clock"] = "USE CLOCK" in stripped
     if not nets:
         sys.exit(f"power_breakdown: no nets in {path}")
     print(f"power_breakdown: {len(nets)} nets from {path}", file=sys.stderr)
