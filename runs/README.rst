@@ -255,7 +255,7 @@ revisions, passed the project's own checks on both and ended ``SIGNOFF OPEN`` fo
 and the ECO (29 passed), open on the rate alone, with every figure the same as runs P9 and E1
 (``r1_release_1_0.rst``).
 
-Release 1.1 in progress: the whole run on P10 caught 28 of 30 mutants and 18 of 20 in control logic. The
+Release 1.1: the whole run on P10 caught 28 of 30 mutants and 18 of 20 in control logic. The
 survivors are 9 (a lane's stack SRAM clock gate held open, which costs only power), 28 (the retirement's
 find-first taking a group for several candidates, which costs clocks), 91 (as before) and 107 (a merge engine
 flag without a reset, written before it is read); none lies in the new bank gates. A clean clone run of
