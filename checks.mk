@@ -5,11 +5,12 @@ SIGNOFF_JOBS ?= 8
 
 include tools/checks.mk
 include tools/activity.mk
+include eco/config.mk
 include scripts/targets.mk
 include scripts/timing.mk
 
 .PHONY: test model cases check-cases bench early routed signoff ci ci-layout congestion picture \
-        signoff-eco eco-touched eco-touched-broken targets-eco
+        signoff-eco eco-touched eco-touched-broken targets-eco signoff-135 eco-touched-135 targets-eco-135
 
 # Model tests and the committed cases against the model
 test: check-cases
@@ -38,13 +39,15 @@ routed: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack,electrical,structure,crossings -j $(SIGNOFF_JOBS) --out build/signoff/routed
 
 # Whole sign-off
-# Hand-off views of both revisions
-views: views-eco
+# Hand-off views of the three revisions
+views: views-eco views-eco-135
 
-# Whole sign-off of both revisions, one run at a time, after the project's own checks on each layout
-signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-eco scan-shift-eco eqcheck-eco targets-eco
+# Whole sign-off of the three revisions, one run at a time, after the project's own checks on each layout
+signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-eco scan-shift-eco eqcheck-eco targets-eco \
+         eco-touched-135 reset-x-eco-135 scan-shift-eco-135 eqcheck-eco-135 targets-eco-135
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	signoff run signoff/mtb_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/mtb_135.toml -j $(SIGNOFF_JOBS)
 
 # Everything that continuous integration runs
 # The testbench, coverage and mutants need only the RTL, so they run beside the flow, and their log is
@@ -81,7 +84,6 @@ picture: $(GDS)
 	PICTURE=doc/images/mtb_routed.jpg QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
 # Timing ECO at 127.5 MHz
-include eco/config.mk
 ECO_TOUCHED_DIR := $(ECO_BUILD)/touched
 ECO_TOUCHED_RUN = $(PYTHON) scripts/eco_touched.py --base $(ECO_BASE_DEF) --limit $(ECO_TOUCHED_LIMIT) \
   $(foreach pattern,$(ECO_FILL_PATTERNS),--fill '$(pattern)') $(foreach pattern,$(ECO_FROZEN_PATTERNS),--frozen '$(pattern)')
@@ -124,3 +126,23 @@ targets-eco: $(ECO_DEF) $(ECO_SPEF)
 	LAYOUT_STAGE=placed DEF=$(TARGETS_PLACED_DEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
 	LAYOUT_STAGE=routed DEF=$(TARGETS_ROUTED_DEF) SPEF=$(TARGETS_SPEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
 	@echo "targets-eco: every bound met, table in $(TARGETS_REPORT)"
+
+# 135 MHz speed grade
+signoff-135:
+	signoff run signoff/mtb_135.toml -j $(SIGNOFF_JOBS)
+
+# Instances that the 135 MHz rounds touched, against the base's
+eco-touched-135: $(ECO_BASE_DEF) $(ECO_135_DEF)
+	@mkdir -p $(ECO_135_BUILD)/touched
+	$(ECO_TOUCHED_RUN) --eco $(ECO_135_DEF) --report $(ECO_135_BUILD)/touched/touched.tsv
+
+targets-eco-135: TARGETS_REPORT = $(ECO_135_BUILD)/targets/targets.rpt
+targets-eco-135: TARGETS_ROUTED_DEF = $(ECO_135_DEF)
+targets-eco-135: TARGETS_SPEF = $(ECO_135_SPEF)
+targets-eco-135: TARGETS_SDC = $(ECO_135_FUNC_SDC_FILE)
+targets-eco-135: $(ECO_135_DEF) $(ECO_135_SPEF)
+	@mkdir -p $(dir $(TARGETS_REPORT))
+	@rm -f $(TARGETS_REPORT)
+	LAYOUT_STAGE=placed DEF=$(TARGETS_PLACED_DEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
+	LAYOUT_STAGE=routed DEF=$(TARGETS_ROUTED_DEF) SPEF=$(TARGETS_SPEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
+	@echo "targets-eco-135: every bound met, table in $(TARGETS_REPORT)"

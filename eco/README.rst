@@ -73,3 +73,119 @@ buffers, and it resized one buffer: 51 of 155,882 instances, 0.03%. The whole si
 on the sustained rate, which the ECO cannot change. The run record is ``runs/e1_eco_round_1.rst``.
 
 On the earlier base P8 the same script touched 119 instances (0.08%), with the same outcome.
+
+135 MHz grade
+-------------
+
+Release 1.2 adds a third revision, the routed base of release 1.1 (run P10) at 7.407 ns (135 MHz) under
+``constraints/func_135.sdc``. The rules of the 127.5 MHz ECO hold: the same frozen base and clock tree,
+the same uncertainty, derates and port budgets in ns, and at most 4% of the base's instances touched,
+counted against the base. The crossing bound between ``clk`` and ``ring_clk`` follows the period. The
+grade's database is built in ``build/eco_135`` as the flow's variant ``eco_135`` and signed off by
+``signoff/mtb_135.toml``.
+
+Reading at 7.407 ns
+~~~~~~~~~~~~~~~~~~~
+
+``make timing-groups`` timed the routed base of P10 under the new constraints, with the parasitics of
+the base's whole sign-off run (the sign-off's own extraction of each corner). No end fails in any group at
+either corner, and none is within 0.32 ns of failing. A second reading with the same script, split by kind
+of path and counting the ends within 1 ns, placed those ends on the layout:
+
+.. list-table:: Routed base P10 at 7.407 ns, sign-off parasitics, slack in ns
+   :header-rows: 1
+
+   * - Group
+     - Worst
+     - Ends under 1 ns
+     - Failing
+     - Where the near ends lie
+   * - Setup, merge loop (merge to merge)
+     - +0.870
+     - 17
+     - 0
+     - in every lane, x 496 to 3,875 um
+   * - Setup, register to register, ``clk`` (all)
+     - +0.434
+     - not counted
+     - 0
+     - retirement of lane 2 (``group_pending`` to ``slice``)
+   * - Setup, clock gate enables
+     - +0.356
+     - not counted
+     - 0
+     - ``gen_free_group[2]`` gate of lane 2, from the merge state
+   * - Setup, SRAM read
+     - +0.625
+     - 400
+     - 0
+     - at the macros' pins in every lane, both macro rows
+   * - Setup, SRAM enables, addresses, write data
+     - +3.566, +4.083, +4.637
+     - 0
+     - 0
+     - none near
+   * - Setup, input to register
+     - +0.400
+     - 20
+     - 0
+     - scan inputs at the west edge under their 22 ns bound, unchanged by the period
+   * - Setup, register to output
+     - +1.624
+     - 0
+     - 0
+     - none near
+   * - Setup, to reset pins
+     - +0.445
+     - 2
+     - 0
+     - the core reset synchronizer at its port (x 10 um), 22 ns bound
+   * - Setup, crossings (clk to ring_clk, ring_clk to clk)
+     - +6.394, +4.394
+     - 0
+     - 0
+     - none near
+   * - Setup, all ends
+     - +0.356
+     - 588
+     - 0
+     - over the whole core, most along the lower macro row (median y 212 um)
+   * - Hold, slow corner (all)
+     - +0.192
+     - not counted
+     - 0
+     - node table write data of lane 4
+   * - Hold, fast corner (all)
+     - +0.083
+     - not counted
+     - 0
+     - pixel input ``s_axis_pix_tdata[3]``; SRAM write data +0.087
+
+The register paths lose exactly the 0.756 ns by which the period falls (+1.190 ns at 8.163 ns), and the
+paths whose bounds are in ns (scan inputs, the reset's assertion) do not move. The base therefore meets
+7.407 ns at sign-off before any round, with 0.356 ns of setup slack at the worst end.
+
+Plan
+~~~~
+
+The grade runs round 1 (``round_1.tcl``) unchanged on the base, with the new constraints. Its margins stay
+those that the extraction offsets of the same base set: 0.35 ns for setup and 0.13 ns for hold.
+
+* Merge loop, register paths and clock gate enables: the round's nominal extraction reads these about
+  0.3 ns better than sign-off, so the worst end (+0.356 ns) reads above the 0.35 ns margin, and setup repair
+  is expected to size a few cells at most. If an end fails at sign-off, the lever is sizing the cells of
+  that path; the clock tree above the leaves is frozen, so the clock cannot be skewed.
+* SRAM read paths: the read data goes straight into a flip-flop beside the macro, so only that flip-flop and
+  its wire can change. The clock lead (0.664 to 0.885 ns) is frozen above the leaves. +0.625 ns leaves room.
+* SRAM enables, addresses and write data: over 3.5 ns of setup to spare at the largest lead. Their lever is
+  hold, buffers on the data and address nets, as at 127.5 MHz.
+* Ports and reset pins: their budgets are in ns and do not follow the period, except the pixel and record
+  paths, which start or end at a flip-flop beside the port and keep +1.6 ns and more.
+* Crossings: the bound of one core period shrinks by 0.436 ns, and the worst crossing keeps 4.394 ns.
+* Hold: the period does not move hold. The round pads the ends under 0.13 ns in its extraction at the fast
+  corner, as it did at 127.5 MHz, and keeps sign-off's fast hold above 0.
+
+The expected touch count is that of the 127.5 MHz round on the same base (714 instances, 0.49%, almost all
+hold buffers), with a few sized cells more: well under the 5,776 instances (4%) allowed. Should a round
+leave a negative end at sign-off, the next round raises the setup margin of that group by the measured
+miss and repairs again from the base.

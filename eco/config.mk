@@ -34,3 +34,21 @@ ECO_ROUTE_ARGS = -droute_end_iter 64 -verbose 1
 ECO_TOUCHED_LIMIT = 4
 ECO_FILL_PATTERNS = sg13g2_fill_* sg13g2_decap_*
 ECO_FROZEN_PATTERNS = $(SRAM_MASTERS)
+
+# 135 MHz speed grade
+# A third revision: the same round on the same routed base, under the constraints at 7.407 ns. It keeps the 127.5
+# MHz margins, which the extraction offsets of the base set (ECO document, "135 MHz grade").
+ECO_135_BUILD := build/eco_135
+ECO_135_RESULTS := $(ECO_135_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco_135
+ECO_135_REPORTS := $(ECO_135_BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco_135
+ECO_135_LOGS := $(ECO_135_BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco_135
+ECO_135_ROUND := eco/round_1.tcl
+ECO_135_ROUTE_DB := $(ECO_135_RESULTS)/5_route.odb
+ECO_135_GDS := $(ECO_135_RESULTS)/6_final.gds
+ECO_135_DEF := $(ECO_135_RESULTS)/6_final.def
+ECO_135_NETLIST := $(ECO_135_RESULTS)/6_final.v
+ECO_135_SPEF := $(ECO_135_RESULTS)/6_final.spef
+ECO_135_SDC := $(ECO_135_RESULTS)/6_final.sdc
+ECO_135_FUNC_SDC_FILE := constraints/func_135.sdc
+ECO_135_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
+ECO_135_HOLD_MARGIN = $(ECO_HOLD_MARGIN)

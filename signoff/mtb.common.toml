@@ -86,10 +86,6 @@ from = ["u_config_sync.status_frames", "u_config_sync.status_overflow", "u_confi
 to = ["u_ring.frames_sent", "u_ring.overflow_last", "u_ring.short_last"]
 reason = "the status words stay still until the ring acknowledges them; the ring copies them when the synchronized status toggle changes"
 
-# Decks
-[decks]
-extra_rules = false
-
 # Outline at RTL freeze
 # The die that the specification derives (section "Floorplan"), and the utilization that it aims at.
 [[goal]]

@@ -1,5 +1,6 @@
 # Sign-off configuration of mtb
-include = ["signoff/mtb.limits.toml", "signoff/mtb.sources.toml", "signoff/mtb.common.toml"]
+include = ["signoff/mtb.limits.toml", "signoff/mtb.sources.toml", "signoff/mtb.common.toml",
+           "signoff/mtb.decks.toml"]
 design = "design.json"
 patience = 3
 

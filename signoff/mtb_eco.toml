@@ -1,5 +1,6 @@
 # Sign-off configuration of the mtb timing ECO at 127.5 MHz
-include = ["signoff/mtb.limits.toml", "signoff/mtb.sources.toml", "signoff/mtb.common.toml"]
+include = ["signoff/mtb.limits.toml", "signoff/mtb.sources.toml", "signoff/mtb.common.toml",
+           "signoff/mtb.decks.toml"]
 name = "mtb-eco"
 design = "design.json"
 patience = 3
