@@ -82,3 +82,68 @@ reset-x-eco: RESET_X_NETLIST = $(ECO_NETLIST)
 reset-x-eco: $(ECO_NETLIST)
 	$(call reset_x_list,$(RESET_X)/eco_netlist.f,$(RESET_X_NETLIST))
 	$(call reset_x_runs,$(RESET_X)/eco_netlist.f,eco_netlist,$(RESET_X_NETLIST_TIMEOUT))
+
+# 135 MHz speed grade
+ECO_135_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(CURDIR)/$(ECO_135_BUILD) FLOW_VARIANT=eco_135
+ECO_135_STAMPS := $(ECO_135_BUILD)/stamps
+ECO_135_ROUND_INPUTS = $(filter-out eco/round_1.tcl $(ECO_FUNC_SDC_FILE),$(ECO_ROUND_INPUTS)) $(ECO_135_ROUND) \
+                       $(ECO_135_FUNC_SDC_FILE)
+
+.PHONY: eco-135 views-eco-135 eqcheck-eco-135 scan-shift-eco-135 reset-x-eco-135
+
+# Routed 135 MHz database and its GDS, after the base
+eco-135: $(ECO_135_GDS)
+
+$(ECO_135_STAMPS)/round: $(GDS) FORCE
+	@mkdir -p $(ECO_135_STAMPS)
+	$(call stamp,$(ECO_135_ROUND_INPUTS),$(TOOL_VERSIONS) $(STAGE_OVERRIDES) $(ECO_135_SETUP_MARGIN) $(ECO_135_HOLD_MARGIN))
+
+$(ECO_135_ROUTE_DB): $(ECO_135_STAMPS)/round
+	@mkdir -p $(ECO_135_RESULTS) $(ECO_135_REPORTS) $(ECO_135_LOGS)
+	@echo "eco-135: $(ECO_135_ROUND) from $(ECO_BASE_DB)"
+	ECO_BASE_ODB=$(ECO_BASE_DB) FUNC_SDC_FILE=$(CURDIR)/$(ECO_135_FUNC_SDC_FILE) RESULTS_DIR=$(ECO_135_RESULTS) \
+	REPORTS_DIR=$(ECO_135_REPORTS) LOG_DIR=$(ECO_135_LOGS) RCX_RULES=$(RCX_RULES) \
+	ECO_SETUP_MARGIN=$(ECO_135_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_135_HOLD_MARGIN) \
+	ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	$(PNR_RUN) $(ECO_135_ROUND) 2>&1 | tee $(ECO_135_LOGS)/round.log
+
+$(ECO_135_GDS): $(ECO_135_ROUTE_DB)
+	$(ECO_135_ORFS) do-finish
+	$(ECO_135_ORFS) do-gds
+
+$(ECO_135_DEF) $(ECO_135_NETLIST) $(ECO_135_SPEF) $(ECO_135_SDC): $(ECO_135_GDS)
+
+# Hand-off views of the 135 MHz database
+ECO_135_VIEWS := build/views/eco_135
+views-eco-135: $(ECO_135_GDS)
+	@mkdir -p $(ECO_135_VIEWS)
+	grep -v '^set_driving_cell' $(ECO_135_FUNC_SDC_FILE) > $(ECO_135_VIEWS)/view_func.sdc
+	VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_ODB=$(ECO_135_RESULTS)/6_final.odb VIEW_SDC=$(ECO_135_VIEWS)/view_func.sdc \
+	VIEW_SPEF=$(ECO_135_SPEF) VIEW_NAME=$(DESIGN_NAME)_slow VIEW_LIB=$(ECO_135_VIEWS)/$(DESIGN_NAME)_slow.lib \
+	VIEW_LEF=$(ECO_135_VIEWS)/$(DESIGN_NAME).lef $(PNR_RUN) flow/views.tcl
+	VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_ODB=$(ECO_135_RESULTS)/6_final.odb VIEW_SDC=$(ECO_135_VIEWS)/view_func.sdc \
+	VIEW_SPEF=$(ECO_135_SPEF) VIEW_NAME=$(DESIGN_NAME)_fast VIEW_LIB=$(ECO_135_VIEWS)/$(DESIGN_NAME)_fast.lib \
+	$(PNR_RUN) flow/views.tcl
+	cp $(ECO_135_GDS) $(ECO_135_NETLIST) $(ECO_135_SPEF) $(ECO_135_VIEWS)/
+	cp $(ECO_135_SDC) $(ECO_135_VIEWS)/$(DESIGN_NAME)_func.sdc
+	cp $(SHIFT_SDC_FILE) $(ECO_135_VIEWS)/$(DESIGN_NAME)_shift.sdc
+	@ls -l $(ECO_135_VIEWS)
+
+# 135 MHz netlist against the RTL, in build/eqcheck/eco_135
+eqcheck-eco-135: EQCHECK_NETLIST = $(ECO_135_NETLIST)
+eqcheck-eco-135: $(ECO_135_NETLIST)
+	$(call eqcheck_prove,$(EQCHECK_NETLIST),$(EQCHECK_NAME),)
+	@code=$$(cat $(EQCHECK_ROOT)/$(EQCHECK_NAME)/exit_code); \
+	if [ "$$code" != 0 ]; then echo "eqcheck-eco-135: FAIL, exit code $$code"; exit 1; fi
+	@echo "eqcheck-eco-135: PASS"
+
+# Scan shift and the four-state reset check on the 135 MHz netlist
+scan-shift-eco-135: ROUTED_NETLIST = $(ECO_135_NETLIST)
+scan-shift-eco-135: $(ECO_135_NETLIST) $(filter-out $(ROUTED_NETLIST),$(SCAN_SHIFT_INPUTS))
+	$(call scan_shift_run,$(ROUTED_NETLIST),scan_shift_eco_135,)
+
+reset-x-eco-135: RESET_X_NETLIST = $(ECO_135_NETLIST)
+reset-x-eco-135: $(ECO_135_NETLIST)
+	$(call reset_x_list,$(RESET_X)/eco_135_netlist.f,$(RESET_X_NETLIST))
+	$(call reset_x_runs,$(RESET_X)/eco_135_netlist.f,eco_135_netlist,$(RESET_X_NETLIST_TIMEOUT))
