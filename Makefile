@@ -65,8 +65,10 @@ GDS_INPUTS = $(ROUTE_DB) $(RESULTS)/5_route.sdc flow/config.mk tools/tools.mk
 # Rewrite a stage's stamp only when the hash of its inputs changes
 # Make then redoes a stage after a change of content, never after a mere change of date.
 # Command-line variables that a stage's result depends on
-# Job and thread counts of the sign-off command and of the project's checks change no layout.
-STAGE_OVERRIDES = $(filter-out SIGNOFF_JOBS=% %_THREADS=%,$(MAKEOVERRIDES))
+# Job and thread counts of the sign-off command and of the project's checks change no layout. A filter pattern
+# takes only one wildcard, so each setting is matched by its name.
+STAGE_OVERRIDES = $(strip $(foreach override,$(MAKEOVERRIDES),\
+  $(if $(filter SIGNOFF_JOBS %_THREADS,$(firstword $(subst =, ,$(override)))),,$(override))))
 
 define stamp
 	@mkdir -p $(STAMPS)
