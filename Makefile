@@ -65,10 +65,11 @@ GDS_INPUTS = $(ROUTE_DB) $(RESULTS)/5_route.sdc flow/config.mk tools/tools.mk
 # Rewrite a stage's stamp only when the hash of its inputs changes
 # Make then redoes a stage after a change of content, never after a mere change of date.
 # Command-line variables that a stage's result depends on
-# Job and thread counts of the sign-off command and of the project's checks change no layout. A filter pattern
-# takes only one wildcard, so each setting is matched by its name.
+# Thread counts and the settings of the sign-off command and of the project's checks change no layout. A filter
+# pattern takes only one wildcard, so each setting is matched by its name.
+CHECK_SETTINGS = %_THREADS SIGNOFF_% TIMING_% TARGETS_% EQCHECK_% RESET_X_% SCAN_SHIFT_% ACTIVITY_% CHECK_DEF
 STAGE_OVERRIDES = $(strip $(foreach override,$(MAKEOVERRIDES),\
-  $(if $(filter SIGNOFF_JOBS %_THREADS,$(firstword $(subst =, ,$(override)))),,$(override))))
+  $(if $(filter $(CHECK_SETTINGS),$(firstword $(subst =, ,$(override)))),,$(override))))
 
 define stamp
 	@mkdir -p $(STAMPS)
