@@ -12,6 +12,10 @@ gate is closed, an enable unknown after reset or moving while the clock is high,
 a reset of one domain in mid-traffic, and the crossings (rows G1 and G2). It compared every rewritten load
 rule with the one it replaced and ran the old and new RTL side by side on seven tests with the same seeds,
 with identical logs (2,225 timed lines), and found no functional fault.
+A sixth review read the requirements, the specification's budgets, the plan of the 135 MHz grade (ECO
+document, "135 MHz grade"), its constraints and the round's script and make rules, worked every budget at
+7.407 ns from the Liberty files, and timed the routed base with the sign-off's parasitics on its own (rows T1
+to T5). It found every budget met and the constraints, round and sign-off configuration in order.
 Each row below gives a failing case that a review showed, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows marked open are listed in
 ``signoff/pending`` or in the README.
@@ -352,3 +356,39 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - The plan names the bank gates and bounds the mean arrival below each within 0.10 ns of its group's;
        ``scripts/measure_targets.tcl`` finds every gate cell by query and checks that bound.
      - ``make targets``
+   * - T1
+     - The plan of the 135 MHz grade called the 20 input-to-register ends within 1 ns all scan inputs and
+       gave the pixel and record ports +1.6 ns and more; 8 of them are port paths that follow the period,
+       ``s_axis_pix_tuser`` to ``hold_tuser`` at +0.590 ns (a multiplexer at the west edge and 1.75 mm of
+       wire) and ``m_axis_rec_tready`` at +0.826 to +0.995 ns.
+     - medium
+     - The ECO document gives these ends with their figures and names sizing as their lever; the
+       specification says that one multiplexer stands in front of the pixel input register. Nothing fails at
+       7.407 ns, and both ends lie above the round's 0.35 ns margin.
+     - whole sign-off of ``signoff/mtb_135.toml`` (``slack``), ``make timing-groups-135``
+   * - T2
+     - The specification carried no figure of the 135 MHz grade: not its clock, its budgets or its power
+       goal.
+     - low
+     - The clock table, the read path, pixel port and enable budgets at 7.407 ns, and the 107.0 mW goal with
+       its basis are in the specification.
+     - document
+   * - T3
+     - The reading at 7.407 ns was said to find no failing end at either corner, but it timed ``func`` alone,
+       setup at the slow corner only.
+     - low
+     - The ECO document says what the reading covered and leaves fast setup and ``shift`` to the sign-off.
+     - whole sign-off of ``signoff/mtb_135.toml`` (``slack``, every mode and corner)
+   * - T4
+     - The worst end at 7.407 ns is a clock gate enable (+0.356 ns), a group whose extraction offset had not
+       been measured, so the round's 0.35 ns setup margin was not shown to carry over for it.
+     - low
+     - ``scripts/timing_groups.tcl`` times the clock gate enables as a group, and the offset between the
+       round's and the sign-off's extraction is measured for it on the grade's layout.
+     - ``make timing-groups-135`` with both parasitics (run record ``runs/e3_grade_135.rst``)
+   * - T5
+     - The specification gave the SRAMs' hold need as up to 1.05 ns on data and 0.9 ns on the address, the
+       Liberty tables' values at the smallest clock slew; the tables reach 1.22 and 1.38 ns.
+     - low
+     - The specification gives both ends of the tables. The sign-off times the real slews.
+     - whole sign-off runs (``slack``, hold at every macro pin)

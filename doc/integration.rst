@@ -21,7 +21,7 @@ Ports and budgets
 
 ``flow/pin_order.csv`` gives the edge, order, layer and height of every pin, and the floorplan reads it.
 Heights are above the die's south edge. The budgets are the interface's, in ns, and stay in ns at
-127.5 MHz. An input budget is the time that the chip's logic takes before the block's pin, and an output
+127.5 and 135 MHz. An input budget is the time that the chip's logic takes before the block's pin, and an output
 budget the time that it takes after it, both counted from the clock edge at the block's registers.
 
 .. list-table::
@@ -79,8 +79,8 @@ the chip's budget must leave the block its 3%.
 Clocks
 ------
 
-``clk`` is the pixel clock of the ISP's output, 122.5 MHz for the base and 127.5 MHz for the ECO, and
-``ring_clk`` is the control ring's 25 MHz clock. The two are asynchronous to each other. Each enters at the
+``clk`` is the pixel clock of the ISP's output, 122.5 MHz for the base, 127.5 MHz for the ECO and 135 MHz
+for the 135 MHz grade, and ``ring_clk`` is the control ring's 25 MHz clock. The two are asynchronous to each other. Each enters at the
 west edge into the block's own tree. The port budgets of the interface count from the mean clock arrival
 at the registers that the port meets, so the chip's clock at the block's pin has to be balanced against the
 chip's registers at the ports by the block's insertion delay.

@@ -502,7 +502,7 @@ Control and clocks
      - ``shift`` mode
    * - ``clk``
      - ``clk``
-     - 8.163 ns (122.5 MHz), ECO 7.843 ns (127.5 MHz)
+     - 8.163 ns (122.5 MHz), ECO 7.843 ns (127.5 MHz), 135 MHz grade 7.407 ns
      - 40 ns
    * - ``ring_clk``
      - ``ring_clk``
@@ -648,8 +648,10 @@ On the workload at the typical corner, release 1.0 took 166.6 mW at 122.5 MHz an
 logic took 2.1% and the SRAMs 11.5%. Most register banks change in few clocks, while the lane's engine gate
 is open in 97 to 99.7% of them, so power is recovered by clocking each such bank only in the clocks in which
 it loads. Release 1.1 aims at 15% less than release 1.0 in each revision, at most 141.5 mW for the base and
-147.3 mW for the ECO, held as goals on ``power_mw`` in each revision's sign-off configuration. The levers,
-largest first, with the register power of release 1.0 (five lanes):
+147.3 mW for the ECO, held as goals on ``power_mw`` in each revision's sign-off configuration. The 135 MHz
+grade of release 1.2 is held to 107.0 mW: release 1.1's 99.0 mW at 127.5 MHz scaled by the clock to
+104.8 mW, with 2% for the cells that its rounds add. The levers, largest first, with the register power of
+release 1.0 (five lanes):
 
 .. list-table::
    :header-rows: 1
@@ -737,30 +739,34 @@ The node table's clock-to-output at the slow corner is 6.42 to 6.48 ns, 6.8 ns w
 the 8.163 ns period less the 0.24 ns uncertainty, that leaves about 1.1 ns for the flip-flop's setup and
 the wire, so read data goes straight into a flip-flop beside the macro's pins with no logic between. The
 SRAM clock pins hang on an early branch about 0.8 ns ahead of the registers around them, which adds 0.8 ns
-to every read path. At 7.843 ns the read path keeps about 1.1 ns less 0.32 ns.
+to every read path. At 7.843 ns the read path keeps about 1.1 ns less 0.32 ns, and at 7.407 ns (the
+135 MHz grade) about 1.1 ns less 0.76 ns, 0.37 ns before the lead.
 
 Pixel input port
 ~~~~~~~~~~~~~~~~
 
 The ISP's output gives the pixel inputs 3.1 ns of input delay and takes 3.1 ns of output delay on
 ``tready``. A path from ``tuser`` through the block to ``tready`` would keep 8.163 - 3.1 - 3.1 = 1.96 ns,
-1.64 ns at 7.843 ns, before the uncertainty and the wires along the west edge. So the inputs go straight
-into the input register, and ``tready`` leaves from a flip-flop. Each side then keeps 8.163 - 3.1 - 0.24 =
-4.82 ns for its wire and flip-flop, and 4.50 ns at 7.843 ns, counted from the clock edge at the block's
-registers. The ISP's clock must therefore arrive early by the block's insertion delay (about 2.2 ns at the
-slow corner), which the integration notes give, and the ISP must hold its data for the block's hold
-requirement at the port, which the sign-off's hold check of the inputs (a minimum input delay of 0) bounds.
+1.64 ns at 7.843 ns and 1.21 ns at 7.407 ns, before the uncertainty and the wires along the west edge. So
+the inputs go straight into the input register and its skid register, with one multiplexer in front of the
+input register, and ``tready`` leaves from a flip-flop. Each side then
+keeps 8.163 - 3.1 - 0.24 = 4.82 ns for its wire and flip-flop, 4.50 ns at 7.843 ns and 4.07 ns at 7.407 ns,
+counted from the clock edge at the block's registers. The ISP's clock must therefore arrive early by the
+block's insertion delay (about 2.2 ns at the slow corner), which the integration notes give, and the ISP
+must hold its data for the block's hold requirement at the port, which the sign-off's hold check of the
+inputs (a minimum input delay of 0) bounds.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-At the slow corner the macros need up to 1.05 ns of hold on data and 0.9 ns on the address. A register
+At the slow corner the macros need 1.05 ns of hold on data and 0.85 ns on the address at the smallest clock
+slew of their Liberty tables, rising to 1.22 ns and 1.38 ns at the largest. A register
 beside the pins gives about 0.34 ns, and the SRAM clock's lead adds to the hold that the macro needs, so
 the lead of 0.6 to 1.0 ns does not cover it by itself. The flow repairs hold at the macro pins at both
 corners with a margin of 0.1 ns after the tree (buffers on the data and address nets), and the sign-off's
 hold check at every macro pin, at the slow and the fast corner in both modes, is the proof. The enables
 ``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 0.97 ns of setup, so a path into them keeps
-8.163 - 1.0 - 0.97 - 0.24 = 5.95 ns at the largest lead, and 5.63 ns at 7.843 ns.
+8.163 - 1.0 - 0.97 - 0.24 = 5.95 ns at the largest lead, 5.63 ns at 7.843 ns and 5.20 ns at 7.407 ns.
 
 Node table clocks a pixel
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,6 +61,10 @@ Targets
    * - ``make signoff-eco``
      - runs the whole sign-off of ``signoff/mtb_eco.toml``, which compares the layout with the base through
        its ``[frozen]`` table
+   * - ``make eco-135``, ``eco-touched-135``, ``eqcheck-eco-135``, ``scan-shift-eco-135``,
+       ``reset-x-eco-135``, ``targets-eco-135``, ``views-eco-135``, ``timing-groups-135``, ``signoff-135``
+     - the same for the 135 MHz grade, in ``build/eco_135``, with ``constraints/func_135.sdc`` and
+       ``signoff/mtb_135.toml``
 
 Round 1 on run P9
 -----------------
@@ -87,9 +91,11 @@ grade's database is built in ``build/eco_135`` as the flow's variant ``eco_135``
 Reading at 7.407 ns
 ~~~~~~~~~~~~~~~~~~~
 
-``make timing-groups`` timed the routed base of P10 under the new constraints, with the parasitics of
-the base's whole sign-off run (the sign-off's own extraction of each corner). No end fails in any group at
-either corner, and none is within 0.32 ns of failing. A second reading with the same script, split by kind
+``make timing-groups`` timed the routed base of P10 under the new constraints in ``func`` mode (setup at the
+slow corner, hold at the slow and the fast corner), with the parasitics of the base's whole sign-off run
+(the sign-off's own extraction of each corner). No end fails in any group, and none is within 0.32 ns of
+failing. Setup at the fast corner and the ``shift`` mode were left to the sign-off, which times every mode
+and corner. A second reading with the same script, split by kind
 of path and counting the ends within 1 ns, placed those ends on the layout:
 
 .. list-table:: Routed base P10 at 7.407 ns, sign-off parasitics, slack in ns
@@ -129,7 +135,10 @@ of path and counting the ends within 1 ns, placed those ends on the layout:
      - +0.400
      - 20
      - 0
-     - scan inputs at the west edge under their 22 ns bound, unchanged by the period
+     - 12 scan and reset ends under their 22 ns bounds, unchanged by the period; 8 port paths that follow it,
+       ``s_axis_pix_tuser`` to the distributor's ``hold_tuser`` (+0.590, through a multiplexer at the west
+       edge and 1.75 mm of wire to the flop at x 1,739 um) and ``m_axis_rec_tready`` through 13 cells to the
+       formatter (+0.826 to +0.995)
    * - Setup, register to output
      - +1.624
      - 0
@@ -171,16 +180,20 @@ Plan
 The grade runs round 1 (``round_1.tcl``) unchanged on the base, with the new constraints. Its margins stay
 those that the extraction offsets of the same base set: 0.35 ns for setup and 0.13 ns for hold.
 
-* Merge loop, register paths and clock gate enables: the round's nominal extraction reads these about
-  0.3 ns better than sign-off, so the worst end (+0.356 ns) reads above the 0.35 ns margin, and setup repair
-  is expected to size a few cells at most. If an end fails at sign-off, the lever is sizing the cells of
+* Merge loop, register paths and clock gate enables: the round's nominal extraction reads register paths
+  0.344 ns better than sign-off, so the worst register path (+0.434 ns) reads above the 0.35 ns margin. The
+  clock gate enables had no measured offset, so ``scripts/timing_groups.tcl`` now times them as a group of
+  their own. Setup repair is expected to size a few cells at most. If an end fails at sign-off, the lever is sizing the cells of
   that path; the clock tree above the leaves is frozen, so the clock cannot be skewed.
 * SRAM read paths: the read data goes straight into a flip-flop beside the macro, so only that flip-flop and
   its wire can change. The clock lead (0.664 to 0.885 ns) is frozen above the leaves. +0.625 ns leaves room.
 * SRAM enables, addresses and write data: over 3.5 ns of setup to spare at the largest lead. Their lever is
   hold, buffers on the data and address nets, as at 127.5 MHz.
-* Ports and reset pins: their budgets are in ns and do not follow the period, except the pixel and record
-  paths, which start or end at a flip-flop beside the port and keep +1.6 ns and more.
+* Ports and reset pins: the scan and reset bounds are in ns and do not follow the period. The pixel and
+  record port paths do, since their budgets count from the clock edge: record outputs keep +1.624 ns, but
+  ``s_axis_pix_tuser`` keeps +0.590 ns and ``m_axis_rec_tready`` +0.826 ns. Both are above the 0.35 ns
+  margin, so the round leaves them alone. Their lever is sizing, the ``inv_1`` and ``buf_1`` drivers of the
+  ``tuser`` net and the cells of the ``tready`` cone.
 * Crossings: the bound of one core period shrinks by 0.436 ns, and the worst crossing keeps 4.394 ns.
 * Hold: the period does not move hold. The round pads the ends under 0.13 ns in its extraction at the fast
   corner, as it did at 127.5 MHz, and keeps sign-off's fast hold above 0.

@@ -134,6 +134,10 @@ if {![llength $macros] || ![llength $register_clocks]} {
   exit 1
 }
 
+# Find the clock gates' enable pins
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == GATE"]
+puts "timing: [llength $gate_enables] clock gate enables"
+
 # Name the groups
 # Register to register stays within one clock, and the crossings are taken by clock alone, so that each is timed
 # by the SDC's bound on it.
@@ -151,6 +155,7 @@ lappend groups \
   "input to output" [list -from $inputs -to $outputs] \
   "input to SRAM" [list -from $inputs -to $macro_inputs] \
   "SRAM to output" [list -from $macro_clocks -through $macro_outputs -to $outputs] \
+  "clock gate enables" [list -to $gate_enables] \
   "to reset pins" [list -to [all_registers -async_pins]]
 foreach from $clock_names {
   foreach to $clock_names {
