@@ -163,6 +163,17 @@ extracted layout. The record of each run that decided something is beside this f
      - 2.515
      - 62.0%
      - ``w2_release_1_1.rst``
+   * - E3
+     - ``eb1fa74``
+     - ECO round 1 on P10 at 7.407 ns (135 MHz grade), whole sign-off; the database of E2, bit for bit
+     - +0.411 (sign-off +0.193 at 7.407 ns; register to register +0.434)
+     - 0
+     - +0.129 (sign-off +0.108)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.515
+     - 62.0%
+     - ``e3_grade_135.rst``
 
 Function runs
 -------------
