@@ -202,3 +202,16 @@ The expected touch count is that of the 127.5 MHz round on the same base (714 in
 hold buffers), with a few sized cells more: well under the 5,776 instances (4%) allowed. Should a round
 leave a negative end at sign-off, the next round raises the setup margin of that group by the measured
 miss and repairs again from the base.
+
+Round 1 at 7.407 ns
+~~~~~~~~~~~~~~~~~~~
+
+The round found no setup end under its margin at 7.407 ns and made the same hold repair as at 7.843 ns: 568
+buffers added and 146 cells resized, 714 of 144,400 instances (0.49%). Its database is the 127.5 MHz
+database, bit for bit, since hold repair does not depend on the period. The whole sign-off of
+``signoff/mtb_135.toml`` ended ``SIGNOFF OPEN mtb-135 (not signed off): 29 passed; open: goals``, open only
+on the sustained rate, with setup WNS +0.193 ns (a scan input under its 22 ns bound), register to register
++0.434 ns, the clock gate enables +0.356 ns, fast hold +0.108 ns, TNS 0 in every mode and corner, and
+104.8 mW on the workload. The clock gate enables read 0.359 ns better in the round's extraction than at
+sign-off, so a round that repairs them needs a setup margin of 0.36 ns. The run record is
+``runs/e3_grade_135.rst``.
