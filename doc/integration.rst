@@ -128,9 +128,11 @@ shifting. Set ``scan_en`` to 1 to shift and to 0 to capture. In functional mode 
 Revisions
 ---------
 
-Two revisions ship from the same RTL, floorplan, pins, power grid and clock tree. They differ only in the
-core clock and in the cells that the timing ECO added or resized. The figures below are those of release 1.1
-(runs P10 and E2); release 1.0's are in the release notes.
+Three revisions ship from the same RTL, floorplan, pins, power grid and clock tree. The base and the ECO
+differ in the core clock and in the cells that the timing ECO added or resized. The 135 MHz grade is the
+ECO's layout, bit for bit, signed off at 7.407 ns: the ECO's round made the same edits at both clocks, and
+the grade's own sign-off proves that layout at 135 MHz. The figures below are those of release 1.2 (runs
+P10, E2 and E3); release 1.0's are in the release notes.
 
 .. list-table::
    :header-rows: 1
@@ -138,38 +140,57 @@ core clock and in the cells that the timing ECO added or resized. The figures be
    * - Item
      - Base
      - ECO
+     - 135 MHz grade
    * - ``clk`` period
      - 8.163 ns (122.5 MHz)
      - 7.843 ns (127.5 MHz)
+     - 7.407 ns (135 MHz)
    * - Functional constraints
      - ``constraints/func.sdc``
      - ``constraints/func_eco.sdc`` (the same budgets in ns)
+     - ``constraints/func_135.sdc`` (the same budgets in ns)
    * - Routed database
      - ``build/flow/results/ihp-sg13g2/mtb/base/``, run P10
      - ``build/eco/results/ihp-sg13g2/mtb/eco/``, round E2 on P10
+     - ``build/eco_135/results/ihp-sg13g2/mtb/eco_135/``, round E3 on P10, equal to E2's
    * - Cells
      - 144,380 and fill
      - 568 hold buffers more, 146 cells resized
+     - as the ECO
    * - Power on the workload, typical corner
      - 95.1 mW (clock 26.6 mW, macros 19.2 mW); 166.6 mW in release 1.0
      - 99.0 mW (clock 27.7 mW, macros 19.9 mW); 173.3 mW in release 1.0
+     - 104.8 mW (clock 29.3 mW, macros 21.1 mW)
    * - Static IR drop, VDD and VSS
      - 0.163% and 0.068%
      - 0.169% and 0.070%
+     - 0.179% and 0.075%
    * - SRAM clock lead, slow corner
      - 0.664 to 0.885 ns
      - the same tree
+     - the same tree
 
-The LEF abstract is the same for both. The Liberty views, netlists, SPEF and GDS differ, so the chip must
-take the views of the revision that it builds. The IR drop above is this level's share: it counts from the
-chip's TopMetal2 crossings down to the cells, and the 3% of each rail that the limits give this level leave
+At 135 MHz the chip must give the block what it gives the other revisions, in ns: the ISP's pixel inputs
+within 3.1 ns of the clock edge at the block's registers and ``tready`` taken within 3.1 ns, which leaves
+the block 4.07 ns a side, and the record port's 3.5 ns a side, which leaves 3.67 ns. The chip's clock at
+the block's pin must still lead the chip's registers at the ports by the block's insertion delay. The
+crossing bound between ``clk`` and ``ring_clk`` is one core period, 7.407 ns, inside the block, and needs
+nothing from the chip. At 135 MHz the sign-off reads +0.434 ns of setup register to register, and the
+nearest port path, ``s_axis_pix_tuser``, kept +0.590 ns in the review's timing of the base (design review,
+row T1), so a chip that keeps to these budgets keeps the block's margins.
+
+The LEF abstract is the same for all three. The base's Liberty views, netlist, SPEF and GDS differ from the
+others', and the grade's Liberty views and SDC differ from the ECO's, so the chip must take the views of
+the revision that it builds. The IR drop above is this level's share: it counts from the chip's TopMetal2
+crossings down to the cells, and the 3% of each rail that the limits give this level leave
 the rest of the chip's budget to its own grid and bumps.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the base into ``build/views/`` and those of the ECO into
-``build/views/eco/``, each from its routed layout: the GDS, the LEF
+``make views`` writes the hand-off views of the base into ``build/views/``, those of the ECO into
+``build/views/eco/`` and those of the 135 MHz grade into ``build/views/eco_135/``, each from its routed
+layout: the GDS, the LEF
 abstract, Liberty timing models for the slow and the fast corner, each written in a session of its own,
 the netlist, the SPEF and the SDC of each mode. The timing models are written from the block's flat timing,
 which is also its sign-off timing, and from the functional constraints without their port drivers. The

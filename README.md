@@ -32,27 +32,27 @@ figures from round E2 on that base (margins of commit `ee65257`); sign-off figur
 release 1.0's figures are in its own release notes at commit `bfbda58`. The RTL is frozen at commit `232b2fc` (specification, section
 "RTL freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
 
-| Target | Specification | Base, 122.5 MHz (P10) | ECO, 127.5 MHz (E2) | Status |
-| --- | --- | --- | --- | --- |
-| Core clock | 8.163 ns base, 7.843 ns ECO; setup uncertainty 0.24 ns, 5% OCV, hold at slow and fast | setup WNS +0.400 ns slow (a scan input under its 22 ns bound; register to register +1.190), +1.687 typical, +2.437 fast; hold WNS +0.192 slow, +0.135 typical, +0.083 fast; TNS 0 | setup WNS +0.193 ns slow (the same scan input bound; register to register +0.870), +1.564 typical, +2.354 fast; hold WNS +0.330 slow, +0.198 typical, +0.108 fast; TNS 0 | met |
-| Shift mode | 25 MHz, every clock gate open | setup WNS +13.074 ns slow; hold WNS +0.083 ns fast; TNS 0 | setup WNS +13.074 ns slow; hold WNS +0.108 ns fast; TNS 0 | met |
-| ECO share | at most 4% of instances touched | - | 714 of 144,400 (0.49%): 568 hold buffers added, 146 cells resized, none moved or removed (`make eco-touched`) | met |
-| Outline | 3.5:1, under 7 mm2; 6,810,000 um2 at RTL freeze | 4882.08 x 1394.82 um, 6.810 mm2, aspect 3.500 | the same | met |
-| Utilization | 62% | 60.52% placed, 61.92% routed | 62.00% routed | met |
-| Cells | about 103,000; planned 125,000 synthesized at five lanes (specification, "Planned size") | 124,352 synthesized, 144,380 routed | 144,948 routed | as planned |
-| SRAM macros | 20 | 20 | 20 | met |
-| Sustained rate | 2 pixels a clock | 0.2551 pixels a clock (bench workload; lanes 19.85 to 20.23 clocks a pixel) | the same netlist function | missed, listed |
-| Static IR drop | 3% a rail | VDD 0.163% (1.95 mV), VSS 0.068%, fed at the chip's TopMetal2 crossings | VDD 0.169% (2.03 mV), VSS 0.070% | met |
-| Power | at most 141.5 mW base, 147.3 mW ECO (15% under release 1.0), on the workload at the typical corner | 95.1 mW (release 1.0: 166.6): clock 26.6, registers 45.9, logic 3.4, macros 19.2 | 99.0 mW at 7.843 ns (release 1.0: 173.3): clock 27.7, registers 47.8, logic 3.6, macros 19.9 | met |
-| DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release; density not checked), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | met |
-| Routing | no overflow, no router violation | global route 17 tracks over the adjusted capacity on 11 gcell edges at the west end of lane 0 (map in `doc/images/mtb_congestion.png`, no gcell over); router 0 violations; sign-off routing 6 of 6 | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 (ports, logic, clock tree, pins, pin order, outline unchanged) | router clean, overflow open |
-| Scan | ten chains within 1%, lockup latches | 10 chains of 2,218 to 2,219 flops, 10 lockup latches; shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | met |
-| Clock tree | gates balanced, SRAM clocks 0.6 to 1.0 ns early | mean arrival below the six gates within 0.078 ns, below each of the 145 bank gates within 0.073 ns of its group; skew 0.094 to 0.241 ns; insertion 2.287 ns; SRAM lead 0.664 to 0.885 ns (`make targets`, 186 of 186) | tree unchanged; `make targets-eco` 186 of 186 | met |
-| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved; sign-off equiv 6 of 6 and rtl 6 of 6 | `make eqcheck-eco` proved; sign-off equiv 6 of 6 and rtl 6 of 6; frozen 6 of 6 | met |
-| Reset | no control output unknown after reset | `make reset-x` and `reset-x-netlist`: 0 unknown in both release orders | `make reset-x-eco`: 0 unknown | met |
-| Testbench | eleven runs, self-checking | 15 of 15 items on the RTL (92 s), gate simulation 22 of 22 on the synthesized and routed netlists | 15 of 15 on the RTL, gate simulation 22 of 22 | met, run time open |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | - | met |
-| Mutants | 85% and 70% caught | 28 of 30 and 18 of 20; survivors 9, 28, 91, 107 (`runs/README.rst`) | - | met |
+| Target | Specification | Base, 122.5 MHz (P10) | ECO, 127.5 MHz (E2) | 135 MHz grade (E3) | Status |
+| --- | --- | --- | --- | --- | --- |
+| Core clock | 8.163 ns base, 7.843 ns ECO, 7.407 ns grade; setup uncertainty 0.24 ns, 5% OCV, hold at slow and fast | setup WNS +0.400 ns slow (a scan input under its 22 ns bound; register to register +1.190), +1.687 typical, +2.437 fast; hold WNS +0.192 slow, +0.135 typical, +0.083 fast; TNS 0 | setup WNS +0.193 ns slow (the same scan input bound; register to register +0.870), +1.564 typical, +2.354 fast; hold WNS +0.330 slow, +0.198 typical, +0.108 fast; TNS 0 | 7.407 ns: setup WNS +0.193 ns slow (the same scan input bound; register to register +0.434, clock gate enables +0.356), +1.564 typical, +2.354 fast; hold WNS +0.330 slow, +0.198 typical, +0.108 fast; TNS 0 | met |
+| Shift mode | 25 MHz, every clock gate open | setup WNS +13.074 ns slow; hold WNS +0.083 ns fast; TNS 0 | setup WNS +13.074 ns slow; hold WNS +0.108 ns fast; TNS 0 | setup WNS +13.074 ns slow; hold WNS +0.108 ns fast; TNS 0 | met |
+| ECO share | at most 4% of instances touched | - | 714 of 144,400 (0.49%): 568 hold buffers added, 146 cells resized, none moved or removed (`make eco-touched`) | 714 of 144,400 (0.49%), the same edits as E2 (`make eco-touched-135`) | met |
+| Outline | 3.5:1, under 7 mm2; 6,810,000 um2 at RTL freeze | 4882.08 x 1394.82 um, 6.810 mm2, aspect 3.500 | the same | the same | met |
+| Utilization | 62% | 60.52% placed, 61.92% routed | 62.00% routed | 62.00% routed | met |
+| Cells | about 103,000; planned 125,000 synthesized at five lanes (specification, "Planned size") | 124,352 synthesized, 144,380 routed | 144,948 routed | 144,948 routed | as planned |
+| SRAM macros | 20 | 20 | 20 | 20 | met |
+| Sustained rate | 2 pixels a clock | 0.2551 pixels a clock (bench workload; lanes 19.85 to 20.23 clocks a pixel) | the same netlist function | the same netlist function | missed, listed |
+| Static IR drop | 3% a rail | VDD 0.163% (1.95 mV), VSS 0.068%, fed at the chip's TopMetal2 crossings | VDD 0.169% (2.03 mV), VSS 0.070% | VDD 0.179% (2.15 mV), VSS 0.075% | met |
+| Power | at most 141.5 mW base, 147.3 mW ECO (15% under release 1.0), 107.0 mW at 135 MHz, on the workload at the typical corner | 95.1 mW (release 1.0: 166.6): clock 26.6, registers 45.9, logic 3.4, macros 19.2 | 99.0 mW at 7.843 ns (release 1.0: 173.3): clock 27.7, registers 47.8, logic 3.6, macros 19.9 | 104.8 mW at 7.407 ns against a goal of 107.0: clock 29.3, registers 50.6, logic 3.8, macros 21.1 | met |
+| DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release; density not checked), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | met |
+| Routing | no overflow, no router violation | global route 17 tracks over the adjusted capacity on 11 gcell edges at the west end of lane 0 (map in `doc/images/mtb_congestion.png`, no gcell over); router 0 violations; sign-off routing 6 of 6 | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 (ports, logic, clock tree, pins, pin order, outline unchanged) | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 | router clean, overflow open |
+| Scan | ten chains within 1%, lockup latches | 10 chains of 2,218 to 2,219 flops, 10 lockup latches; shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | met |
+| Clock tree | gates balanced, SRAM clocks 0.6 to 1.0 ns early | mean arrival below the six gates within 0.078 ns, below each of the 145 bank gates within 0.073 ns of its group; skew 0.094 to 0.241 ns; insertion 2.287 ns; SRAM lead 0.664 to 0.885 ns (`make targets`, 186 of 186) | tree unchanged; `make targets-eco` 186 of 186 | tree unchanged; `make targets-eco-135` 186 of 186 | met |
+| Equivalence | routed netlist equal to the RTL | `make eqcheck` proved; sign-off equiv 6 of 6 and rtl 6 of 6 | `make eqcheck-eco` proved; sign-off equiv 6 of 6 and rtl 6 of 6; frozen 6 of 6 | `make eqcheck-eco-135` proved; sign-off equiv 6 of 6 and rtl 6 of 6; frozen 6 of 6 | met |
+| Reset | no control output unknown after reset | `make reset-x` and `reset-x-netlist`: 0 unknown in both release orders | `make reset-x-eco`: 0 unknown | `make reset-x-eco-135`: 0 unknown | met |
+| Testbench | eleven runs, self-checking | 15 of 15 items on the RTL (92 s), gate simulation 22 of 22 on the synthesized and routed netlists | 15 of 15 on the RTL, gate simulation 22 of 22 | 15 of 15 on the RTL, gate simulation 22 of 22 | met, run time open |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | - | - | met |
+| Mutants | 85% and 70% caught | 28 of 30 and 18 of 20; survivors 9, 28, 91, 107 (`runs/README.rst`) | - | - | met |
 
 The sustained rate is the main open item. A lane needs about 20 clocks a pixel on the workload against the
 budget of 2.5: noise makes a row node for about every 1.5 pixels, and the workload needs about 3.9 dependent
