@@ -285,3 +285,11 @@ Release 1.1: ``make signoff SIGNOFF_JOBS=12`` from a clean checkout of commit ``
 rebuilt both revisions bit for bit, passed the project's own checks on both and ended ``SIGNOFF OPEN`` for
 the base (29 passed) and the ECO (30 passed), open on the rate alone, with the lock and record checks passed
 and the figures of runs P10 and E2 (``r2_release_1_1.rst``, 1 h 40 min).
+
+Release 1.2: ``make signoff SIGNOFF_JOBS=12`` from a clean checkout of commit ``e525ec6`` (the build inputs of
+the release commit ``fd3b716``), beside the lock, rebuilt the three revisions bit for bit, passed the
+project's own checks on the three layouts and ended ``SIGNOFF OPEN`` for the base (29 passed), the ECO (30)
+and the 135 MHz grade (30), open on the rate alone, with the lock and record checks passed and the recorded
+figures of P10, E2 and E3 (``r3_release_1_2.rst``, 4 h 40 min on a shared machine). The same record gives
+the run of the kit's extra DRC rules on the base, which did not finish: two of its six parts found 0
+markers, and three were ended for lack of memory beside the clean run.
