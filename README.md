@@ -3,34 +3,34 @@
 `mtb` is the block of a smart-camera SoC that turns the ISP's 8-bit monochrome stream into the max-tree of
 every frame, as a stream of 128-bit node records for on-chip area and shape filtering. Five lanes build the
 tree of one 256-column stripe each, seam recorders log the joins across stripes, and a 256-bit AXI4-Stream
-carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros. It ships in two
-revisions: the base, closed at 122.5 MHz, and the timing ECO of the same database at 127.5 MHz.
+carries the records out. The block is one flat level in IHP SG13G2 with 20 SRAM macros. It ships in three
+revisions of one routed base: the base, closed at 122.5 MHz, the timing ECO at 127.5 MHz, and a 135 MHz
+grade, the ECO's layout signed off at 7.407 ns.
 
 ![Routed layout, run P10](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. The current release is 1.1, made at commit `d334f44` under the requirements'
-rule for a target that three well-founded attempts have missed: both revisions pass every check of their
-whole sign-off runs but the sustained rate, 0.255 pixels a clock against 2.0, which stands in
-`signoff/pending` with its cause (specification, "Lane schedule and throughput"). Release 1.1 puts the
-register banks that load in few clocks behind clock gates of their own (specification, "Power"), with the
-records, the rate and the testbench unchanged, and cuts the workload power from release 1.0's 166.6 to 95.1 mW
-in the base and from 173.3 to 99.0 mW in the ECO. `make signoff` from a clean checkout of `d334f44`, beside
-the lock, rebuilt both databases bit for bit and ended `SIGNOFF OPEN mtb (not signed off): 29 passed; open:
-goals` and `SIGNOFF OPEN mtb-eco (not signed off): 30 passed; open: goals`, with every figure below the same
-(`runs/r2_release_1_1.rst`), and `make views` in a clean clone rebuilt both databases and every view.
-`doc/release.rst` lists what ships, its figures, the checksums of both routed databases and every open item.
-Release 1.0 (commit `bfbda58`) stays buildable from its commit.
+The block is **not signed off**. The current release is 1.2, made at commit `fd3b716` under the requirements'
+rule for a target that three well-founded attempts have missed: the three revisions pass every check of
+their whole sign-off runs but the sustained rate, 0.255 pixels a clock against 2.0, which stands in
+`signoff/pending` with its cause (specification, "Lane schedule and throughput"). Release 1.2 adds the 135
+MHz grade to the two revisions of release 1.1, which are rebuilt bit for bit. At 7.407 ns the ECO's round
+repaired no setup end and made the same hold repair as at 127.5 MHz, so the grade's database is the ECO's,
+and its own sign-off passed at 7.407 ns with +0.434 ns register to register and 104.8 mW on the workload
+(`runs/e3_grade_135.rst`). `make signoff` from a clean checkout of `e525ec6` (the build inputs of `fd3b716`), beside the lock, rebuilt the three databases bit for bit, passed the project's own checks on the three layouts and ended `SIGNOFF OPEN mtb (not signed off): 29 passed; open: goals`, `SIGNOFF OPEN mtb-eco (not signed off): 30 passed; open: goals` and `SIGNOFF OPEN mtb-135 (not signed off): 30 passed; open: goals`, with every figure below the same, in 4 h 40 min on a shared machine (`runs/r3_release_1_2.rst`). `doc/release.rst` lists what ships, its
+figures, the checksums of the routed databases and every open item. Releases 1.0 (`bfbda58`) and 1.1
+(`d334f44`) stay buildable from their commits.
 
 ## Targets and results
 
-The table is of release 1.1. Base figures come from run P10 (layout of commit `cdffa13`), ECO
-figures from round E2 on that base (margins of commit `ee65257`); sign-off figures come from the whole runs
-`signoff run signoff/mtb.toml --record` and `signoff run signoff/mtb_eco.toml --record` on those layouts
+The table is of release 1.2. Base figures come from run P10 (layout of commit `cdffa13`), ECO figures from
+round E2 on that base (margins of commit `ee65257`) and grade figures from round E3 on the same base (commit
+`eb1fa74`). Sign-off figures come from the whole runs `signoff run signoff/mtb.toml --record`, `signoff run
+signoff/mtb_eco.toml --record` and `signoff run signoff/mtb_135.toml --record` on those layouts
 (`runs/signoff.csv`), and the project's own checks from `make targets`, `make scan-shift`, `make eqcheck`,
-`make reset-x-netlist`, `make timing-groups` and their ECO twins on the same builds (`runs/w2_release_1_1.rst`).
-`make signoff` from a clean checkout of `d334f44` gave the same figures (`runs/r2_release_1_1.rst`);
-release 1.0's figures are in its own release notes at commit `bfbda58`. The RTL is frozen at commit `232b2fc` (specification, section
-"RTL freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
+`make reset-x-netlist`, `make timing-groups` and their ECO and grade twins on the same builds
+(`runs/w2_release_1_1.rst`, `runs/e3_grade_135.rst`). `make signoff` from a clean checkout of `e525ec6` gave the same figures (`runs/r3_release_1_2.rst`). Release 1.0's figures are in its own
+release notes at commit `bfbda58`. The RTL is frozen at commit `232b2fc` (specification, section "RTL
+freeze"). The block is one flat level, so the sign-off command's timing is its flat timing.
 
 | Target | Specification | Base, 122.5 MHz (P10) | ECO, 127.5 MHz (E2) | 135 MHz grade (E3) | Status |
 | --- | --- | --- | --- | --- | --- |
@@ -44,7 +44,7 @@ release 1.0's figures are in its own release notes at commit `bfbda58`. The RTL 
 | Sustained rate | 2 pixels a clock | 0.2551 pixels a clock (bench workload; lanes 19.85 to 20.23 clocks a pixel) | the same netlist function | the same netlist function | missed, listed |
 | Static IR drop | 3% a rail | VDD 0.163% (1.95 mV), VSS 0.068%, fed at the chip's TopMetal2 crossings | VDD 0.169% (2.03 mV), VSS 0.070% | VDD 0.179% (2.15 mV), VSS 0.075% | met |
 | Power | at most 141.5 mW base, 147.3 mW ECO (15% under release 1.0), 107.0 mW at 135 MHz, on the workload at the typical corner | 95.1 mW (release 1.0: 166.6): clock 26.6, registers 45.9, logic 3.4, macros 19.2 | 99.0 mW at 7.843 ns (release 1.0: 173.3): clock 27.7, registers 47.8, logic 3.6, macros 19.9 | 104.8 mW at 7.407 ns against a goal of 107.0: clock 29.3, registers 50.6, logic 3.8, macros 21.1 | met |
-| DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release; density not checked), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | met |
+| DRC and LVS | no violation, no waiver | DRC 0 markers (main rules; the extra rules left out as at a release, and their own run unfinished, see below; density not checked), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | DRC 0 markers (the same rules), LVS 13 of 13, 0 opens and shorts | met on the main rules; extra rules open |
 | Routing | no overflow, no router violation | global route 17 tracks over the adjusted capacity on 11 gcell edges at the west end of lane 0 (map in `doc/images/mtb_congestion.png`, no gcell over); router 0 violations; sign-off routing 6 of 6 | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 (ports, logic, clock tree, pins, pin order, outline unchanged) | router 0 violations; sign-off routing 6 of 6; frozen 6 of 6 | router clean, overflow open |
 | Scan | ten chains within 1%, lockup latches | 10 chains of 2,218 to 2,219 flops, 10 lockup latches; shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | shift simulation 10 of 10 chains | met |
 | Clock tree | gates balanced, SRAM clocks 0.6 to 1.0 ns early | mean arrival below the six gates within 0.078 ns, below each of the 145 bank gates within 0.073 ns of its group; skew 0.094 to 0.241 ns; insertion 2.287 ns; SRAM lead 0.664 to 0.885 ns (`make targets`, 186 of 186) | tree unchanged; `make targets-eco` 186 of 186 | tree unchanged; `make targets-eco-135` 186 of 186 | met |
@@ -65,8 +65,8 @@ and it and design C need 10 to 23% more standard cells, which the outline limit 
 
 Also open: the global route's overflow of 17 tracks on P10, which the router cleared; the release runs, which
 fail on the open rate; `make congestion`, which needs OpenROAD's interface off screen and is not in CI; the
-kit's extra DRC rules and density, which the sign-off left out; four mutant survivors that change only timing
-or power (`runs/README.rst`); and the testbench's run time (92 s in the base's whole run, over the sign-off
+density rules, which the sign-off left out (no metal fill is drawn); the kit's extra DRC rules, which have no result on any revision (on the base two of their six parts found 0 markers and four did not finish, since they were ended for lack of memory beside the clean sign-off, `runs/r3_release_1_2.rst`; the ECO and the grade were not run); four mutant survivors that change only timing
+or power (`runs/README.rst`); and the testbench's run time (92 to 120 s in the recorded whole runs, up to 245 s on a shared machine, over the sign-off
 command's 40 s mark).
 
 ## Building and testing
@@ -88,12 +88,16 @@ input.
 
 `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route` and `make gds`
 run one stage each, and a stage is redone only when the content of its inputs changes. `make eco` builds the
-base and then the ECO database (`eco/README.rst`), and `make eco-touched` counts the instances that the ECO
-touched against the 4% limit. `make views` writes the hand-off views of both revisions (GDS, LEF, Liberty
-at the slow and fast corners, netlist, SPEF and the SDC of each mode) into `build/views/` and
-`build/views/eco/`. `make signoff` runs the project's own checks on both layouts and then the whole
-sign-off of the base and of the ECO, one after the other, and `make signoff-eco` the ECO's alone.
-`make timing-groups` gives the worst path of each path group and the endpoints near failing,
+base and then the ECO database, and `make eco-135` the 135 MHz grade's (`eco/README.rst`); `make
+eco-touched` and `make eco-touched-135` count the instances that each touched against the 4% limit. `make
+views` writes the hand-off views of the three revisions (GDS, LEF, Liberty at the slow and fast corners,
+netlist, SPEF and the SDC of each mode) into `build/views/`, `build/views/eco/` and `build/views/eco_135/`.
+`make signoff` runs the project's own checks on the three layouts and then the whole sign-off of the base,
+the ECO and the grade, one after the other; `make signoff-eco` and `make signoff-135` run one alone.
+`signoff run signoff/mtb_drc_extra.toml --only drc` runs the kit's extra DRC rules on one layout (`-D
+layout=FOLDER`).
+`make timing-groups` (and `make timing-groups-135`) gives the worst path of each path group and the
+endpoints near failing,
 `make congestion` draws the global route's congestion map and `make picture` the layout picture into
 `doc/images/`, `make floorplan-report` writes `doc/floorplan.rst`, and `make pin-order` writes the pin order
 table that the floorplan reads. `make model` runs the brute-force comparison and prints the model's
@@ -104,7 +108,8 @@ sign-off power check's instance table by unit, kind, clock tree level and regist
 The project needs the machine's sign-off command `signoff`, the team's synthesis, place-and-route,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow scripts with the
 `ihp-sg13g2` platform, Verilator, Yosys, KLayout and Python 3 with pytest. Only `SIGNOFF PASS` from
-`signoff run signoff/mtb.toml` (and `signoff/mtb_eco.toml` for the ECO) signs a revision off.
+`signoff run signoff/mtb.toml` (and `signoff/mtb_eco.toml` for the ECO, `signoff/mtb_135.toml` for the
+grade) signs a revision off.
 
 ## Contents
 
@@ -114,11 +119,11 @@ simulation and equivalence tools (see `tools/README.rst`), OpenROAD and its flow
 | `tb/` | self-checking top-level testbench, the scan shift bench and the four-state reset bench |
 | `model/` | Python reference model, schedule model, brute-force check, case generator, workload figures |
 | `tests/` | model tests, the generated cases and the reset check's patches |
-| `constraints/` | SDC for the `func` and `shift` modes, and the ECO's `func` SDC at 127.5 MHz |
+| `constraints/` | SDC for the `func` and `shift` modes, and the `func` SDC at 127.5 and 135 MHz |
 | `flow/` | flow settings, the pin order, and the floorplan, macro, pin, grid, scan, clock tree, routing and view scripts |
-| `eco/` | the timing ECO's round script and settings |
+| `eco/` | the timing ECO's round script and settings, for 127.5 and 135 MHz |
 | `tools/` | the binding to the team's tools and the checks that run them |
 | `scripts/` | the floorplan check and description, the target check, the timing groups, the ECO's touched count, the scan check, the feed point writer, the power breakdown, the bank activity monitor, the layout picture and the congestion map |
-| `signoff/` | sign-off configurations of the base and the ECO, shared settings, locked limits, feed points and the open items |
+| `signoff/` | sign-off configurations of the base, the ECO and the grade, the extra DRC run, shared settings, locked limits, feed points and the open items |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan and design review |
 | `runs/` | runs table, run records and the recorded sign-off figures |
