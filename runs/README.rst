@@ -293,3 +293,10 @@ and the 135 MHz grade (30), open on the rate alone, with the lock and record che
 figures of P10, E2 and E3 (``r3_release_1_2.rst``, 4 h 40 min on a shared machine). The same record gives
 the run of the kit's extra DRC rules on the base, which did not finish: two of its six parts found 0
 markers, and three were ended for lack of memory beside the clean run.
+
+``.ci/run`` in a clean clone of commit ``e525ec6``, with an empty HOME, passed (``ci: bench exit 0, layout
+exit 0``, exit 0) but took 59.5 minutes (3,572 s) with the machine to itself, over the 30-minute mark: the
+sign-off command's routing check alone took 1,554 s, against 581 s at commit ``cf692e7``, while the bench
+(333 s), coverage and mutants (777 s) stayed near their earlier times. An earlier clone of the same commit,
+on a machine shared with two whole runs, took 69 minutes. The cause of the slower routing check was not
+found; bringing CI back under 30 minutes is open.

@@ -66,7 +66,7 @@ and it and design C need 10 to 23% more standard cells, which the outline limit 
 Also open: the global route's overflow of 17 tracks on P10, which the router cleared; the release runs, which
 fail on the open rate; `make congestion`, which needs OpenROAD's interface off screen and is not in CI; the
 density rules, which the sign-off left out (no metal fill is drawn); the kit's extra DRC rules, which have no result on any revision (on the base two of their six parts found 0 markers and four did not finish, since they were ended for lack of memory beside the clean sign-off, `runs/r3_release_1_2.rst`; the ECO and the grade were not run); four mutant survivors that change only timing
-or power (`runs/README.rst`); and the testbench's run time (92 to 120 s in the recorded whole runs, up to 245 s on a shared machine, over the sign-off
+or power (`runs/README.rst`); `.ci/run`, which passed but took 59.5 minutes at commit `e525ec6`, over its 30-minute mark, most of it in the sign-off command's routing check (`runs/README.rst`); and the testbench's run time (92 to 120 s in the recorded whole runs, up to 245 s on a shared machine, over the sign-off
 command's 40 s mark).
 
 ## Building and testing
