@@ -201,6 +201,10 @@ Open items
    * - Testbench run time
      - 92 to 120 s for the bench's runs in the recorded whole runs, up to 245 s on a shared machine
      - Over the sign-off command's 40 s mark, which makes its gate simulation and mutants slow.
+   * - Continuous integration time
+     - 59.5 minutes for ``.ci/run`` at ``e525ec6``, against a mark of 30
+     - It passes; the sign-off command's routing check took 1,554 s of it, against 581 s at an earlier
+       commit, for a cause not yet found (``runs/README.rst``).
    * - Congestion map
      - not in CI
      - ``make congestion`` needs OpenROAD's interface off screen.
