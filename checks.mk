@@ -120,12 +120,17 @@ targets-eco: TARGETS_REPORT = $(ECO_BUILD)/targets/targets.rpt
 targets-eco: TARGETS_ROUTED_DEF = $(ECO_DEF)
 targets-eco: TARGETS_SPEF = $(ECO_SPEF)
 targets-eco: TARGETS_SDC = $(ECO_FUNC_SDC_FILE)
-targets-eco: $(ECO_DEF) $(ECO_SPEF)
+# The placed figure and then the routed layout, into one table; the target-specific settings name the layout.
+define targets_layout_run
 	@mkdir -p $(dir $(TARGETS_REPORT))
 	@rm -f $(TARGETS_REPORT)
 	LAYOUT_STAGE=placed DEF=$(TARGETS_PLACED_DEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
 	LAYOUT_STAGE=routed DEF=$(TARGETS_ROUTED_DEF) SPEF=$(TARGETS_SPEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
-	@echo "targets-eco: every bound met, table in $(TARGETS_REPORT)"
+	@echo "$@: every bound met, table in $(TARGETS_REPORT)"
+endef
+
+targets-eco: $(ECO_DEF) $(ECO_SPEF)
+	$(targets_layout_run)
 
 # 135 MHz speed grade
 signoff-135:
@@ -141,8 +146,4 @@ targets-eco-135: TARGETS_ROUTED_DEF = $(ECO_135_DEF)
 targets-eco-135: TARGETS_SPEF = $(ECO_135_SPEF)
 targets-eco-135: TARGETS_SDC = $(ECO_135_FUNC_SDC_FILE)
 targets-eco-135: $(ECO_135_DEF) $(ECO_135_SPEF)
-	@mkdir -p $(dir $(TARGETS_REPORT))
-	@rm -f $(TARGETS_REPORT)
-	LAYOUT_STAGE=placed DEF=$(TARGETS_PLACED_DEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
-	LAYOUT_STAGE=routed DEF=$(TARGETS_ROUTED_DEF) SPEF=$(TARGETS_SPEF) REPORT=$(TARGETS_REPORT) $(TARGETS_RUN)
-	@echo "targets-eco-135: every bound met, table in $(TARGETS_REPORT)"
+	$(targets_layout_run)
