@@ -47,20 +47,26 @@ $(ECO_BASE_DEF): $(GDS)
 
 # Hand-off views of the ECO database
 # As for the base, the timing models come from the ECO's functional constraints without the port drivers.
+# Arguments: views folder, functional SDC, results folder, SPEF, GDS, netlist, SDC of the routed database.
+# Each corner's Liberty view is written in a session of its own.
+define views_run
+	@mkdir -p $(1)
+	grep -v '^set_driving_cell' $(2) > $(1)/view_func.sdc
+	VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_ODB=$(3)/6_final.odb VIEW_SDC=$(1)/view_func.sdc \
+	VIEW_SPEF=$(4) VIEW_NAME=$(DESIGN_NAME)_slow VIEW_LIB=$(1)/$(DESIGN_NAME)_slow.lib \
+	VIEW_LEF=$(1)/$(DESIGN_NAME).lef $(PNR_RUN) flow/views.tcl
+	VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_ODB=$(3)/6_final.odb VIEW_SDC=$(1)/view_func.sdc \
+	VIEW_SPEF=$(4) VIEW_NAME=$(DESIGN_NAME)_fast VIEW_LIB=$(1)/$(DESIGN_NAME)_fast.lib \
+	$(PNR_RUN) flow/views.tcl
+	cp $(5) $(6) $(4) $(1)/
+	cp $(7) $(1)/$(DESIGN_NAME)_func.sdc
+	cp $(SHIFT_SDC_FILE) $(1)/$(DESIGN_NAME)_shift.sdc
+	@ls -l $(1)
+endef
+
 ECO_VIEWS := build/views/eco
 views-eco: $(ECO_GDS)
-	@mkdir -p $(ECO_VIEWS)
-	grep -v '^set_driving_cell' $(ECO_FUNC_SDC_FILE) > $(ECO_VIEWS)/view_func.sdc
-	VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(ECO_VIEWS)/view_func.sdc \
-	VIEW_SPEF=$(ECO_SPEF) VIEW_NAME=$(DESIGN_NAME)_slow VIEW_LIB=$(ECO_VIEWS)/$(DESIGN_NAME)_slow.lib \
-	VIEW_LEF=$(ECO_VIEWS)/$(DESIGN_NAME).lef $(PNR_RUN) flow/views.tcl
-	VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(ECO_VIEWS)/view_func.sdc \
-	VIEW_SPEF=$(ECO_SPEF) VIEW_NAME=$(DESIGN_NAME)_fast VIEW_LIB=$(ECO_VIEWS)/$(DESIGN_NAME)_fast.lib \
-	$(PNR_RUN) flow/views.tcl
-	cp $(ECO_GDS) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_VIEWS)/
-	cp $(ECO_SDC) $(ECO_VIEWS)/$(DESIGN_NAME)_func.sdc
-	cp $(SHIFT_SDC_FILE) $(ECO_VIEWS)/$(DESIGN_NAME)_shift.sdc
-	@ls -l $(ECO_VIEWS)
+	$(call views_run,$(ECO_VIEWS),$(ECO_FUNC_SDC_FILE),$(ECO_RESULTS),$(ECO_SPEF),$(ECO_GDS),$(ECO_NETLIST),$(ECO_SDC))
 
 # ECO netlist against the RTL
 # The proof runs in build/eqcheck/eco, named after the ECO's results folder.
@@ -117,18 +123,7 @@ $(ECO_135_DEF) $(ECO_135_NETLIST) $(ECO_135_SPEF) $(ECO_135_SDC): $(ECO_135_GDS)
 # Hand-off views of the 135 MHz database
 ECO_135_VIEWS := build/views/eco_135
 views-eco-135: $(ECO_135_GDS)
-	@mkdir -p $(ECO_135_VIEWS)
-	grep -v '^set_driving_cell' $(ECO_135_FUNC_SDC_FILE) > $(ECO_135_VIEWS)/view_func.sdc
-	VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_ODB=$(ECO_135_RESULTS)/6_final.odb VIEW_SDC=$(ECO_135_VIEWS)/view_func.sdc \
-	VIEW_SPEF=$(ECO_135_SPEF) VIEW_NAME=$(DESIGN_NAME)_slow VIEW_LIB=$(ECO_135_VIEWS)/$(DESIGN_NAME)_slow.lib \
-	VIEW_LEF=$(ECO_135_VIEWS)/$(DESIGN_NAME).lef $(PNR_RUN) flow/views.tcl
-	VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_ODB=$(ECO_135_RESULTS)/6_final.odb VIEW_SDC=$(ECO_135_VIEWS)/view_func.sdc \
-	VIEW_SPEF=$(ECO_135_SPEF) VIEW_NAME=$(DESIGN_NAME)_fast VIEW_LIB=$(ECO_135_VIEWS)/$(DESIGN_NAME)_fast.lib \
-	$(PNR_RUN) flow/views.tcl
-	cp $(ECO_135_GDS) $(ECO_135_NETLIST) $(ECO_135_SPEF) $(ECO_135_VIEWS)/
-	cp $(ECO_135_SDC) $(ECO_135_VIEWS)/$(DESIGN_NAME)_func.sdc
-	cp $(SHIFT_SDC_FILE) $(ECO_135_VIEWS)/$(DESIGN_NAME)_shift.sdc
-	@ls -l $(ECO_135_VIEWS)
+	$(call views_run,$(ECO_135_VIEWS),$(ECO_135_FUNC_SDC_FILE),$(ECO_135_RESULTS),$(ECO_135_SPEF),$(ECO_135_GDS),$(ECO_135_NETLIST),$(ECO_135_SDC))
 
 # 135 MHz netlist against the RTL, in build/eqcheck/eco_135
 eqcheck-eco-135: EQCHECK_NETLIST = $(ECO_135_NETLIST)
