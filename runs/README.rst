@@ -298,5 +298,8 @@ markers, and three were ended for lack of memory beside the clean run.
 exit 0``, exit 0) but took 59.5 minutes (3,572 s) with the machine to itself, over the 30-minute mark: the
 sign-off command's routing check alone took 1,554 s, against 581 s at commit ``cf692e7``, while the bench
 (333 s), coverage and mutants (777 s) stayed near their earlier times. An earlier clone of the same commit,
-on a machine shared with two whole runs, took 69 minutes. The cause of the slower routing check was not
-found; bringing CI back under 30 minutes is open.
+on a machine shared with two whole runs, took 69 minutes. In the routing check's folder, the export of the
+nets took 7 minutes (11:28 to 11:35), and then six tile checks ran one after another, about 3 minutes each
+on 4 threads (11:35 to 11:54), with ``-j 12`` given; the flow before it and the project's checks after it
+also took about twice their earlier times (15 and 18 minutes). Why this machine ran so much slower than
+the one of commit ``cf692e7`` was not found; bringing CI back under 30 minutes is open.
