@@ -301,5 +301,5 @@ sign-off command's routing check alone took 1,554 s, against 581 s at commit ``c
 on a machine shared with two whole runs, took 69 minutes. In the routing check's folder, the export of the
 nets took 7 minutes (11:28 to 11:35), and then six tile checks ran one after another, about 3 minutes each
 on 4 threads (11:35 to 11:54), with ``-j 12`` given; the flow before it and the project's checks after it
-also took about twice their earlier times (15 and 18 minutes). Why this machine ran so much slower than
+took 15 and 18 minutes, against about 13 together in the earlier run. Why this machine ran so much slower than
 the one of commit ``cf692e7`` was not found; bringing CI back under 30 minutes is open.
