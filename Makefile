@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) flow/config.mk tools/tools.mk flow/wri
                    $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) \
                    $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(PIN_ORDER_FILE) $(TAPCELL_TCL) $(PDN_TCL)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(RESULTS)/2_floorplan.sdc flow/config.mk tools/tools.mk flow/write_def.tcl \
-               $(POST_GLOBAL_PLACE_TCL) flow/read_flops.tcl flow/reset_flops.tcl flow/scan_stitch.tcl $(POST_RESIZE_TCL) $(POST_DETAIL_PLACE_TCL)
+               $(POST_GLOBAL_PLACE_TCL) flow/read_flops.tcl flow/reset_flops.tcl flow/scan_stitch.tcl flow/spares.tcl $(POST_RESIZE_TCL) $(POST_DETAIL_PLACE_TCL)
 CTS_INPUTS = $(PLACE_DB) $(RESULTS)/3_place.sdc $(FUNC_SDC_FILE) $(SHIFT_SDC_FILE) flow/config.mk tools/tools.mk \
              flow/write_def.tcl $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_arrival.tcl flow/modes.tcl flow/stage_report.tcl \
              scripts/clock_report.tcl

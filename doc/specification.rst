@@ -580,6 +580,93 @@ After global placement, ``flow/read_flops.tcl`` pulls each SRAM's read data flop
 to the core's edge in front of that port. A reset's assertion must reach them within its 22 ns budget from
 an input delay of 18 ns, and the placer once left the core synchronizer 1.6 mm from its port, 0.51 ns short.
 
+Dead-end pockets
+~~~~~~~~~~~~~~~~
+
+Some of the band's corners are closed on three sides. West of lane 0's level stack island, the core's west
+edge, the island and the stripe buffer enclose a pocket of 148 x 163 um. In each gap of the north row, a
+lane's row map and the next lane's stripe buffer, or a macro and the core's edge, enclose the part of the
+gap above the higher of the two bottom edges (132 x 144 um between lanes, 66 um wide at the ends). Logic
+placed there has one way out, south through the pocket's mouth, on the vertical layers.
+
+The global route of run P10 ended 17 tracks over the adjusted capacity on 11 gcell edges at the mouth of
+the island pocket (x 86 to 166 um, y 994 to 1008 um). The nets through those edges are the stamp registers
+of lane 0's merge engine and their select logic, which the placer had packed into the pocket at 50 to 100%
+density, with the tree's leaves among them. With that pocket kept empty and the spare cells added, run P12
+ended 2 tracks over on 2 edges at the mouth of the gap between lanes 3 and 4 (x 3830 to 3852 um, y 1246 to
+1253 um), again on lane 3's stamp registers. ``flow/macros.tcl`` finds these pockets by query and puts a
+soft placement blockage over each, so that the placer moves their logic to open ground and the repair steps
+may still put buffers there. The pockets hold 124,500 um2, 2.5% of the free core.
+
+Spare cells
+~~~~~~~~~~~
+
+The routed base carries clusters of unused cells, so that a small fix can later be made in metal and vias
+alone. A cluster holds what a fix of a few gates and a flag or a short count takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In a cluster
+     - Area, um2
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+   * - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 29.03
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 36.29
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 29.03
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 2
+     - 127.01
+   * - ``sg13g2_tielo``
+     - 5
+     - 36.29
+   * - Cluster
+     - 21
+     - 295.75
+
+Every input is tied low through a tie cell that drives at most eight pins, the Liberty fanout limit, so
+the 38 inputs of a cluster take five tie cells. Outputs stay open. An unused flop has its clock, reset,
+data, scan data and scan enable low, so it holds 0, loads no clock net and has no timing path. The gates,
+tie cells and tie nets are marked ``dont_touch`` once wired. The flops are not marked, since a flop marked
+``dont_touch`` stops the clock tree builder, and no repair step acts on a cell without a timing path. The
+flops are scan flops, so that a used one can join a chain by metal. Instances are named
+``spare_cNNN_KIND_N`` and tie nets ``spare_cNNN_low_N``.
+
+A spare is only useful near the fix. At the slow corner, an X1 gate's delay grows by 4.3 ns/pF
+(``sg13g2_nand2_1`` between 23 and 39 fF of load), and a signal wire carries 0.173 fF/um, so each um of wire
+that an X1 gate drives costs 0.75 ps. A spare at most 250 um away, in x plus y, adds at most 500 um of wire,
+to the spare and back, or 0.37 ns, beside its own delay of about 0.2 ns. That fits the paths with 0.6 ns of
+slack or more, which hold most of the control logic. Every standard cell must therefore lie within 250 um,
+in x plus y, of a spare of each kind.
+
+``flow/spares.tcl`` lays the clusters on a diamond lattice after global placement: rows lie a pitch p apart
+and points 2p apart within a row, every other row shifted by p, so a point serves every place within p in
+x plus y, 2p\ :sup:`2` of core. A pitch of 230 um leaves 20 um of the 250 um reach for the moves below and for
+legalization. Points inside a macro, within 30 um of one (its keep-out and the pin channels, which the
+congestion map shows busy) or inside a dead-end pocket move to the nearest free point, with room for the
+cluster's own 30 um width and three rows. On the 4,861.92 x
+1,372.14 um core this gives 66 clusters, 1,386 instances (about 1% of the base's 144,400) and 19,520 um2 of
+cells, 0.29% of the core, which stays within the utilization band. Their leakage and the timing cost of the
+displaced logic are measured on the routed base. The floorplan check holds the count of each kind and the
+reach on the placed layout.
+
+How a spare is used, and what the checks see of unused ones, is in the integration notes, section
+"Metal-only changes".
+
 Clock tree
 ----------
 

@@ -63,6 +63,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_KEEP_OUT = 3.78
 export MACRO_PLACE_HALO = $(MACRO_KEEP_OUT) $(MACRO_KEEP_OUT)
 
+
 # Scan flop swap, after the floorplan and ahead of the grid
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_PAIRS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
@@ -76,6 +77,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export FLOW_DIR
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# Spare cells
+# Each cluster holds this mix, every input tied low; the lattice and the reach are derived in the
+# specification, section "Spare cells".
+export SPARE_CELLS = sg13g2_inv_1:2 sg13g2_buf_2:1 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_and2_1:1 sg13g2_or2_1:1 \
+                     sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_xnor2_1:1 \
+                     sg13g2_sdfrbpq_1:2
+export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_PITCH = 230
+export SPARE_CLEARANCE = 30
+export SPARE_REACH = 250
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 

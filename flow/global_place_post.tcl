@@ -4,3 +4,6 @@
 source $::env(FLOW_DIR)/read_flops.tcl
 source $::env(FLOW_DIR)/reset_flops.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Add the spare cell clusters once the logic has its places
+source $::env(FLOW_DIR)/spares.tcl

@@ -144,3 +144,51 @@ if {$map_in_row} {
     odb::dbBlockage_create $block $left [expr {$bottom - round($halo * $dbu)}] $right [$core yMax]
   }
 }
+
+# Keep the logic out of the dead-end pockets
+# West of lane 0's island, and in each gap of the north row above the lower neighbour's bottom edge, macros
+# and the core's edge close the logic in on three sides and leave it one way out. Run P10's global route
+# overflowed at the mouth of the island pocket, and with that pocket empty, at the gap between lanes 3 and 4.
+# Soft blockages keep the placer out of the pockets and still let repair put buffers there.
+set halo_size [expr {round($halo * $dbu)}]
+set stack_box [[dict get $lanes 0 level_stack] getBBox]
+set stripe_box [[dict get $lanes 0 stripe_buffer] getBBox]
+set pockets [list [list [$core xMin] [expr {[$stack_box yMin] - $halo_size}] [expr {[$stack_box xMin] - $halo_size}] \
+  [expr {[$stripe_box yMin] - $halo_size}]]]
+
+# Find the gaps of the north row, west to east
+set north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > [$core yMax] - round($row_height * $dbu)} {
+    lappend north [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set north [lmap entry [lsort -integer -index 0 $north] { lindex $entry 1 }]
+set left_edge [$core xMin]
+set left_bottom [$core yMin]
+foreach inst [concat $north [list {}]] {
+  if {$inst eq ""} {
+    set right_edge [$core xMax]
+    set right_bottom [$core yMin]
+  } else {
+    set right_edge [expr {[[$inst getBBox] xMin] - $halo_size}]
+    set right_bottom [[$inst getBBox] yMin]
+  }
+  set bottom [expr {max($left_bottom, $right_bottom) - $halo_size}]
+  if {$right_edge - $left_edge > round(10.0 * $dbu) && $bottom < [$core yMax]} {
+    lappend pockets [list $left_edge $bottom $right_edge [$core yMax]]
+  }
+  if {$inst ne ""} {
+    set left_edge [expr {[[$inst getBBox] xMax] + $halo_size}]
+    set left_bottom [[$inst getBBox] yMin]
+  }
+}
+
+# Block each pocket softly
+foreach pocket $pockets {
+  lassign $pocket x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  puts [format "macros: pocket %.2f x %.2f um at %.2f %.2f kept free of logic" [expr {($x1 - $x0) / double($dbu)}] \
+    [expr {($y1 - $y0) / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+}
