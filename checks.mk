@@ -43,11 +43,12 @@ routed: $(GDS)
 views: views-eco views-eco-135
 
 # Whole sign-off of the three revisions, one run at a time, after the project's own checks on each layout
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs, after a change that moves the figures.
 signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-eco scan-shift-eco eqcheck-eco targets-eco \
          eco-touched-135 reset-x-eco-135 scan-shift-eco-135 eqcheck-eco-135 targets-eco-135
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	signoff run signoff/mtb_eco.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/mtb_135.toml -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/mtb_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/mtb_135.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Everything that continuous integration runs
 # The testbench, coverage and mutants need only the RTL, so they run beside the flow, and their log is
