@@ -35,7 +35,7 @@ set listed_failures 0
 # The placed layout comes as DEF, and the flow's own settings come from its configuration through the environment.
 foreach name {DEF TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION
               FLOORPLAN_UTILIZATION_TOLERANCE FLOORPLAN_ASPECT_RATIO FLOORPLAN_MAX_DIE_AREA MACRO_KEEP_OUT
-              SCAN_CHAINS SCAN_FLOP_PAIRS} {
+              SCAN_CHAINS SCAN_FLOP_PAIRS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check: ERROR $name is not set"
     exit 2
@@ -522,6 +522,134 @@ verdict [expr {$chain_ok && $chained == [llength $flops]}] \
   "$chain_count chains from scan_in to scan_out hold $chained of [llength $flops] scan flops, with $lockups lockup latches"
 verdict [expr {$mean > 0 && ($longest - $shortest) <= 0.01 * $mean}] \
   "chains of $shortest to $longest flops are balanced within 1%"
+
+# Spare cells
+# Read the mix of a cluster
+set mix [dict create]
+foreach entry $::env(SPARE_CELLS) {
+  lassign [split $entry :] master count
+  dict set mix $master $count
+}
+set tie_master $::env(SPARE_TIE_CELL)
+set tie_fanout $::env(SPARE_TIE_FANOUT)
+proc kind_of {master} {
+  return [string map {sg13g2_ {}} $master]
+}
+
+# Sort the spares by cluster
+set cluster_members [dict create]
+set kind_counts [dict create]
+set strays {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^spare_(c\d+)_tie_\d+$} $name -> cluster] && $master eq $tie_master} {
+    dict lappend cluster_members $cluster $inst
+  } elseif {[regexp {^spare_(c\d+)_(.+)_\d+$} $name -> cluster kind] && $kind eq [kind_of $master]
+            && [dict exists $mix $master]} {
+    dict lappend cluster_members $cluster $inst
+  } else {
+    lappend strays $inst
+    continue
+  }
+  dict incr kind_counts $master
+}
+set clusters [lsort [dict keys $cluster_members]]
+set cluster_count [llength $clusters]
+puts "check: $cluster_count spare clusters"
+
+# Count each kind against the mix
+set count_ok [expr {$cluster_count > 0 && [llength $strays] == 0}]
+set counts {}
+set spare_total 0
+dict for {master count} $mix {
+  set found [expr {[dict exists $kind_counts $master] ? [dict get $kind_counts $master] : 0}]
+  lappend counts "$found [kind_of $master]"
+  incr spare_total $found
+  if {$found != $count * $cluster_count} {
+    set count_ok 0
+    puts "check: $found spare [kind_of $master], not [expr {$count * $cluster_count}]"
+  }
+}
+set ties [expr {[dict exists $kind_counts $tie_master] ? [dict get $kind_counts $tie_master] : 0}]
+for {set index 0} {$index < $cluster_count} {incr index} {
+  if {[lindex $clusters $index] ne [format c%03d $index]} {
+    set count_ok 0
+    puts "check: spare cluster [format c%03d $index] is missing"
+    break
+  }
+}
+foreach inst [lrange $strays 0 4] {
+  puts "check: [$inst getName] of [[$inst getMaster] getName] is no kind of the spare mix"
+}
+verdict $count_ok "$spare_total spares in $cluster_count clusters, the mix times $cluster_count: [join $counts {, }], and $ties ties"
+
+# Report one fault of a cluster
+proc spare_fault {message} {
+  incr ::spare_faults
+  if {$::spare_faults <= 10} {
+    puts "check: $message"
+  }
+}
+set spare_faults 0
+
+# Check each cluster's kinds and wiring
+# A tie net is judged once, when the first spare input on it is met.
+set tie_nets [dict create]
+foreach cluster $clusters {
+  set found [dict create]
+  foreach inst [dict get $cluster_members $cluster] {
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    if {$master eq $tie_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin "[$inst getName]/[$mterm getName]"
+      set net [$iterm getNet]
+      if {[$mterm getIoType] ne "INPUT"} {
+        if {$net ne "NULL"} {
+          spare_fault "spare output $pin drives [$net getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        spare_fault "spare input $pin is open"
+        continue
+      }
+      if {[dict exists $tie_nets $net]} {
+        continue
+      }
+      dict set tie_nets $net 1
+      set driver [$net getFirstOutput]
+      set loads 0
+      foreach load [$net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_master
+          || ![string match spare_${cluster}_tie_* [[$driver getInst] getName]]} {
+        spare_fault "spare input $pin is on [$net getName], which no $tie_master of $cluster drives"
+      } elseif {$loads > $tie_fanout || [llength [$net getBTerms]]} {
+        spare_fault "tie net [$net getName] drives $loads pins and [llength [$net getBTerms]] ports"
+      }
+    }
+  }
+  dict for {master count} $mix {
+    set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$have != $count} {
+      spare_fault "spare cluster $cluster holds $have [kind_of $master], not $count"
+    }
+  }
+}
+verdict [expr {$cluster_count > 0 && $spare_faults == 0}] \
+  "$cluster_count spare clusters complete, inputs on $tie_master of at most $tie_fanout pins, outputs open ($spare_faults faults)"
 
 # Verdict
 puts "check: $checks checks, $failures failed, $listed_failures failed and listed"
