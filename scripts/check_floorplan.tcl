@@ -35,7 +35,7 @@ set listed_failures 0
 # The placed layout comes as DEF, and the flow's own settings come from its configuration through the environment.
 foreach name {DEF TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION
               FLOORPLAN_UTILIZATION_TOLERANCE FLOORPLAN_ASPECT_RATIO FLOORPLAN_MAX_DIE_AREA MACRO_KEEP_OUT
-              SCAN_CHAINS SCAN_FLOP_PAIRS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT} {
+              SCAN_CHAINS SCAN_FLOP_PAIRS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT SPARE_REACH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check: ERROR $name is not set"
     exit 2
@@ -650,6 +650,142 @@ foreach cluster $clusters {
 }
 verdict [expr {$cluster_count > 0 && $spare_faults == 0}] \
   "$cluster_count spare clusters complete, inputs on $tie_master of at most $tie_fanout pins, outputs open ($spare_faults faults)"
+
+# Bin the cells that a spare serves
+# Fill, taps, end caps, antenna diodes and the spares themselves need no spare. Cells go into fine bins of
+# 40 um, and those into coarse bins of 200 um.
+set fine_step [expr {round(40.0 * $dbu)}]
+set served [dict create]
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend served "[expr {$x / $fine_step}] [expr {$y / $fine_step}]" [list $x $y $inst]
+}
+
+# Box the cells of each fine bin
+set fine_bins [dict create]
+set served_count 0
+dict for {key items} $served {
+  lassign [lindex $items 0] x1 y1
+  set x2 $x1
+  set y2 $y1
+  foreach item $items {
+    lassign $item x y
+    set x1 [expr {min($x1, $x)}]
+    set x2 [expr {max($x2, $x)}]
+    set y1 [expr {min($y1, $y)}]
+    set y2 [expr {max($y2, $y)}]
+  }
+  lassign $key column row
+  dict lappend fine_bins "[expr {$column / 5}] [expr {$row / 5}]" [list $x1 $y1 $x2 $y2 $items]
+  incr served_count [llength $items]
+}
+
+# Box each coarse bin
+set coarse_bins {}
+dict for {key group} $fine_bins {
+  lassign [lindex $group 0] x1 y1 x2 y2
+  foreach fine $group {
+    lassign $fine fine_x1 fine_y1 fine_x2 fine_y2
+    set x1 [expr {min($x1, $fine_x1)}]
+    set y1 [expr {min($y1, $fine_y1)}]
+    set x2 [expr {max($x2, $fine_x2)}]
+    set y2 [expr {max($y2, $fine_y2)}]
+  }
+  lappend coarse_bins [list $x1 $y1 $x2 $y2 $group]
+}
+puts "check: $served_count cells to serve, in [dict size $served] bins of [um $fine_step] um"
+
+# Bound the distance from a box to its nearest spare
+# The bound is the distance from the spare nearest to all of the box to its farthest corner, and only the
+# spares that come within the bound can be nearest to a point in the box. The result is the bound and those
+# spares.
+proc nearest_bound {x1 y1 x2 y2 points} {
+  set bound Inf
+  foreach {x y} $points {
+    set far [expr {max(abs($x - $x1), abs($x - $x2)) + max(abs($y - $y1), abs($y - $y2))}]
+    if {$far < $bound} {
+      set bound $far
+    }
+  }
+  set near {}
+  foreach {x y} $points {
+    if {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2) <= $bound} {
+      lappend near $x $y
+    }
+  }
+  return [list $bound $near]
+}
+
+# Find the cell farthest from its nearest spare
+# Fine bins take their candidates from their coarse bin's, and are visited from the largest bound down until
+# none can hold a cell farther than the worst found or beyond the reach. The result is the worst distance,
+# its cell and the number of cells beyond the reach.
+proc farthest_cell {coarse_bins points reach} {
+  set bounded {}
+  foreach coarse $coarse_bins {
+    lassign $coarse x1 y1 x2 y2 group
+    lassign [nearest_bound $x1 $y1 $x2 $y2 $points] coarse_bound near
+    foreach fine $group {
+      lassign $fine x1 y1 x2 y2 items
+      lassign [nearest_bound $x1 $y1 $x2 $y2 $near] bound candidates
+      lappend bounded [list $bound $candidates $items]
+    }
+  }
+  set worst -1
+  set worst_cell NULL
+  set beyond 0
+  foreach entry [lsort -real -decreasing -index 0 $bounded] {
+    lassign $entry bound candidates items
+    if {$bound <= min($worst, $reach)} {
+      break
+    }
+    foreach item $items {
+      lassign $item cell_x cell_y cell
+      set best Inf
+      foreach {x y} $candidates {
+        set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+        if {$distance < $best} {
+          set best $distance
+        }
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_cell $cell
+      }
+      if {$best > $reach} {
+        incr beyond
+      }
+    }
+  }
+  return [list $worst $worst_cell $beyond]
+}
+
+# Reach of each kind
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+dict for {master count} $mix {
+  set points {}
+  foreach cluster $clusters {
+    foreach inst [dict get $cluster_members $cluster] {
+      if {[[$inst getMaster] getName] eq $master} {
+        set box [$inst getBBox]
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set kind [kind_of $master]
+  if {![llength $points]} {
+    verdict 0 "no $kind spare to reach the cells"
+    continue
+  }
+  lassign [farthest_cell $coarse_bins $points $reach] worst cell beyond
+  verdict [expr {$worst <= $reach}] [format "%s spares reach every cell within %s um, worst %.2f um at %s (%d beyond)" \
+    $kind $::env(SPARE_REACH) [um $worst] [$cell getName] $beyond]
+}
 
 # Verdict
 puts "check: $checks checks, $failures failed, $listed_failures failed and listed"
