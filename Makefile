@@ -189,9 +189,49 @@ $(EARLY_DEF): $(STAMPS)/early-def
 # Floorplan and scan targets on the placed layout
 # CHECK_DEF names another layout to hold to the same targets.
 CHECK_DEF ?= $(EARLY_DEF)
+CHECK_FLOORPLAN_RUN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 check-floorplan: $(CHECK_DEF)
-	DEF=$(CHECK_DEF) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) $(CHECK_FLOORPLAN_RUN)
+
+# The check on a copy of the placed layout without the spares of one kind in the west of the core
+# Both the count and the reach of that kind must fail. The placed layout may miss the reach by a little on its
+# own, so the copy must miss it by more than twice. A check that stops before its verdict fails this target.
+CHECK_BROKEN_DIR := build/check_floorplan/broken
+CHECK_BROKEN_KIND := xor2_1
+CHECK_BROKEN_WEST := 1000
+.PHONY: check-floorplan-broken
+check-floorplan-broken: $(CHECK_DEF)
+	@mkdir -p $(CHECK_BROKEN_DIR)
+	@echo "check-floorplan-broken: copying $(CHECK_DEF) without the $(CHECK_BROKEN_KIND) spares west of $(CHECK_BROKEN_WEST) um"
+	awk -v kind=$(CHECK_BROKEN_KIND) -v west=$(CHECK_BROKEN_WEST) ' \
+	  FNR == NR { \
+	    if ($$1 == "UNITS") limit = west * $$4; \
+	    if ($$1 == "COMPONENTS") inside = 1; \
+	    if ($$1 == "END" && $$2 == "COMPONENTS") inside = 0; \
+	    if (inside && $$2 ~ "^spare_c[0-9]+_" kind "_[0-9]+$$") \
+	      for (field = 3; field < NF; field++) if ($$field == "(") { if ($$(field + 1) < limit) { gone[$$2] = 1; removed++ } break } \
+	    next } \
+	  $$1 == "COMPONENTS" { print "COMPONENTS " $$2 - removed " ;"; next } \
+	  $$1 == "-" && $$2 in gone { next } \
+	  /spare_c/ { for (name in gone) gsub("[(] " name " [A-Za-z0-9_]+ [)] ?", "") } \
+	  { print }' \
+	  $(CHECK_DEF) $(CHECK_DEF) > $(CHECK_BROKEN_DIR)/placed.def
+	@removed=$$(( $$(grep -c '^ *- spare_c[0-9]*_$(CHECK_BROKEN_KIND)_[0-9]* ' $(CHECK_DEF)) \
+	              - $$(grep -c '^ *- spare_c[0-9]*_$(CHECK_BROKEN_KIND)_[0-9]* ' $(CHECK_BROKEN_DIR)/placed.def || true) )); \
+	  test $$removed -gt 0 || { echo "check-floorplan-broken: the copy lost no $(CHECK_BROKEN_KIND) spare"; exit 1; }; \
+	  echo "check-floorplan-broken: the copy lost $$removed $(CHECK_BROKEN_KIND) spares"
+	@status=0; DEF=$(CHECK_BROKEN_DIR)/placed.def $(CHECK_FLOORPLAN_RUN) 2>&1 | tee $(CHECK_BROKEN_DIR)/check.log || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-broken: the check passed a layout with spares missing"; exit 1; fi; \
+	  grep -q '^check: [0-9]* checks, ' $(CHECK_BROKEN_DIR)/check.log || \
+	    { echo "check-floorplan-broken: the check stopped with status $$status before its verdict"; exit 1; }; \
+	  grep -q '^check: FAIL  [0-9]* spares in ' $(CHECK_BROKEN_DIR)/check.log || \
+	    { echo "check-floorplan-broken: the count of the spares did not fail"; exit 1; }; \
+	  grep '^check: FAIL  $(CHECK_BROKEN_KIND) spares reach ' $(CHECK_BROKEN_DIR)/check.log \
+	    | awk -v bound=$$(( 2 * $(SPARE_REACH) )) '{ for (field = 1; field < NF; field++) if ($$field == "worst") found = $$(field + 1) > bound } \
+	      END { exit !found }' || \
+	    { echo "check-floorplan-broken: the reach of the $(CHECK_BROKEN_KIND) spares did not fail by more than twice"; exit 1; }; \
+	  echo "check-floorplan-broken: the check failed on the missing $(CHECK_BROKEN_KIND) spares, as it must"
 
 # Pin order from the logic band of the floorplan
 # The table is committed and read by the floorplan. Write it again only when the macro rows move.
