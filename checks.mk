@@ -9,7 +9,7 @@ include eco/config.mk
 include scripts/targets.mk
 include scripts/timing.mk
 
-.PHONY: test model cases check-cases bench early routed signoff ci ci-layout congestion picture \
+.PHONY: test model cases check-cases bench early routing routed signoff ci ci-layout congestion picture \
         signoff-eco eco-touched eco-touched-broken targets-eco signoff-135 eco-touched-135 targets-eco-135
 
 # Model tests and the committed cases against the model
@@ -34,9 +34,15 @@ bench:
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Routing, timing, electrical limits, structure and crossings of the routed layout
+# Router rules, opens and shorts of the routed layout
+# The routing check runs alone, because in one run with slack and electrical its strips wait for the memory
+# that those two hold, and its strips already run one after another.
+routing: $(GDS)
+	signoff run $(SIGNOFF_CONFIG) --only routing -j $(SIGNOFF_JOBS) --out build/signoff/routing
+
+# Timing, electrical limits, structure and crossings of the routed layout
 routed: $(GDS)
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack,electrical,structure,crossings -j $(SIGNOFF_JOBS) --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,structure,crossings -j $(SIGNOFF_JOBS) --out build/signoff/routed
 
 # Whole sign-off
 # Hand-off views of the three revisions
@@ -65,7 +71,7 @@ ci: tools-check test
 	echo "ci: bench exit $$bench_status, layout exit $$layout"; \
 	test $$bench_status -eq 0 && test $$layout -eq 0
 
-ci-layout: reset-x reset-x-broken place check-floorplan early routed reset-x-netlist \
+ci-layout: reset-x reset-x-broken place check-floorplan early routing routed reset-x-netlist \
     scan-shift scan-shift-broken eqcheck eqcheck-broken targets targets-broken
 
 # Congestion map of the global route, committed for the run records
