@@ -9,7 +9,7 @@ include eco/config.mk
 include scripts/targets.mk
 include scripts/timing.mk
 
-.PHONY: test model cases check-cases bench early routing routed signoff ci ci-layout congestion picture \
+.PHONY: test model cases check-cases bench early routing routed signoff ci ci-steps congestion picture \
         signoff-eco eco-touched eco-touched-broken targets-eco signoff-135 eco-touched-135 targets-eco-135
 
 # Model tests and the committed cases against the model
@@ -57,22 +57,56 @@ signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-
 	signoff run signoff/mtb_135.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Everything that continuous integration runs
-# The testbench, coverage and mutants need only the RTL, so they run beside the flow, and their log is
-# printed once both have ended. The project's own checks on the layout follow the flow to GDS, each beside
-# the run that shows it failing.
-CI_BENCH_LOG := build/ci/bench.log
-ci: tools-check test
-	@mkdir -p $(dir $(CI_BENCH_LOG))
-	@echo "ci: bench, coverage and mutants beside the flow, log in $(CI_BENCH_LOG)"
-	@$(MAKE) --no-print-directory bench > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
-	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
-	wait $$bench; bench_status=$$?; \
-	echo "ci: bench log follows"; cat $(CI_BENCH_LOG); \
-	echo "ci: bench exit $$bench_status, layout exit $$layout"; \
-	test $$bench_status -eq 0 && test $$layout -eq 0
+# Each step is one target, made by a serial make of its own, with its log in build/ci/. The steps wait only
+# for the steps whose results they read, and the rest run side by side.
+CI_FOLDER := build/ci
+CI_PARALLEL_STEPS := 10
+CI_STEPS := test bench reset-x reset-x-broken synth reset-x-netlist floorplan place early-def check-floorplan early \
+            cts global-route route gds routing routed scan-shift scan-shift-broken eqcheck eqcheck-broken \
+            targets targets-broken
 
-ci-layout: reset-x reset-x-broken place check-floorplan early routing routed reset-x-netlist \
-    scan-shift scan-shift-broken eqcheck eqcheck-broken targets targets-broken
+# Steps that keep normal priority
+# The flow and the routing check set the wall time, so every other step runs at a lower priority and takes the
+# cores that they leave. The equivalence proofs keep normal priority, because their budget is in wall time.
+CI_PRIORITY_STEPS := synth floorplan place early-def cts global-route route gds routing eqcheck eqcheck-broken
+
+ci: tools-check
+	@mkdir -p $(CI_FOLDER)
+	@: > $(CI_FOLDER)/steps.txt
+	@start=$$(date +%s); status=0; \
+	echo "ci: $(words $(CI_STEPS)) steps, at most $(CI_PARALLEL_STEPS) side by side, started $$(date +%T)"; \
+	$(MAKE) -j $(CI_PARALLEL_STEPS) --no-print-directory ci-steps || status=$$?; \
+	echo "ci: steps by start time"; \
+	sort -n $(CI_FOLDER)/steps.txt | awk '{ printf "ci:   %-18s started %s  %5d s  exit %d\n", $$2, $$3, $$4, $$5 }'; \
+	for step in $(CI_STEPS); do grep -q " $$step " $(CI_FOLDER)/steps.txt || echo "ci:   $$step not run"; done; \
+	echo "ci: ended after $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+
+# Time each step, and make it serially
+# A stage's recipe hands several goals to the flow scripts' make, which must take them in order, so no step's
+# make may draw on the job slots of the steps around it.
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@scripts/ci_step.sh $* $(if $(filter $*,$(CI_PRIORITY_STEPS)),,nice -n 10) $(MAKE) -j1 --no-print-directory $*
+
+# Order of the steps
+ci-step-floorplan ci-step-reset-x-netlist: ci-step-synth
+ci-step-place: ci-step-floorplan
+ci-step-early-def ci-step-cts: ci-step-place
+ci-step-check-floorplan ci-step-early: ci-step-early-def
+ci-step-global-route: ci-step-cts
+ci-step-route: ci-step-global-route
+ci-step-gds: ci-step-route
+ci-step-routing ci-step-routed ci-step-scan-shift ci-step-eqcheck ci-step-eqcheck-broken: ci-step-gds
+
+# Run the scan shift's broken copy after it, because both write the same cell models
+ci-step-scan-shift-broken: ci-step-scan-shift
+
+# Hold the target checks until slack and electrical end, so that the routed layout's checks fit in memory
+ci-step-targets ci-step-targets-broken: ci-step-routed
 
 # Congestion map of the global route, committed for the run records
 # The heat map is filled only with the graphical interface, which runs off screen.

@@ -76,15 +76,23 @@ The test command is
     make ci
 
 It runs the model's tests (including whole frames stitched from the records alone, short frames among
-them, and the schedule model against the RTL's clocks) and checks the committed cases against the model;
-then, side by side, the testbench, coverage and mutants through the sign-off command (`signoff run
-signoff/mtb.toml --only lock,design,bench,coverage,mutants`, log in `build/ci/bench.log`, printed when both
-sides end) and the layout side: the four-state reset check on the RTL and on the synthesized netlist;
-synthesis, floorplan and placement, the floorplan check and the early sign-off run on the placed layout;
-the clock tree, routing and GDS; the sign-off command's routing, slack, electrical, structure and crossings
-checks on the routed layout; and the scan shift simulation, the equivalence proof of the routed netlist
-against the RTL, and the utilization and clock target check, each beside a run that must fail on a broken
-input.
+them, and the schedule model against the RTL's clocks) and checks the committed cases against the model,
+runs the testbench, coverage and mutants through the sign-off command (`signoff run signoff/mtb.toml --only
+lock,design,bench,coverage,mutants`), and builds and checks the layout. The four-state reset check runs on
+the RTL and on the synthesized netlist. Synthesis, floorplan and placement are followed by the floorplan
+check and the early sign-off run on the placed layout, beside the clock tree, routing and GDS. On the routed
+layout the sign-off command's routing check (`make routing`) runs beside its slack, electrical, structure and
+crossings checks (`make routed`), the scan shift simulation, the equivalence proof of the routed netlist
+against the RTL, and the utilization and clock target check, each of the last three with a run that must
+fail on a broken input.
+
+Each of these steps is one make target. A step starts once the steps whose results it reads have ended, so
+the testbench and the model's tests run beside the flow. The target checks also wait for the slack and
+electrical run, so that the checks of the routed layout fit in memory together. The flow and the routing check set the wall time,
+so the other steps run at a lower priority, apart from the equivalence proofs, whose budget is in wall time.
+Every step prints a line when it starts, and its log and length when it ends, and `make ci` closes with a
+table of the steps by start time. You find each step's log in `build/ci/`. A failed step fails `make ci`,
+and the steps that had not started by then are listed as not run.
 
 `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route` and `make gds`
 run one stage each, and a stage is redone only when the content of its inputs changes. `make eco` builds the
