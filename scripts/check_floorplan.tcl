@@ -357,19 +357,24 @@ foreach net [$block getNets] {
 verdict [expr {$top_metal == 0}] "no supply strap on TopMetal2 ($top_metal found)"
 
 # Scan flops
+# Spare flops share the scan master but belong to no chain, so they are counted apart.
 set scan_masters [dict values [dict create {*}$::env(SCAN_FLOP_PAIRS)]]
 set plain_masters [dict keys [dict create {*}$::env(SCAN_FLOP_PAIRS)]]
 set flops {}
 set plain 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {$master in $scan_masters} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [expr {$master in $scan_masters}]
+  } elseif {$master in $scan_masters} {
     lappend flops $inst
   } elseif {$master in $plain_masters || [regexp {^sg13g2_df} $master]} {
     incr plain
   }
 }
-verdict [expr {$plain == 0 && [llength $flops] > 0}] "[llength $flops] scan flops and $plain plain flops"
+verdict [expr {$plain == 0 && [llength $flops] > 0}] \
+  "[llength $flops] scan flops and $plain plain flops, besides $spare_flops spare flops"
 
 # Follow a net back through buffers and inverters to its source
 # The result is a list: the kind (port, flop, latch or other), the object and the number of inversions on the way.
@@ -461,6 +466,7 @@ set lengths {}
 set chained 0
 set chain_ok 1
 set lockups 0
+set spares_chained 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out [$block findBTerm "scan_out\[$chain\]"]
   if {$out eq "NULL" || [$out getNet] eq "NULL"} {
@@ -511,6 +517,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       puts "check: chain $chain ends on the synchronizer first stage [[lindex $members 0] getName]"
     }
   }
+  foreach member $members {
+    if {[string match spare_* [$member getName]]} {
+      incr spares_chained
+      puts "check: chain $chain holds the spare flop [$member getName]"
+    }
+  }
   incr lockups $latched
   incr chained [llength $members]
   lappend lengths [llength $members]
@@ -522,6 +534,7 @@ verdict [expr {$chain_ok && $chained == [llength $flops]}] \
   "$chain_count chains from scan_in to scan_out hold $chained of [llength $flops] scan flops, with $lockups lockup latches"
 verdict [expr {$mean > 0 && ($longest - $shortest) <= 0.01 * $mean}] \
   "chains of $shortest to $longest flops are balanced within 1%"
+verdict [expr {$spares_chained == 0}] "no spare flop in a chain ($spares_chained found)"
 
 # Spare cells
 # Read the mix of a cluster
