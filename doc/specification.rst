@@ -584,10 +584,11 @@ Dead-end pockets
 ~~~~~~~~~~~~~~~~
 
 Some of the band's corners are closed on three sides. West of lane 0's level stack island, the core's west
-edge, the island and the stripe buffer enclose a pocket of 148 x 163 um. In each gap of the north row, a
+edge, the island and the stripe buffer enclose a pocket of 148 x 163 um, open only to the south and,
+through the 36 um channel above the island, to the east. In each gap of the north row, a
 lane's row map and the next lane's stripe buffer, or a macro and the core's edge, enclose the part of the
 gap above the higher of the two bottom edges (132 x 144 um between lanes, 66 um wide at the ends). Logic
-placed there has one way out, south through the pocket's mouth, on the vertical layers.
+placed there leaves mostly through the pocket's south mouth, on the vertical layers.
 
 The global route of run P10 ended 17 tracks over the adjusted capacity on 11 gcell edges at the mouth of
 the island pocket (x 86 to 166 um, y 994 to 1008 um). The nets through those edges are the stamp registers
@@ -646,23 +647,28 @@ tie cells and tie nets are marked ``dont_touch`` once wired. The flops are not m
 flops are scan flops, so that a used one can join a chain by metal. Instances are named
 ``spare_cNNN_KIND_N`` and tie nets ``spare_cNNN_low_N``.
 
-A spare is only useful near the fix. At the slow corner, an X1 gate's delay grows by 4.3 ns/pF
-(``sg13g2_nand2_1`` between 23 and 39 fF of load), and a signal wire carries 0.173 fF/um, so each um of wire
-that an X1 gate drives costs 0.75 ps. A spare at most 250 um away, in x plus y, adds at most 500 um of wire,
-to the spare and back, or 0.37 ns, beside its own delay of about 0.2 ns. That fits the paths with 0.6 ns of
-slack or more, which hold most of the control logic. Every standard cell must therefore lie within 250 um,
-in x plus y, of a spare of each kind.
+A spare is only useful near the fix. At the slow corner, an X1 gate's delay grows by up to 6.8 ns/pF
+(the falling arc of ``sg13g2_nand2_1`` between 23 and 39 fF of load; the rising arc gives 4.3), and a signal
+wire carries 0.173 fF/um, so each um of wire that an X1 gate drives costs up to 1.2 ps. A fix through one
+spare gate 250 um away, in x plus y, drives 250 um to the spare and 250 um back, which with the spare's own
+delay and the slower edges adds 0.8 to 0.9 ns. Two spare gates 150 um away add about 0.63 ns. These figures
+come from the Liberty tables with the flow's wire estimates, not from extraction. A fix at full reach
+therefore fits a path with about 1.0 ns of slack in the slowest revision that it ships in, and a path with
+less needs a nearer cluster or none. The paths with less than 1.0 ns at 7.407 ns are listed by ``make
+timing-groups-135``. Every standard cell must lie within 250 um, in x plus y, of a spare of each kind.
 
 ``flow/spares.tcl`` lays the clusters on a diamond lattice after global placement: rows lie a pitch p apart
 and points 2p apart within a row, every other row shifted by p, so a point serves every place within p in
-x plus y, 2p\ :sup:`2` of core. A pitch of 230 um leaves 20 um of the 250 um reach for the moves below and for
-legalization. Points inside a macro, within 30 um of one (its keep-out and the pin channels, which the
-congestion map shows busy) or inside a dead-end pocket move to the nearest free point, with room for the
-cluster's own 30 um width and three rows. On the 4,861.92 x
-1,372.14 um core this gives 66 clusters, 1,386 instances (about 1% of the base's 144,400) and 19,520 um2 of
-cells, 0.29% of the core, which stays within the utilization band. Their leakage and the timing cost of the
-displaced logic are measured on the routed base. The floorplan check holds the count of each kind and the
-reach on the placed layout.
+x plus y. The distance to a point is bound at 225 um, which leaves 25 um of the reach for the spread of a
+legalized cluster, so p is 200 um and the first row and column stand 25 um inside the core. Points inside a
+macro, within 10 um of one, or within 10 um of a dead-end pocket move to the nearest free point, with room
+for the cluster's own 30 um width and six rows. The moves leave some cells beyond the bound, mostly in the
+pin channels and beside moved points, so the script then adds a cluster at the free point nearest to the
+farthest cell until every placed cell lies within 225 um of a cluster point. On the 4,861.92 x 1,372.14 um
+core this gives 91 lattice points and 13 added clusters, 104 in all: 2,184 instances (1.5% of the base's)
+and 30,760 um2 of cells, 0.46% of the core, which stays within the utilization band. The floorplan check
+holds the count of each kind, the completeness of each cluster and the reach of each kind on the placed
+layout.
 
 How a spare is used, and what the checks see of unused ones, is in the integration notes, section
 "Metal-only changes".

@@ -86,8 +86,8 @@ export SPARE_CELLS = sg13g2_inv_1:2 sg13g2_buf_2:1 sg13g2_nand2_1:2 sg13g2_nor2_
                      sg13g2_sdfrbpq_1:2
 export SPARE_TIE_CELL = sg13g2_tielo
 export SPARE_TIE_FANOUT = 8
-export SPARE_PITCH = 230
-export SPARE_CLEARANCE = 30
+export SPARE_PITCH = 200
+export SPARE_CLEARANCE = 10
 export SPARE_REACH = 250
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -30,10 +30,11 @@ set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set clearance [expr {round($::env(SPARE_CLEARANCE) * $dbu)}]
 
 # Collect the areas that take no cluster
-# Each macro with its clearance keeps the clusters out of the pin channels, and the soft blockages mark the
-# congested pockets. The margins leave room for the cluster itself, which stands around its point.
+# Each macro with its clearance keeps the clusters out of the pin channels, and the soft blockages with the
+# same clearance keep them out of the congested pockets and their mouths. The margins leave room for the
+# cluster itself, which legalizes to about six rows around its point.
 set cluster_width [expr {round(30.0 * $dbu)}]
-set cluster_height [expr {3 * $row_height}]
+set cluster_height [expr {6 * $row_height}]
 set margin_x [expr {$cluster_width / 2}]
 set margin_y [expr {$cluster_height / 2}]
 set keep_away {}
@@ -47,8 +48,8 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     set box [$blockage getBBox]
-    lappend keep_away [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-      [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+    lappend keep_away [list [expr {[$box xMin] - $clearance - $margin_x}] [expr {[$box yMin] - $clearance - $margin_y}] \
+      [expr {[$box xMax] + $clearance + $margin_x}] [expr {[$box yMax] + $clearance + $margin_y}]]
   }
 }
 # The flow sources this script inside a procedure, so the procedures below read their figures from a namespace.
@@ -93,13 +94,18 @@ proc free_point {x y} {
 
 # Lay the lattice
 # Rows lie one pitch apart and the points of a row two pitches apart, every other row shifted by one pitch,
-# so each point serves a diamond whose corners lie one pitch away.
+# so each point serves a diamond whose corners lie one pitch away. The reach less 25 um, for the spread of a
+# legalized cluster, is the bound on the distance to a point, and the first row and column stand that bound
+# less the pitch inside the core, so that the core's edges lie within it too.
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+set limit [expr {$reach - round(25.0 * $dbu)}]
+set offset [expr {$limit - $pitch}]
 set points {}
 set row 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y - $pitch / 2 < [$core yMax]} {incr y $pitch} {
-  set y_in [expr {min($y, [$core yMax] - $pitch / 4)}]
-  for {set x [expr {[$core xMin] + $pitch / 2 + ($row % 2) * $pitch}]} {$x - $pitch < [$core xMax]} {incr x [expr {2 * $pitch}]} {
-    set x_in [expr {min($x, [$core xMax] - $pitch / 4)}]
+for {set y [expr {[$core yMin] + $offset}]} {$y - $offset < [$core yMax]} {incr y $pitch} {
+  set y_in [expr {min($y, [$core yMax] - $offset)}]
+  for {set x [expr {[$core xMin] + $offset + ($row % 2) * $pitch}]} {$x - $offset < [$core xMax] + $pitch} {incr x [expr {2 * $pitch}]} {
+    set x_in [expr {min($x, [$core xMax] - $offset)}]
     set point [free_point $x_in $y_in]
     if {![llength $point]} {
       error "spares: no free place near [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
@@ -127,8 +133,101 @@ foreach point $points {
 }
 puts "spares: [llength $points] lattice points, [llength $clusters] clusters"
 
+# Collect the placed standard cells
+# A cell that global placement left on a macro is moved off it by legalization, so it is not counted here.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set cell_points {}
+set on_macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inside 0
+  foreach macro $macro_boxes {
+    if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+      set inside 1
+      break
+    }
+  }
+  if {$inside} {
+    incr on_macros
+    continue
+  }
+  lappend cell_points $x $y
+}
+puts "spares: [expr {[llength $cell_points] / 2}] cells to cover, $on_macros left on macros until legalization"
+
+# Distance from each cell to its nearest cluster, and the farthest cell
+proc nearest_distances {cell_points clusters} {
+  set distances {}
+  foreach {x y} $cell_points {
+    set best 1e18
+    foreach point $clusters {
+      lassign $point cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < $best} {
+        set best $distance
+      }
+    }
+    lappend distances $best
+  }
+  return $distances
+}
+proc add_cluster {cell_points distances point} {
+  lassign $point cx cy
+  set updated {}
+  foreach {x y} $cell_points best $distances {
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    lappend updated [expr {min($best, $distance)}]
+  }
+  return $updated
+}
+
+# Cover every cell within the reach
+# The moves out of the kept areas leave some cells beyond the reach, mostly in the pin channels and beside
+# moved points. A cluster goes to the free point nearest to the farthest cell until every cell lies within
+# the bound.
+set distances [nearest_distances $cell_points $clusters]
+set added 0
+while 1 {
+  set worst 0
+  set worst_at -1
+  set at 0
+  foreach distance $distances {
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_at $at
+    }
+    incr at
+  }
+  if {$worst <= $limit} {
+    break
+  }
+  set x [lindex $cell_points [expr {2 * $worst_at}]]
+  set y [lindex $cell_points [expr {2 * $worst_at + 1}]]
+  set point [free_point $x $y]
+  lassign $point px py
+  if {![llength $point] || abs($px - $x) + abs($py - $y) > $limit} {
+    error "spares: no free place within the reach of the cell at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+  }
+  lappend clusters $point
+  set distances [add_cluster $cell_points $distances $point]
+  incr added
+}
+puts [format "spares: %d clusters added for the reach, farthest cell %.1f um from a cluster point" $added \
+  [expr {$worst / double($dbu)}]]
+
 # Build one cluster
-# Cells stand in three rows around the point, snapped to the rows, and the detailed placer legalizes them
+# Cells stand in rows around the point, snapped to the rows, and the detailed placer legalizes them
 # later. Every input is tied low through tie cells of limited fanout, outputs stay open, and the gates are
 # kept from repair. Flops stay free, since a flop marked dont_touch stops the clock tree builder.
 set index 0
