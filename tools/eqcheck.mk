@@ -63,8 +63,9 @@ for match in instance_pattern.finditer(text):
         if pin not in output_pins and not pin.endswith("DOUT"):
             loads[net].append((name, pin))
 
+# An unused spare cell has no output net in the netlist
 def output_net(name):
-    return next(net for pin, net in instances[name][1] if pin in output_pins)
+    return next((net for pin, net in instances[name][1] if pin in output_pins), None)
 
 # List the output port bits
 ports = set()
@@ -82,7 +83,7 @@ def buffered_to_port(net):
 
 output_registers = set()
 for name, (master, pins, match) in instances.items():
-    if master.startswith(("sg13g2_sdf", "sg13g2_df")) and buffered_to_port(output_net(name)):
+    if master.startswith(("sg13g2_sdf", "sg13g2_df")) and output_net(name) is not None and buffered_to_port(output_net(name)):
         output_registers.add(name)
 
 # Follow a gate's output to the registers that it feeds
@@ -100,14 +101,14 @@ def feeds_only_output_registers(net):
             if instances[name][0].startswith(state_cells):
                 return set()
             following = output_net(name)
-            if following not in seen:
+            if following is not None and following not in seen:
                 seen.add(following)
                 pending.append(following)
     return reached
 
 # Change the first such gate
 for name, (master, pins, match) in instances.items():
-    if master != "sg13g2_nand2_1":
+    if master != "sg13g2_nand2_1" or output_net(name) is None:
         continue
     reached = feeds_only_output_registers(output_net(name))
     if reached:
