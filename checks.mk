@@ -61,7 +61,8 @@ signoff: reset-x reset-x-netlist scan-shift eqcheck targets eco-touched reset-x-
 # for the steps whose results they read, and the rest run side by side.
 CI_FOLDER := build/ci
 CI_PARALLEL_STEPS := 10
-CI_STEPS := test bench reset-x reset-x-broken synth reset-x-netlist floorplan place early-def check-floorplan early \
+CI_STEPS := test bench reset-x reset-x-broken synth reset-x-netlist floorplan place early-def check-floorplan \
+            check-floorplan-broken early \
             cts global-route route gds routing routed scan-shift scan-shift-broken eqcheck eqcheck-broken \
             targets targets-broken
 
@@ -96,7 +97,7 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 ci-step-floorplan ci-step-reset-x-netlist: ci-step-synth
 ci-step-place: ci-step-floorplan
 ci-step-early-def ci-step-cts: ci-step-place
-ci-step-check-floorplan ci-step-early: ci-step-early-def
+ci-step-check-floorplan ci-step-check-floorplan-broken ci-step-early: ci-step-early-def
 ci-step-global-route: ci-step-cts
 ci-step-route: ci-step-global-route
 ci-step-gds: ci-step-route
