@@ -138,7 +138,7 @@ Macros
 Placement blockages
 -------------------
 
-45 placement blockages keep cells off the macros' edges and out of the channels beside them.
+52 placement blockages keep cells off the macros' edges and out of the channels beside them.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,27 @@ Placement blockages
    * - 4371.73, 1239.84
      - 4381.92, 1383.48
      - hard
+   * - 10.08, 994.14
+     - 158.46, 1156.68
+     - soft
+   * - 10.08, 1156.68
+     - 75.90, 1383.48
+     - soft
+   * - 916.21, 1239.84
+     - 1048.38, 1383.48
+     - soft
+   * - 1888.69, 1239.84
+     - 2020.86, 1383.48
+     - soft
+   * - 2861.17, 1239.84
+     - 2992.86, 1383.48
+     - soft
+   * - 3833.17, 1239.84
+     - 3965.34, 1383.48
+     - soft
+   * - 4805.65, 1239.84
+     - 4872.00, 1383.48
+     - soft
    * - 99.90, 7.56
      - 891.94, 206.46
      - soft
