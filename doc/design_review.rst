@@ -16,6 +16,12 @@ A sixth review read the requirements, the specification's budgets, the plan of t
 document, "135 MHz grade"), its constraints and the round's script and make rules, worked every budget at
 7.407 ns from the Liberty files, and timed the routed base with the sign-off's parasitics on its own (rows T1
 to T5). It found every budget met and the constraints, round and sign-off configuration in order.
+A seventh review read the requirements, the specification's plan of the spare cells and the dead-end
+pockets, and the scripts that carry it out, before the base was closed. It worked a fix in lane 2's merge
+engine, a fix beside the record formatter, the clock, reset and scan of a used spare flop, and what each
+check sees of unused spares through the plan, ran the floorplan check and the equivalence check's broken
+copy on the first placed layout with spares, and recomputed the reach and the delay from the Liberty
+tables (rows S1 to S9).
 Each row below gives a failing case that a review showed, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows marked open are listed in
 ``signoff/pending`` or in the README.
@@ -392,3 +398,66 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - low
      - The specification gives both ends of the tables. The sign-off times the real slews.
      - whole sign-off runs (``slack``, hold at every macro pin)
+   * - S1
+     - The floorplan check failed on the first layout with spares: 22,185 of 22,317 scan flops in the chains,
+       since the 132 spare flops are scan flops that sit in no chain.
+     - high
+     - The check leaves spare instances out of the scan flops and the scan enable check, and checks that
+       none sits in a chain.
+     - ``make check-floorplan`` (32 checks), ``make check-floorplan-broken``, both in CI
+   * - S2
+     - The equivalence check's broken copy stopped with a Python error on the routed netlist with spares,
+       whose unused outputs the netlist leaves out.
+     - high
+     - The search for a gate to change passes over cells without an output net.
+     - ``make eqcheck-broken`` in CI
+   * - S3
+     - The plan's reach did not hold: on the first layout 1,731 placed cells lay more than 250 um from a spare
+       of some kind, up to 324 um. Edge rows stood 1.5 pitches from a point, moves out of macros had no
+       bound, and the clearance closed every pin channel.
+     - high
+     - The lattice stands inside the core by the bound less the pitch, at 200 um pitch, with 10 um of
+       clearance, and clusters are added at the farthest cells until every placed cell lies within 225 um
+       of a cluster point. The floorplan check holds the reach of each kind.
+     - ``make check-floorplan`` (worst 231 um), run P14 record
+   * - S4
+     - The plan's 0.37 ns for a spare at full reach came from the rising arc alone. Both arcs, both wires
+       and the slower edges give 0.8 to 0.9 ns at the slow corner, more than the slack of lane 2's gate
+       enables at 7.843 and 7.407 ns.
+     - high
+     - The specification gives the cost from both arcs and the slack that a fix at full reach needs (about
+       1.0 ns in the slowest revision that it ships in). No timing of a real spare fix was made.
+     - document; no run
+   * - S5
+     - The plan named a floorplan check of the spares and an integration section that did not exist.
+     - medium
+     - Both are written.
+     - ``make check-floorplan``; integration notes, "Metal-only changes"
+   * - S6
+     - Most clock leaves drive eight sinks, the Liberty limit (211 of 217 under lane 2's engine gate), so a
+       used spare flop finds no free leaf slot of its own gate near its cluster.
+     - medium
+     - No slots are reserved. The integration notes give the method: a register of a full leaf of the right
+       gate moves behind a spare buffer that the leaf drives, with the spare flop, and both are timed.
+     - integration notes, "Metal-only changes"; open, no such change was made
+   * - S7
+     - A spare flop joined to a chain makes the scan shift simulation fail, because its expected lengths
+       come from the stitch report, and a spare flop in the ``ring_clk`` domain needs lockup latches that
+       the clusters do not hold.
+     - medium
+     - The integration notes say to write the chain report again for a patched layout and keep a
+       ``ring_clk`` spare flop out of the chains.
+     - integration notes, "Metal-only changes"; open
+   * - S8
+     - Moves put clusters at the mouths of two dead-end pockets and within 30 um of macros, and clusters
+       legalize up to six rows tall against a margin of one and a half.
+     - low
+     - The margin is six rows, and the pockets keep clusters at the same clearance as macros. The global
+       route of the base ends with no overflow.
+     - run P14 (global route, ``make congestion``)
+   * - S9
+     - The west pocket opens east as well, through the 36 um channel above the island, so "one way out"
+       was wrong.
+     - low
+     - The specification says so.
+     - document
