@@ -125,6 +125,13 @@ picture: $(GDS)
 	DEF=$(RESULTS)/6_final.def TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	PICTURE=doc/images/mtb_routed.jpg QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
+# Table of the spare cells by region, committed for the integration notes
+# It reads the routed DEF as it stands and has no prerequisite, so that it never starts the flow.
+.PHONY: spare-table
+spare-table:
+	$(PYTHON) scripts/spare_table.py --def $(RESULTS)/6_final.def --lef $(SC_LEF) --mix "$(SPARE_CELLS)" \
+	  --tie-cell $(SPARE_TIE_CELL) --tie-fanout $(SPARE_TIE_FANOUT) --out doc/spares.rst
+
 # Timing ECO at 127.5 MHz
 ECO_TOUCHED_DIR := $(ECO_BUILD)/touched
 ECO_TOUCHED_RUN = $(PYTHON) scripts/eco_touched.py --base $(ECO_BASE_DEF) --limit $(ECO_TOUCHED_LIMIT) \

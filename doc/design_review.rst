@@ -434,8 +434,9 @@ or the reason for none, and the test or run that covers it. Rows marked open are
      - Both are written.
      - ``make check-floorplan``; integration notes, "Metal-only changes"
    * - S6
-     - Most clock leaves drive eight sinks, the Liberty limit (211 of 217 under lane 2's engine gate), so a
-       used spare flop finds no free leaf slot of its own gate near its cluster.
+     - Most clock leaves drive eight sinks, the Liberty limit (211 of 217 under lane 2's engine gate on the
+       reviewed layout, 213 of 215 on P14), so a used spare flop finds no free leaf slot of its own gate near
+       its cluster.
      - medium
      - No slots are reserved. The integration notes give the method: a register of a full leaf of the right
        gate moves behind a spare buffer that the leaf drives, with the spare flop, and both are timed.

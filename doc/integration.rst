@@ -196,3 +196,195 @@ the netlist, the SPEF and the SDC of each mode. The timing models are written fr
 which is also its sign-off timing, and from the functional constraints without their port drivers. The
 functional SDC (``mtb_func.sdc``) has every port budget resolved against the routed tree. The shift SDC is
 the project's source, which computes its budgets from the mean clock arrival when it is read.
+
+Metal-only changes
+------------------
+
+The routed base carries 104 clusters of unused cells, 2,184 instances in all (run P14), so that a later
+functional fix can be made in metal and vias alone. Every cluster holds the same 16 cells and 5 tie cells
+(specification, "Spare cells"), and every standard cell lies within 250 um, in x plus y, of a spare of each
+kind. The timing ECO touches no spare, so the ECO and the 135 MHz grade carry the same clusters in the same
+places. You make a fix on the layout of each revision that ships it, and sign it off at that revision's
+clock. The tables at the end of this section give the clusters by region and the centre of each. ``make
+spare-table`` writes them from the routed DEF.
+
+Connecting a spare
+~~~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_cNNN_KIND_N``, its cluster's tie cells ``spare_cNNN_tie_N`` (``sg13g2_tielo``) and
+their nets ``spare_cNNN_low_N``. Every input is on a tie net, and every output is open. The gates, tie cells
+and tie nets are ``dont_touch``, and OpenROAD refuses to disconnect a pin of a ``dont_touch`` net or
+instance. To use a spare, take these steps in an OpenROAD session on the routed database:
+
+1. Clear ``dont_touch`` on the spare gate (the flops carry none) and on each tie net that you take a pin
+   from.
+2. Move the inputs that the fix needs from the tie net to their signals, and connect the output. The tie
+   cell stays, and keeps the cluster's other inputs low.
+3. Set ``dont_touch`` again on the gate and the tie nets.
+4. Start an incremental global route, take the wires off each net whose pins changed, end the incremental
+   route and run the detailed route, as the sign-off command's help describes a metal-only ECO ("closing",
+   section "ECOs"). Write the result as ``6_1_fill.odb`` with its SDC in a flow variant of its own, and
+   let the flow's finishing steps write the final database, netlist, parasitics and GDS, as the timing ECO
+   does. No cell moves, so the fill stays.
+
+An input that the fix does not need may stay on its tie net only where a 0 leaves the output free, such as
+``B1`` of ``sg13g2_a21oi_1`` or ``S`` of ``sg13g2_mux2_1``. A low input of an AND, a NAND or
+``sg13g2_o21ai_1`` fixes the output, which the sign-off command's structure check reports as a constant
+output. Where the fix needs a logic 1, use a spare inverter whose input stays on its tie net, or a free pin
+of an ``sg13g2_tiehi`` net (416 of the 1,623 tie-high nets drive fewer than 8 pins).
+
+Clock and reset of a used flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A used flop must be clocked below the clock gate of the registers that its logic joins: a lane's engine
+gate, a register bank gate, the formatter's gate, or the ungated tree. A leaf of another gate clocks it on
+another enable, which changes its function, and the equivalence proof then fails on that register. The
+tree's leaf nets drive at most 8 pins, the Liberty fanout limit, and most of them are full:
+
+.. list-table:: Register leaf nets of ``clk`` and ``ring_clk`` (run P14)
+   :header-rows: 1
+
+   * - Clock gate
+     - Leaf nets
+     - With fewer than 8 pins
+   * - Engine gates of lanes 0, 2 and 4
+     - 215 each
+     - 5, 2 and 6
+   * - Engine gates of lanes 1 and 3
+     - 240 each
+     - 147 and 136
+   * - Formatter gate
+     - 59
+     - 11
+   * - 145 register bank gates
+     - 1,504
+     - 127
+   * - Ungated ``clk``
+     - 155
+     - 59
+   * - ``ring_clk``
+     - 37
+     - 12
+
+Where a leaf net of the right gate with a free pin lies within reach of the cluster, connect the flop's
+``CLK`` to it. Otherwise use the cluster's spare ``sg13g2_buf_2``:
+
+1. Choose a full leaf net of the right gate near the cluster, and the register on it that lies nearest the
+   cluster.
+2. Take that register's ``CLK`` off the leaf net and connect the buffer's input in its place, so the leaf
+   keeps its 8 pins.
+3. Connect the register's and the spare flop's ``CLK`` to the buffer's output.
+
+Both registers then see the buffer's delay, 0.12 to 0.15 ns at the slow corner by the Liberty tables for a
+leaf slew of 0.05 to 0.1 ns and 10 fF of load. Setup into the two registers gains that delay and hold into
+them loses it, while the paths that they launch lose it in setup and gain it in hold. The wire to the buffer
+also loads the leaf net and slows its other registers. Time all of them on the extracted layout, and hold
+the patched layout to the tree's skew bound of 0.25 ns below one gate (``make targets``, specification,
+"Clock tree"), so choose a register that arrives early within its gate.
+
+Connect ``RESET_B`` to the nearest buffered net of the flop's own domain's synchronized reset
+(``u_reset_sync_core`` for ``clk``, ``u_reset_sync_ring`` for ``ring_clk``) that drives fewer than 8 pins.
+In run P14, 1,309 of the 2,072 buffered reset nets have a free pin. A flop that needs no reset takes a logic
+1 on ``RESET_B``, as above.
+
+Scan
+~~~~
+
+Unused spare flops belong to no chain. A used flop may stay out of the chains with ``SCD`` and ``SCE`` on
+its tie net, and is then not tested by scan. To put it in a chain, choose two consecutive flops of one chain
+in the flop's clock domain near the cluster, with no lockup latch between them. Connect the spare's ``SCD``
+to the first flop's ``Q``, its ``Q`` to the second flop's ``SCD``, and its ``SCE`` to a net of the
+``scan_en`` tree with a free pin (1,989 of the 3,678 have one). The chain then holds one flop more, and the
+chains of 2,218 and 2,219 flops differ by 2 at most, within 1%.
+
+The scan shift simulation takes each chain's length from ``scan_chains.rpt``, which the stitch wrote for
+the base. Write a copy with the patched chain's new length, and run ``make scan-shift
+ROUTED_NETLIST=PATCHED.v SCAN_CHAIN_REPORT=PATCHED.rpt``. The floorplan check, which requires that no spare
+flop sits in a chain, holds the base's placement and is not run on a patched layout.
+
+A spare flop used in the ``ring_clk`` domain must stay out of the chains. A chain that passes between
+``clk`` and ``ring_clk`` needs a lockup latch, and the clusters hold none, so the fix's register in that
+domain is not tested by scan.
+
+Timing
+~~~~~~
+
+A fix through one spare gate at the full reach of 250 um adds 0.8 to 0.9 ns to its path at the slow corner,
+and two spare gates 150 um away add about 0.63 ns (specification, "Spare cells"). A fix at full reach
+therefore needs about 1.0 ns of setup slack on its path in the slowest revision that ships it, which is
+7.407 ns for a fix that goes into the 135 MHz grade. ``make timing-groups-135`` lists the paths with less.
+On such a path use a nearer cluster, or make no metal-only fix.
+
+Proving the change
+~~~~~~~~~~~~~~~~~~
+
+Keep the RTL change as a patch in ``eco/`` that make applies to a copy of the RTL, so that the base's RTL and
+scripts stay as they are. Then prove and sign off the patched layout:
+
+1. Prove the patched netlist against the patched RTL with ``make eqcheck``, whose variables for another
+   netlist and another RTL are set in ``tools/``. The proof matches registers by function, not by name, so
+   a used spare flop needs no new name.
+2. Run the scan shift simulation with the rewritten chain report, and ``make targets`` on the patched
+   layout.
+3. Give the fix a sign-off configuration of its own beside ``signoff/mtb_eco.toml``, with the same limits
+   and includes. Its design file names the patched copy of the RTL, and ``files.synth`` the netlist that
+   synthesis makes from it. Only ``SIGNOFF PASS`` from its whole run signs the fix off.
+
+The configuration's ``[frozen]`` table holds the base. Keep ``ports``, ``clock_tree``, ``base_layers``,
+``pins``, ``pin_order`` and ``outline``. Leave out ``logic`` and ``netlist``, which the fix changes. As the
+sign-off command's help defines them ("logic", section "frozen"):
+
+- ``base_layers`` holds the same cells in the same places, fill too, which makes the change metal-only.
+- ``layers`` names routing and cut layers whose wires, vias and fill must be unchanged. Name at least
+  ``Cont``, ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2`` (the names of the technology LEF),
+  and every further layer that the chip's mask plan holds. The router rewires neighbouring nets on each
+  layer that it routes, so a held signal layer needs the held nets' wires fixed as special wires before the
+  route ("closing", section "ECOs").
+- ``except`` lists, by the names that the failure prints, the changes that the fix makes to a kept item,
+  and ``reason`` says why.
+
+A flop on a spare buffer shows three changes in ``clock_tree``. The spare flop and the register that moved
+to the buffer take a new clock driver, and the buffer joins the tree. For the example above, with cluster
+``c044`` in lane 2 and a merge engine register of a full leaf net (``$base`` is the base's results folder,
+set in ``[vars]`` as in ``signoff/mtb_eco.toml``):
+
+.. code-block:: toml
+
+   [frozen]
+   start = "$base/6_final.def"
+   keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+   layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   except = ["spare_c044_sdfrbpq_1_0", "spare_c044_buf_2_0",
+             "gen_lane[2].u_lane.u_merge.stamp_b_id_q[7]$_DFF_PP0_"]
+   reason = "metal-only fix; the used spare flop and the register on its buffer take a new clock driver"
+
+``signoff validate`` accepted a configuration with this table. It checks keys and types, while the item and
+layer names are checked when the run starts.
+
+What the checks see of unused spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Unused spares
+   * - Equivalence proof (``make eqcheck``) and the sign-off command's ``equiv`` and ``rtl``
+     - Registers and gates whose outputs reach nothing. P14's routed netlist, with its 208 spare flops among
+       22,574 state elements, was proved equal to the RTL, and ``equiv`` and ``rtl`` passed on P13, which
+       carried 66 clusters of the same mix.
+   * - The sign-off command's ``structure`` and ``crossings``
+     - Nothing to report, because the outputs are open and a flop whose clock is tied low belongs to no clock
+       domain. Both passed on P13.
+   * - Timing
+     - Constant pins and no timing path, so no repair step acts on them.
+   * - Scan stitch and floorplan check
+     - The stitch runs before the spares are placed, and the floorplan check counts spare flops apart by name
+       and requires that none sits in a chain. The chains hold 22,185 flops, beside the 208 spare flops.
+   * - The timing ECO's count of touched instances
+     - None touched in round E4 on P14, whose layout holds the 2,184 spares in the base's places.
+
+Spare table
+~~~~~~~~~~~
+
+.. include:: spares.rst

@@ -80,16 +80,18 @@ them, and the schedule model against the RTL's clocks) and checks the committed 
 runs the testbench, coverage and mutants through the sign-off command (`signoff run signoff/mtb.toml --only
 lock,design,bench,coverage,mutants`), and builds and checks the layout. The four-state reset check runs on
 the RTL and on the synthesized netlist. Synthesis, floorplan and placement are followed by the floorplan
-check and the early sign-off run on the placed layout, beside the clock tree, routing and GDS. On the routed
+check (which also holds the spare cells to their count, completeness and reach) and the early sign-off run
+on the placed layout, beside the clock tree, routing and GDS. On the routed
 layout the sign-off command's routing check (`make routing`) runs beside its slack, electrical, structure and
 crossings checks (`make routed`), the scan shift simulation, the equivalence proof of the routed netlist
-against the RTL, and the utilization and clock target check, each of the last three with a run that must
-fail on a broken input.
+against the RTL, and the utilization and clock target check. The floorplan check, the scan shift simulation,
+the equivalence proof, the target check and the reset check each have a run that must fail on a broken
+input.
 
 Each of these steps is one make target. A step starts once the steps whose results it reads have ended, so
 the testbench and the model's tests run beside the flow. The target checks also wait for the slack and
-electrical run, so that the checks of the routed layout fit in memory together. The flow and the routing check set the wall time,
-so the other steps run at a lower priority, apart from the equivalence proofs, whose budget is in wall time.
+electrical run, so that the checks of the routed layout fit in memory together. The flow and the routing
+check set the wall time, so the other steps run at a lower priority, apart from the equivalence proofs, whose budget is in wall time.
 Every step prints a line when it starts, and its log and length when it ends, and `make ci` closes with a
 table of the steps by start time. You find each step's log in `build/ci/`. A failed step fails `make ci`,
 and the steps that had not started by then are listed as not run.
@@ -108,7 +110,9 @@ layout=FOLDER`).
 endpoints near failing,
 `make congestion` draws the global route's congestion map and `make picture` the layout picture into
 `doc/images/`, `make floorplan-report` writes `doc/floorplan.rst`, and `make pin-order` writes the pin order
-table that the floorplan reads. `make model` runs the brute-force comparison and prints the model's
+table that the floorplan reads. `make spare-table` writes the table of spare cell clusters by region, with
+each cluster's centre, from the routed base's DEF into `doc/spares.rst`, which the integration notes include.
+`make model` runs the brute-force comparison and prints the model's
 workload figures, and `make cases` writes `tests/cases/` again. `make bank-activity` counts, on the
 workload, the clocks in which each large register bank changes, and `scripts/power_breakdown.py` splits the
 sign-off power check's instance table by unit, kind, clock tree level and register bank.
