@@ -371,13 +371,17 @@ What the checks see of unused spares
      - Unused spares
    * - Equivalence proof (``make eqcheck``) and the sign-off command's ``equiv`` and ``rtl``
      - Registers and gates whose outputs reach nothing. P14's routed netlist, with its 208 spare flops among
-       22,574 state elements, was proved equal to the RTL, and ``equiv`` and ``rtl`` passed on P13, which
-       carried 66 clusters of the same mix.
+       22,574 state elements, was proved equal to the RTL, and ``equiv`` (6 of 6) and ``rtl`` (6 of 6)
+       passed in P14's whole sign-off run.
    * - The sign-off command's ``structure`` and ``crossings``
      - Nothing to report, because the outputs are open and a flop whose clock is tied low belongs to no clock
-       domain. Both passed on P13.
+       domain. Both passed in P14's whole sign-off run.
    * - Timing
-     - Constant pins and no timing path, so no repair step acts on them.
+     - Constant pins and no timing path, so no repair step acts on them, and ``constrained`` passed.
+   * - The sign-off command's ``parasitics``
+     - In P14 the extraction reads one tie net, ``spare_c054_low_0``, as open, while LVS and the routing
+       trace find it whole. The item stands in ``signoff/pending`` as a fault of the tool. A fix that uses a
+       spare of cluster c054 rewires that net, and the new route may read whole.
    * - Scan stitch and floorplan check
      - The stitch runs before the spares are placed, and the floorplan check counts spare flops apart by name
        and requires that none sits in a chain. The chains hold 22,185 flops, beside the 208 spare flops.
