@@ -129,10 +129,10 @@ Revisions
 ---------
 
 Three revisions ship from the same RTL, floorplan, pins, power grid and clock tree. The base and the ECO
-differ in the core clock and in the cells that the timing ECO added or resized. The 135 MHz grade is the
-ECO's layout, bit for bit, signed off at 7.407 ns: the ECO's round made the same edits at both clocks, and
-the grade's own sign-off proves that layout at 135 MHz. The figures below are those of release 1.2 (runs
-P10, E2 and E3); release 1.0's are in the release notes.
+differ in the core clock and in the cells that the timing ECO added or resized. The 135 MHz grade makes the
+ECO's edits, and its netlist and placement are the ECO's, but the router wired one net otherwise under its
+constraints, so its layout is its own. The figures below are those of release 1.3 (runs P14, E4 and E5);
+earlier releases' are in their release notes.
 
 .. list-table::
    :header-rows: 1
@@ -150,23 +150,23 @@ P10, E2 and E3); release 1.0's are in the release notes.
      - ``constraints/func_eco.sdc`` (the same budgets in ns)
      - ``constraints/func_135.sdc`` (the same budgets in ns)
    * - Routed database
-     - ``build/flow/results/ihp-sg13g2/mtb/base/``, run P10
-     - ``build/eco/results/ihp-sg13g2/mtb/eco/``, round E2 on P10
-     - ``build/eco_135/results/ihp-sg13g2/mtb/eco_135/``, round E3 on P10, equal to E2's
+     - ``build/flow/results/ihp-sg13g2/mtb/base/``, run P14
+     - ``build/eco/results/ihp-sg13g2/mtb/eco/``, round E4 on P14
+     - ``build/eco_135/results/ihp-sg13g2/mtb/eco_135/``, round E5 on P14
    * - Cells
-     - 144,380 and fill
-     - 568 hold buffers more, 146 cells resized
+     - 146,684 and fill, the 2,184 spare and tie cells included
+     - 695 hold buffers more, 94 cells resized
      - as the ECO
    * - Power on the workload, typical corner
-     - 95.1 mW (clock 26.6 mW, macros 19.2 mW); 166.6 mW in release 1.0
-     - 99.0 mW (clock 27.7 mW, macros 19.9 mW); 173.3 mW in release 1.0
-     - 104.8 mW (clock 29.3 mW, macros 21.1 mW)
+     - 93.2 mW (clock 24.8 mW, macros 19.2 mW)
+     - 97.0 mW (clock 25.8 mW, macros 19.9 mW)
+     - not measured for release 1.3
    * - Static IR drop, VDD and VSS
-     - 0.163% and 0.068%
-     - 0.169% and 0.070%
-     - 0.179% and 0.075%
+     - 0.164% and 0.075%
+     - 0.171% and 0.079%
+     - not measured for release 1.3
    * - SRAM clock lead, slow corner
-     - 0.664 to 0.885 ns
+     - within 0.6 to 1.0 ns (``make targets``)
      - the same tree
      - the same tree
 
@@ -175,13 +175,13 @@ within 3.1 ns of the clock edge at the block's registers and ``tready`` taken wi
 the block 4.07 ns a side, and the record port's 3.5 ns a side, which leaves 3.67 ns. The chip's clock at
 the block's pin must still lead the chip's registers at the ports by the block's insertion delay. The
 crossing bound between ``clk`` and ``ring_clk`` is one core period, 7.407 ns, inside the block, and needs
-nothing from the chip. At 135 MHz the sign-off reads +0.434 ns of setup register to register, and the
-nearest port path, ``s_axis_pix_tuser``, kept +0.590 ns in the review's timing of the base (design review,
-row T1), so a chip that keeps to these budgets keeps the block's margins.
+nothing from the chip. The nearest port path, ``s_axis_pix_tuser``, kept +0.590 ns at 135 MHz in the
+review's timing of release 1.2's base (design review, row T1), so a chip that keeps to these budgets keeps
+the block's margins.
 
-The LEF abstract is the same for all three. The base's Liberty views, netlist, SPEF and GDS differ from the
-others', and the grade's Liberty views and SDC differ from the ECO's, so the chip must take the views of
-the revision that it builds. The IR drop above is this level's share: it counts from the chip's TopMetal2
+The LEF abstract is the same for all three. The base's other views differ from the others'. The grade's
+netlist is the ECO's, while its Liberty views, SPEF, GDS and SDC are its own, so the chip must take the views
+of the revision that it builds. The IR drop above is this level's share: it counts from the chip's TopMetal2
 crossings down to the cells, and the 3% of each rail that the limits give this level leave
 the rest of the chip's budget to its own grid and bumps.
 

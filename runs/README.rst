@@ -174,6 +174,73 @@ extracted layout. The record of each run that decided something is beside this f
      - 2.515
      - 62.0%
      - ``e3_grade_135.rst``
+   * - P11
+     - ``23df638`` with the west pocket limited to 40% and 66 spare clusters
+     - global route
+     - +0.328
+     - 0
+     - +0.032
+     - 1 track on 1 edge at the gap between lanes 3 and 4; the west pocket emptied, its mouth 94% full
+     - not routed
+     - 2.522
+     - 62.1%
+     - ``p14_spares.rst``
+   * - P12
+     - as P11, soft blockage over the west pocket, clusters centred
+     - global route
+     - +0.367
+     - 0
+     - +0.069
+     - 2 tracks on 2 edges at the mouth of the gap between lanes 3 and 4
+     - not routed
+     - 2.535
+     - 62.3%
+     - ``p14_spares.rst``
+   * - P13
+     - ``165f78c``
+     - detailed route and GDS, project checks and part of the sign-off; 1,731 cells beyond the spares' reach
+     - +0.611
+     - 0
+     - +0.083
+     - none
+     - 0
+     - 2.533
+     - 62.3%
+     - ``p14_spares.rst``
+   * - P14
+     - ``192bee5``
+     - base of release 1.3: spare cells, no pocket logic; whole sign-off
+     - +0.604 (sign-off +0.441)
+     - 0
+     - +0.059 (sign-off +0.072)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.536
+     - 62.3%
+     - ``p14_spares.rst``
+   * - E4
+     - ``192bee5``
+     - ECO round 1 on P14 at 7.843 ns, whole sign-off
+     - +0.526 (sign-off +0.359)
+     - 0
+     - +0.130 (sign-off +0.102)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.542
+     - 62.4%
+     - ``p14_spares.rst``
+   * - E5
+     - ``192bee5``
+     - ECO round 1 on P14 at 7.407 ns (135 MHz grade), project checks; E4's cells and netlist, one net routed
+       otherwise; whole sign-off stopped
+     - +0.526
+     - 0
+     - +0.130
+     - none
+     - 0
+     - 2.542
+     - 62.4%
+     - ``p14_spares.rst``
 
 Function runs
 -------------
@@ -303,3 +370,75 @@ nets took 7 minutes (11:28 to 11:35), and then six tile checks ran one after ano
 on 4 threads (11:35 to 11:54), with ``-j 12`` given; the flow before it and the project's checks after it
 took 15 and 18 minutes, against about 13 together in the earlier run. Why this machine ran so much slower than
 the one of commit ``cf692e7`` was not found; bringing CI back under 30 minutes is open.
+
+Release 1.3: ``make signoff SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record`` from a clean checkout of commit
+``192bee5``, beside the lock, rebuilt the three databases of the working build bit for bit, passed the
+project's own checks on the three layouts and recorded the figures of P14, E4 and E5 in ``signoff.csv``. The
+base's run ended ``SIGNOFF FAIL`` on the extraction of one spare tie net alone, before that item was listed
+as a fault of the tool; the ECO's and the grade's runs, started by hand in the same checkout after the row,
+ended, for the ECO, ``SIGNOFF OPEN mtb-eco (not signed off): 28 passed; open: parasitics, goals``; the
+grade's run was stopped three minutes in, to leave the machine to a timed CI run (``p14_spares.rst``).
+
+Release 1.3: CI runs each make target as a step of its own, side by side where their inputs allow, and
+prints each step's start and length (``scripts/ci_step.sh``). The time went, at commit ``e525ec6``, to a
+serial chain: the floorplan check and the early run held up the clock tree for 4 minutes, the routing check
+waited 5 minutes for the memory that slack and electrical held in the same sign-off run, and the equivalence
+proofs and target checks ran one after another for 18 minutes after it. The routing check itself runs the
+router's checker on three strips one after another at four threads, about 3 minutes each, and again at a
+second tile size, because the first size reports false markers at the tiles' edges on this layout; its
+export and these six strips take about 17 minutes. The run at commit ``cf692e7`` (581 s in the routing check)
+matches one tile size alone, which points to an earlier version of the sign-off command, not verified. Two
+clean clones of the reordered CI passed in 25.9 and 25.0 minutes (1,549 and 1,499 s in ``make ci``), on a
+machine shared with a flow run and a whole sign-off run, so the figures are upper bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start, first run
+     - Length, first run
+     - Length, second run
+   * - bench (lock, design, bench, coverage, mutants)
+     - 0:00
+     - 909 s
+     - 969 s
+   * - synthesis, floorplan, placement
+     - 0:00
+     - 94 s
+     - 93 s
+   * - floorplan check, early run (beside the tree)
+     - 1:36
+     - 40 s, 225 s
+     - 26 s, 171 s
+   * - clock tree, global route, route, GDS
+     - 1:34
+     - 388 s
+     - 379 s
+   * - routing check
+     - 8:02
+     - 1,067 s
+     - 1,027 s
+   * - slack, electrical, structure, crossings
+     - 8:02
+     - 605 s
+     - 677 s
+   * - equivalence proof and its broken copy
+     - 8:02
+     - 22 s, 423 s
+     - 28 s, 413 s
+   * - target check and its broken copy (after slack and electrical)
+     - 18:07
+     - 263 s, 242 s
+     - 203 s, 195 s
+
+The flow and the routing check, about 25 minutes in a row, now set CI's time. Every failure condition of
+the earlier CI is still a step: unconstrained endpoints and unmatched constraints in the early run, illegal
+macros and supply pins in the floorplan check, opens, shorts and router violations in the routing check,
+negative slack in the slack check, and the equivalence proof of the routed netlist. The floorplan check's
+broken copy (spare cells missing) was added after these two runs. No run of CI with the machine to itself
+was made for this release.
+
+The testbench's eleven runs take 152 to 179 s of processor time in the bench check, against the sign-off
+command's 40 s mark. The workload run alone takes 56 s, since it simulates 5 ms of the sustained workload;
+frames take 25 s and backpressure 17 s. Of the bench check's wall time, the C++ compile of the simulator's
+model takes most (166 s of 294 s).
