@@ -2,7 +2,7 @@ Release notes
 =============
 
 These notes list what the block ``mtb`` hands to chip integration in release 1.3, and how far it is signed
-off. **Release 1.3 is not signed off.** It is made at commit ``@@RELEASE@@``. The sustained rate stays listed
+off. **Release 1.3 is not signed off.** It is made at commit ``b6a9f7c``. The sustained rate stays listed
 with its best figure and cause, under the rule of the requirements for a target that three well-founded
 attempts have missed. In all three revisions the sign-off command's extraction reads one tie net of an
 unused spare cluster as open, which the same command's LVS and routing trace find whole; that item is listed
@@ -172,7 +172,7 @@ Changes from release 1.2
    * - New base, ECO and grade databases
      - New views and checksums. Timing, power and IR drop differ slightly from release 1.2 (tables above).
    * - CI as side-by-side steps with their times
-     - None.
+     - None. ``.ci/run`` passed in 26.3 minutes with the machine to itself (``runs/README.rst``).
 
 Open items
 ----------
@@ -221,6 +221,3 @@ Open items
      - no free clock leaf of its own gate near most clusters
      - Most leaves drive 8 sinks, the Liberty limit; the integration notes give a method through a spare
        buffer, which no change has yet used (design review, row S6).
-   * - CI time alone
-     - 25.0 and 25.9 minutes on a shared machine
-     - Not timed with the machine to itself for this release.

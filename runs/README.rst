@@ -435,8 +435,15 @@ The flow and the routing check, about 25 minutes in a row, now set CI's time. Ev
 the earlier CI is still a step: unconstrained endpoints and unmatched constraints in the early run, illegal
 macros and supply pins in the floorplan check, opens, shorts and router violations in the routing check,
 negative slack in the slack check, and the equivalence proof of the routed netlist. The floorplan check's
-broken copy (spare cells missing) was added after these two runs. No run of CI with the machine to itself
-was made for this release.
+broken copy (spare cells missing) was added after these two runs.
+
+``.ci/run`` in a clean clone of commit ``366814f`` (the scripts and build inputs of release 1.3), with an
+empty HOME and the machine to itself, passed in 1,575 s (26.3 minutes; ``make ci`` 1,572 s, exit 0). The
+steps, by start: test 71 s, bench 745 s and synthesis 23 s from 0:00; floorplan 17 s, placement 56 s; clock
+tree 112 s beside the floorplan check (37 s), its broken copy (39 s) and the early run (186 s); global route
+82 s, route 88 s, GDS 77 s; then from 7:35 the routing check 1,117 s, beside slack and electrical 423 s,
+the equivalence proof 37 s and its broken copy 89 s, the scan shift 49 s and its broken copy 36 s, and the
+target check 305 s and its broken copy 291 s. The routing check ended last, at 26:12.
 
 The testbench's eleven runs take 152 to 179 s of processor time in the bench check, against the sign-off
 command's 40 s mark. The workload run alone takes 56 s, since it simulates 5 ms of the sustained workload;

@@ -9,7 +9,7 @@ grade, the ECO's layout signed off at 7.407 ns.
 
 ![Routed layout, run P14](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. The current release is 1.3, made at commit `@@RELEASE@@`. It builds a new base
+The block is **not signed off**. The current release is 1.3, made at commit `b6a9f7c`. It builds a new base
 (run P14) that carries 104 clusters of spare cells for later metal-only fixes and keeps logic out of the
 band's dead-end pockets, which clears the global route's overflow of release 1.2 (17 tracks on 11 edges, now
 none). The timing ECO at 127.5 MHz (E4) and the 135 MHz grade (E5) are the same round, rerun on that base.
@@ -76,8 +76,9 @@ with no other run, and the three whole sign-off runs took the session's time); f
 change only timing or power (`runs/README.rst`); the testbench's run time (156 s in the base's whole run,
 against the sign-off command's 40 s mark, set mostly by the workload run, which simulates 5 ms, and by the
 C++ compile); and `make congestion`, which needs OpenROAD's interface off screen and is not in CI. CI
-(`.ci/run`) passed in 25.0 and 25.9 minutes in two clean clones of an earlier commit on a shared machine,
-with the steps now side by side; it was not timed with the machine to itself (`runs/README.rst`).
+(`.ci/run`, with an empty HOME) passed in 26.3 minutes (1,575 s) in a clean clone of `366814f`, whose
+scripts and build inputs are the release's, with the machine to itself: the flow to GDS took 8 minutes
+and the sign-off's routing check 19 minutes after it, beside the other checks (`runs/README.rst`).
 
 ## Building and testing
 
