@@ -196,6 +196,20 @@ whole sign-off.
      - 0.171% / 0.079%
      - not run
 
+The ECO's run (``signoff run signoff/mtb_eco.toml -j 12 --record``, 19:40 to 20:51):
+
+.. code-block:: text
+
+   OPEN  parasitics   0 of 3 items passed, 621 s
+           fail slow_1p08V_125C: 1 of 146271 loaded nets have no or partial parasitics (unrouted or open?): spare_c054_low_0 [open: tool: ...]
+   PASS  slack        42 of 42 items passed, 663 s
+   PASS  frozen       6 of 6 items passed, 1316 s
+   PASS  routing      6 of 6 items passed, 2330 s
+   PASS  lvs          13 of 13 items passed, 3158 s
+   PASS  drc          3 of 3 items passed, 3867 s
+   PASS  ir           2 of 2 items passed, 4203 s
+   SIGNOFF OPEN mtb-eco (not signed off): 28 passed; open: parasitics, goals; not applicable: rebuilt, levels, faults, record
+
 Against P10 in release 1.2, the base's setup WNS at the slow corner moved from +0.400 to +0.441 ns (both a
 scan input under its 22 ns bound), fast hold from +0.083 to +0.072 ns, workload power from 95.1 to 93.2 mW,
 and the VDD drop from 0.163% to 0.164%. Leakage is 0.034 mW.
