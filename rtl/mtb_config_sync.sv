@@ -56,8 +56,10 @@ module mtb_config_sync #(
   );
 
   // Take the held set on a toggle
+  // A toggle launched before the core's reset ended is adopted without a copy, since the commits written since may queue behind it.
+  // The reload request, or the commit that queued, then brings the held set as it stands.
   // The ring side keeps the held set stable until the acknowledgement, which makes a copy on arrival safe.
-  assign take = commit_sync != commit_taken;
+  assign take = settled && commit_sync != commit_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,6 +70,8 @@ module mtb_config_sync #(
       pending_y0 <= '0;
       pending_width <= 10'(NUM_LANES * 128);
       pending_height <= 11'd1024;
+    end else if (!settled) begin
+      commit_taken <= commit_sync;
     end else if (take) begin
       commit_taken <= commit_sync;
       reload_request <= 1'b0;
@@ -126,12 +130,16 @@ module mtb_config_sync #(
     if (!rst_n) begin
       status_dirty <= 1'b1;
       status_toggle <= 1'b0;
-      status_frames <= '0;
-      status_overflow <= '0;
-      status_short <= 1'b0;
     end else if (status_send) begin
       status_dirty <= 1'b0;
       status_toggle <= !status_toggle;
+    end
+  end
+
+  // Hold the status words for the ring
+  // The words have no reset, so that a core reset never changes them while the ring copies them.
+  always_ff @(posedge clk) begin
+    if (status_send) begin
       status_frames <= frames_sent;
       status_overflow <= overflow_last;
       status_short <= short_last;

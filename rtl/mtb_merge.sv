@@ -56,7 +56,9 @@ module mtb_merge (
   localparam logic [2:0] OP_MERGE = 3'd4;
   localparam logic [2:0] OP_ROOT = 3'd5;
 
-  localparam int MAP_DEPTH = 4;
+  localparam int MAP_DEPTH = 8;
+  localparam int MAP_PTR_W = $clog2(MAP_DEPTH);
+  localparam int MAP_COUNT_W = $clog2(MAP_DEPTH + 1);
 
   typedef enum logic [4:0] {
     S_IDLE,
@@ -959,15 +961,15 @@ module mtb_merge (
   logic        map_tag3;
   logic [2:0]  map_pending;
   logic [8:0]  map_fifo [MAP_DEPTH];
-  logic [1:0]  map_head;
-  logic [1:0]  map_tail;
-  logic [2:0]  map_count;
+  logic [MAP_PTR_W-1:0] map_head;
+  logic [MAP_PTR_W-1:0] map_tail;
+  logic [MAP_COUNT_W-1:0] map_count;
   logic        map_issue_now;
   logic        map_write_q;
   logic [7:0]  map_write_address_q;
   logic [8:0]  map_write_data_q;
 
-  assign map_issue_now = map_active && ({1'b0, map_count} + {1'b0, map_pending}) < 4'(MAP_DEPTH);
+  assign map_issue_now = map_active && (5'(map_count) + 5'(map_pending)) < 5'(MAP_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1006,15 +1008,15 @@ module mtb_merge (
         map_pending <= map_pending - 3'd1;
       end
       if (map_tag3) begin
-        map_tail <= map_tail + 2'd1;
+        map_tail <= map_tail + 1'b1;
       end
       if (map_pop) begin
-        map_head <= map_head + 2'd1;
+        map_head <= map_head + 1'b1;
       end
       if (map_tag3 && !map_pop) begin
-        map_count <= map_count + 3'd1;
+        map_count <= map_count + 1'b1;
       end else if (!map_tag3 && map_pop) begin
-        map_count <= map_count - 3'd1;
+        map_count <= map_count - 1'b1;
       end
 
       // Store the current row behind the reads
@@ -1033,7 +1035,7 @@ module mtb_merge (
     end
   end
 
-  assign map_valid = map_count != 3'd0;
+  assign map_valid = map_count != '0;
   assign map_id = map_fifo[map_head];
 
   mtb_sram_2p_256x16 u_row_map (

@@ -292,15 +292,18 @@ module mtb_ring #(
   end
 
   // Copy the staging set to the held set
+  // The ROI fields have no reset, so that a ring reset never changes them while the core copies them.
+  // A ring reset blocks new frames until the next commit, which rewrites them; the enable alone lands as old or new.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       held_enable <= 1'b0;
-      held_x0 <= '0;
-      held_y0 <= '0;
-      held_width <= WIDTH_MAX;
-      held_height <= HEIGHT_MAX;
     end else if (launch_commit) begin
       held_enable <= staging_enable;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (launch_commit) begin
       held_x0 <= staging_x0;
       held_y0 <= staging_y0;
       held_width <= staging_width;
