@@ -184,6 +184,18 @@ foreach inst [concat $north [list {}]] {
   }
 }
 
+# Find the west end of the south row
+# West of lane 0's node table the core's west and south edges close the logic in on three sides. Run P15's
+# global route overflowed at its mouth. The gaps between node tables are wider, and no run overflowed in them.
+set south {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < [$core yMin] + round($row_height * $dbu)} {
+    lappend south [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set west_box [[lindex [lsort -integer -index 0 $south] 0 1] getBBox]
+lappend pockets [list [$core xMin] [$core yMin] [expr {[$west_box xMin] - $halo_size}] [expr {[$west_box yMax] + $halo_size}]]
+
 # Block each pocket softly
 foreach pocket $pockets {
   lassign $pocket x0 y0 x1 y1
