@@ -159,7 +159,7 @@ $(GDS): $(STAMPS)/gds
 # Hand-off views
 # The timing models come from a copy of the functional constraints without the port drivers, which would
 # otherwise enter every arc of the model. The functional SDC is the one that the flow writes with every budget
-# resolved on the routed tree.
+# resolved on the routed tree, and the shift SDC is written from the routed layout in the same way.
 VIEWS := build/views
 views: $(GDS)
 	@mkdir -p $(VIEWS)
@@ -172,7 +172,8 @@ views: $(GDS)
 	$(PNR_RUN) flow/views.tcl
 	cp $(GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
 	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN_NAME)_func.sdc
-	cp $(SHIFT_SDC_FILE) $(VIEWS)/$(DESIGN_NAME)_shift.sdc
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(SHIFT_SDC_FILE) \
+	VIEW_OUT=$(VIEWS)/$(DESIGN_NAME)_shift.sdc $(PNR_RUN) flow/shift_view.tcl
 	@ls -l $(VIEWS)
 
 # Placed layout for the early sign-off run
