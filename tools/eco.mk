@@ -60,7 +60,8 @@ define views_run
 	$(PNR_RUN) flow/views.tcl
 	cp $(5) $(6) $(4) $(1)/
 	cp $(7) $(1)/$(DESIGN_NAME)_func.sdc
-	cp $(SHIFT_SDC_FILE) $(1)/$(DESIGN_NAME)_shift.sdc
+	VIEW_ODB=$(3)/6_final.odb VIEW_SPEF=$(4) VIEW_SDC=$(SHIFT_SDC_FILE) VIEW_OUT=$(1)/$(DESIGN_NAME)_shift.sdc \
+	$(PNR_RUN) flow/shift_view.tcl
 	@ls -l $(1)
 endef
 
