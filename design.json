@@ -45,7 +45,8 @@
       "+test=seams",
       "+test=frames",
       "+test=short",
-      "+test=workload"
+      "+test=workload",
+      "+test=commit_in_reset,flat_rows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,21 @@ module mtb_tb;
   localparam int SWEEP_ISP_HEIGHT = 4;
   localparam int READY_RELEASE_CLOCKS = 5;
 
+  // Commit during a core reset
+  // The old set is two columns wide and the new one four, on a frame of one line of four pixels. The
+  // first beat comes in the eighth clock after the release.
+  localparam int COMMIT_RESET_OLD_WIDTH = 2;
+  localparam int COMMIT_RESET_NEW_WIDTH = 4;
+  localparam int COMMIT_RESET_FRAME_DELAY = 8;
+
+  // Flat rows
+  // Rows 8 to 19 are timed, where the lane sets the pace of the input.
+  localparam int FLAT_HEIGHT = 24;
+  localparam int FLAT_FIRST_ROW = 8;
+  localparam int FLAT_LAST_ROW = 20;
+  localparam int FLAT_NARROW = 64;
+  localparam int FLAT_WIDE = 256;
+
   // Frame plans that the bench builds itself
   localparam int PLAN_CONSTANT = -1;
   localparam int PLAN_COLUMNS = -2;
@@ -165,6 +180,8 @@ module mtb_tb;
   bit          core_config_valid;
   bit          core_in_reset;
   bit          commit_deferred;
+  bit          config_arriving;
+  config_t     arriving_config;
 
   function automatic config_t registers_config();
     config_t result;
@@ -186,6 +203,7 @@ module mtb_tb;
     held_valid = 1'b0;
     core_config_valid = 1'b0;
     commit_deferred = 1'b0;
+    config_arriving = 1'b0;
   endfunction
 
   // Apply a register write
@@ -200,6 +218,13 @@ module mtb_tb;
       held_config = registers_config();
       held_valid = 1'b1;
     end
+  endfunction
+
+  // Expect the held set to reach the core at a time of its own
+  // Until then a frame may be dropped, and from then on every frame runs with that set.
+  function automatic void expect_config_arriving();
+    config_arriving = held_valid || commit_deferred;
+    arriving_config = commit_deferred ? registers_config() : held_config;
   endfunction
 
   function automatic logic [31:0] register_read(logic [7:0] address);
@@ -436,6 +461,14 @@ module mtb_tb;
     logic       short_frame;
   } open_frame_t;
 
+  // Frame whose outcome waits for its records
+  typedef struct packed {
+    int plan;
+    int number;
+  } optional_frame_t;
+
+  optional_frame_t frames_optional [$];
+
   record_t     expected_memory [longint];
   longint      expected_head [NUM_SOURCES];
   longint      expected_tail [NUM_SOURCES];
@@ -556,26 +589,12 @@ module mtb_tb;
     records_expected += 2 * (lanes - 1);
   endfunction
 
-  // Start a frame at its tuser beat
-  function automatic void frame_begin();
+  // Open a processed frame and expect its records
+  function automatic void frame_open(int plan, int number, config_t configuration);
     open_frame_t frame;
-    int          plan;
     int          lanes;
     int          count;
-    if (frame_plan.size() == 0) begin
-      fail("a tuser beat was accepted with no frame planned");
-      return;
-    end
-    plan = frame_plan.pop_front();
-    frames_started++;
-    input_processed = 1'b0;
-    if (!core_config_valid || !core_config.enable) begin
-      frames_dropped++;
-      note($sformatf("frame %0d starts and is dropped: no commit since the last ring reset, or disabled",
-                     frames_started));
-      return;
-    end
-    lanes = active_lanes(core_config);
+    lanes = active_lanes(configuration);
     frame.tag = frame_tag;
     frame.ends_expected = 2 * lanes - 1;
     frame.ends_seen = 0;
@@ -583,18 +602,15 @@ module mtb_tb;
     frame.overflow = '0;
     frame.short_frame = 1'b0;
     frames_open.push_back(frame);
-    input_processed = 1'b1;
-    input_config = core_config;
-    input_tag = frame_tag;
     for (int lane = 0; lane < NUM_LANES; lane++)
       lane_first_cycle[frame_tag][lane] = -1;
     count = records_expected;
     if (plan == PLAN_CONSTANT) begin
-      expect_constant_frame(frame_tag, core_config);
+      expect_constant_frame(frame_tag, configuration);
     end else if (plan == PLAN_COLUMNS) begin
-      expect_constant_frame(frame_tag, core_config, COLUMNS_LANE);
+      expect_constant_frame(frame_tag, configuration, COLUMNS_LANE);
     end else begin
-      if (core_config != case_config)
+      if (configuration != case_config)
         fail($sformatf("frame %0d of case %0s would run with another configuration than its case", plan, case_name));
       for (int s = 0; s < NUM_SOURCES; s++)
         for (int i = 0; i < frame_record_count[s][plan]; i++)
@@ -603,9 +619,53 @@ module mtb_tb;
         records_expected += frame_record_count[s][plan];
     end
     note($sformatf("frame %0d starts with tag %0d: %0d lanes, width %0d, height %0d, %0d records expected",
-                   frames_started, frame_tag, lanes, core_config.width, core_config.height,
+                   number, frame_tag, lanes, configuration.width, configuration.height,
                    records_expected - count));
     frame_tag = (frame_tag + 1) % 16;
+  endfunction
+
+  // Start a frame at its tuser beat
+  function automatic void frame_begin();
+    optional_frame_t optional;
+    int              plan;
+    if (frame_plan.size() == 0) begin
+      fail("a tuser beat was accepted with no frame planned");
+      return;
+    end
+    plan = frame_plan.pop_front();
+    frames_started++;
+    input_processed = 1'b0;
+
+    // Leave the outcome open while the held set may still be on its way
+    if (!core_config_valid && config_arriving && arriving_config.enable) begin
+      optional.plan = plan;
+      optional.number = frames_started;
+      frames_optional.push_back(optional);
+      note($sformatf("frame %0d starts before the core is known to hold the set: dropped, or run with it",
+                     frames_started));
+      return;
+    end
+
+    if (!core_config_valid || !core_config.enable) begin
+      frames_dropped++;
+      note($sformatf("frame %0d starts and is dropped: no commit since the last ring reset, or disabled",
+                     frames_started));
+      return;
+    end
+    input_processed = 1'b1;
+    input_config = core_config;
+    input_tag = frame_tag;
+    frame_open(plan, frames_started, core_config);
+  endfunction
+
+  // Take an open-outcome frame as processed at its first record
+  // The core holds the set from then on, and its records do not show which of these frames was the first
+  // to run. A test that leaves several frames open therefore sends them alike.
+  function automatic void optional_frame_processed();
+    optional_frame_t optional;
+    optional = frames_optional.pop_front();
+    note($sformatf("frame %0d runs with the set that the core took after its reset", optional.number));
+    frame_open(optional.plan, optional.number, arriving_config);
   endfunction
 
   // Drop what a core reset empties
@@ -616,6 +676,7 @@ module mtb_tb;
     count = outstanding() - frames_open.size();
     clear_expected();
     frames_open.delete();
+    frames_optional.delete();
     frame_tag = 0;
     frames_sent = 0;
     last_overflow = '0;
@@ -683,6 +744,8 @@ module mtb_tb;
   function automatic bit take_record(record_t record);
     int      source;
     record_t wanted;
+    if (frames_open.size() == 0 && frames_optional.size() != 0)
+      optional_frame_processed();
     if (frames_open.size() == 0) begin
       fail($sformatf("unexpected record with no frame open: %0s", record_text(record)));
       return 0;
@@ -1003,6 +1066,7 @@ module mtb_tb;
         end
         core_config = held_config;
         core_config_valid = held_valid;
+        config_arriving = 1'b0;
         note($sformatf("commit acknowledged: enable %0b x0 %0d y0 %0d width %0d height %0d", core_config.enable,
                        core_config.x0, core_config.y0, core_config.width, core_config.height));
         return;
@@ -1081,6 +1145,20 @@ module mtb_tb;
         fail($sformatf("time-out: %0d frames sent, %0d expected after %0d clocks", frames_sent, count, DRAIN_CLOCKS));
       end
     end
+  endtask
+
+  // Settle the frames whose outcome was left open
+  // Those that have sent no record once the rest has drained were dropped.
+  task automatic settle_optional_frames();
+    int count;
+    do begin
+      count = frames_optional.size();
+      wait_drained();
+    end while (frames_optional.size() != count && !finished);
+    if (frames_optional.size() != 0)
+      note($sformatf("%0d frames dropped before the core took the set", frames_optional.size()));
+    frames_dropped += frames_optional.size();
+    frames_optional.delete();
   endtask
 
   // Compare frame count, overflow flags and the short-frame flag
@@ -1687,6 +1765,122 @@ module mtb_tb;
     sweep_commit(even, odd);
   endtask
 
+  // One pass of a commit during a core reset
+  // A frame runs with the old set first. During the reset the width is widened, and cleared from CONTROL
+  // where the pass disables the block, and committed. The two frames that follow the release must run with
+  // the new set or be dropped while the core lacks it, and the frame after the acknowledgement must run
+  // with it. No frame may run with the old set.
+  task automatic commit_in_reset_pass(bit enable, int extra_commits);
+    config_t old_set;
+    config_t new_set;
+    old_set = make_config(1, 0, 0, COMMIT_RESET_OLD_WIDTH, 1);
+    new_set = old_set;
+    new_set.enable = enable;
+    new_set.width = 11'(COMMIT_RESET_NEW_WIDTH);
+
+    // Run a frame with the old set
+    write_config(old_set);
+    commit_and_wait();
+    repeat (extra_commits)
+      commit_and_wait();
+    send_constant_frame(old_set, 0, COMMIT_RESET_NEW_WIDTH, 1);
+    wait_drained(50);
+
+    // Commit the new set during the reset
+    core_reset_assert();
+    if (!enable)
+      ring_write(REG_CONTROL, 32'd0);
+    ring_write(REG_ROI_WIDTH, 32'(new_set.width));
+    ring_write(REG_COMMIT, 32'h0);
+    if (!commit_deferred || registers_config() != new_set)
+      fail("the register model holds no waiting commit of the new set during the core reset");
+
+    // Send two frames soon after the release
+    fork
+      core_reset_release();
+      begin
+        @(posedge rst_n);
+        expect_config_arriving();
+        repeat (COMMIT_RESET_FRAME_DELAY - 1)
+          @(posedge clk);
+        send_constant_frame(new_set, 0, COMMIT_RESET_NEW_WIDTH, 1);
+        send_constant_frame(new_set, 0, COMMIT_RESET_NEW_WIDTH, 1);
+      end
+    join
+    settle_optional_frames();
+
+    // Run a frame after the acknowledgement
+    wait_commit_acknowledged();
+    if (core_config != new_set)
+      fail("the register model holds another configuration than the commit of the reset");
+    send_constant_frame(new_set, 0, COMMIT_RESET_NEW_WIDTH, 1);
+    wait_drained(50);
+    check_status();
+  endtask
+
+  // Commit during a core reset
+  // How often a reset toggles the commit handshake is the design's own choice. Passes with 0, 1 and 0 extra
+  // commits before the reset meet the handshake in both states for any such number.
+  task automatic run_commit_in_reset();
+    int extra [3];
+    extra = '{0, 1, 0};
+    for (int variant = 0; variant < 2; variant++) begin
+      foreach (extra[i]) begin
+        note($sformatf("commit in reset, enable %0b, %0d extra commits", variant == 0, extra[i]));
+        commit_in_reset_pass(variant == 0, extra[i]);
+        if (finished)
+          return;
+      end
+    end
+  endtask
+
+  // Time the rows of a flat frame
+  // Every pixel has one level. The input is always valid and the output always ready, so rows are taken as
+  // fast as the lane frees its row buffers.
+  task automatic flat_rows_clocks(int width, output longint clocks);
+    config_t flat;
+    int      start;
+    longint  first;
+    longint  last;
+    flat = make_config(1, 0, 0, width, FLAT_HEIGHT);
+    write_config(flat);
+    commit_and_wait();
+    start = beats_accepted;
+    first = 0;
+    last = 0;
+    fork
+      send_constant_frame(flat, 0, width, FLAT_HEIGHT);
+      begin
+        while (beats_accepted < start + FLAT_FIRST_ROW * width / 2)
+          @(posedge clk);
+        first = last_accept_cycle;
+        while (beats_accepted < start + FLAT_LAST_ROW * width / 2)
+          @(posedge clk);
+        last = last_accept_cycle;
+      end
+    join
+    wait_drained(50);
+    clocks = last - first;
+    note($sformatf("flat rows of %0d columns: %0d clocks for rows %0d to %0d, %0.1f clocks a row", width, clocks,
+                   FLAT_FIRST_ROW, FLAT_LAST_ROW - 1, real'(clocks) / (FLAT_LAST_ROW - FLAT_FIRST_ROW)));
+  endtask
+
+  // Flat rows
+  // In a flat row only column 0 reads the node table, and every other pixel costs one clock. The wide
+  // rows may therefore take at most one clock more a row for each column added.
+  task automatic run_flat_rows();
+    longint narrow;
+    longint wide;
+    longint limit;
+    flat_rows_clocks(FLAT_NARROW, narrow);
+    flat_rows_clocks(FLAT_WIDE, wide);
+    limit = longint'(FLAT_WIDE - FLAT_NARROW) * (FLAT_LAST_ROW - FLAT_FIRST_ROW);
+    if (wide - narrow > limit)
+      fail($sformatf("flat rows of %0d columns take %0d clocks more than rows of %0d over %0d rows, at most %0d",
+                     FLAT_WIDE, wide - narrow, FLAT_NARROW, FLAT_LAST_ROW - FLAT_FIRST_ROW, limit));
+    check_status();
+  endtask
+
   // Backpressure run
   task automatic run_backpressure();
     string names [$];
@@ -1816,7 +2010,27 @@ module mtb_tb;
 
   // Main sequence
 
+  task automatic run_test(string name);
+    case (name)
+      "ring": run_ring();
+      "roi": run_case_list("roi");
+      "random": run_case_list("random");
+      "backpressure": run_backpressure();
+      "resets": run_resets();
+      "shapes": run_case_list("shapes");
+      "overflow": run_overflow();
+      "seams": run_case_list("seams");
+      "frames": run_case_list("frames");
+      "workload": run_workload();
+      "short": run_short();
+      "commit_in_reset": run_commit_in_reset();
+      "flat_rows": run_flat_rows();
+      default: fail($sformatf("unknown test %0s", name));
+    endcase
+  endtask
+
   initial begin
+    int first;
     finished = 1'b0;
     test_name = "none";
     rst_n = 1'b1;
@@ -1885,20 +2099,14 @@ module mtb_tb;
     end
     note("start");
     power_on();
-    case (test_name)
-      "ring": run_ring();
-      "roi": run_case_list("roi");
-      "random": run_case_list("random");
-      "backpressure": run_backpressure();
-      "resets": run_resets();
-      "shapes": run_case_list("shapes");
-      "overflow": run_overflow();
-      "seams": run_case_list("seams");
-      "frames": run_case_list("frames");
-      "workload": run_workload();
-      "short": run_short();
-      default: fail($sformatf("unknown test %0s", test_name));
-    endcase
+
+    // Run the tests that +test lists, separated by commas
+    first = 0;
+    for (int i = 0; i <= test_name.len() && !finished; i++)
+      if (i == test_name.len() || test_name.substr(i, i) == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     if (outstanding() != 0)
       fail($sformatf("%0d records still expected at the end", outstanding()));
     if (mismatches != 0)
