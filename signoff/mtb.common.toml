@@ -78,13 +78,13 @@ scheme = "qualified"
 from = ["u_ring.held_enable", "u_ring.held_x0", "u_ring.held_y0", "u_ring.held_width", "u_ring.held_height"]
 to = ["u_config_sync.pending_enable", "u_config_sync.pending_x0", "u_config_sync.pending_y0",
       "u_config_sync.pending_width", "u_config_sync.pending_height"]
-reason = "the held set stays still until the core acknowledges it; the core copies it when the synchronized commit toggle changes"
+reason = "the held set changes only on a commit launch, which waits for the core to acknowledge the toggle before it, and has no reset but the enable, a single bit; the core copies it when the synchronized commit toggle changes after the core's reset has settled"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.status_frames", "u_config_sync.status_overflow", "u_config_sync.status_short"]
 to = ["u_ring.frames_sent", "u_ring.overflow_last", "u_ring.short_last"]
-reason = "the status words stay still until the ring acknowledges them; the ring copies them when the synchronized status toggle changes"
+reason = "the status words change only on a send, which waits for the ring to acknowledge the toggle before it, and have no reset; the ring copies them when the synchronized status toggle changes"
 
 # Outline at RTL freeze
 # The die that the specification derives (section "Floorplan"), and the utilization that it aims at.
