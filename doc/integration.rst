@@ -113,8 +113,9 @@ the block and released through a two-stage synchronizer of its own clock, so the
 any time. Hold each for at least three edges of its clock. The two may be released in either order: after
 its reset the core asks the ring side for the held set again, and it starts a frame only once it holds a
 committed set, so the usual order is both resets released, then the ring's configuration and ``COMMIT``,
-then the first frame. A commit written while the core is in reset waits and is taken when the reset ends
-(interface, "Resets").
+then the first frame. A ``COMMIT`` whose sixth byte arrives at least 8 ring clocks before the core's reset
+ends is part of the held set that the core takes when the reset ends, so the first frame that runs after
+the reset uses it (interface, "Resets").
 
 Test
 ----
@@ -194,8 +195,9 @@ layout: the GDS, the LEF
 abstract, Liberty timing models for the slow and the fast corner, each written in a session of its own,
 the netlist, the SPEF and the SDC of each mode. The timing models are written from the block's flat timing,
 which is also its sign-off timing, and from the functional constraints without their port drivers. The
-functional SDC (``mtb_func.sdc``) has every port budget resolved against the routed tree. The shift SDC is
-the project's source, which computes its budgets from the mean clock arrival when it is read.
+functional SDC (``mtb_func.sdc``) and the shift SDC (``mtb_shift.sdc``) are written from the routed layout,
+with every port budget resolved against the routed tree, so each reads on its own. A budget counts from the
+register clock pin whose arrival lies nearest the mean clock arrival, as in sign-off.
 
 Metal-only changes
 ------------------

@@ -330,18 +330,21 @@ from a packet that found no node (command 1 or 2). A packet cut short on its way
 by the reset of a node before it, is refused in the same way.
 
 After a ring reset the node drops every byte until it has seen an idle cycle, so a packet cut by the reset
-is neither decoded nor forwarded. Bytes that are inside the node when the reset starts are lost.
-``ring_out_valid`` is 0 during a ring reset.
+is neither decoded nor forwarded. The node leaves its reset on the second or third ``ring_clk`` edge after
+``ring_rst_n`` rises (its synchronizer), and only an idle cycle after that ends the dropping. Bytes that are
+inside the node when the reset starts are lost. ``ring_out_valid`` is 0 during a ring reset.
 
 Registers
 ---------
 
 Registers are 32 bits. Writes go to a staging set. A write to ``COMMIT`` copies the staging set to the held
-set and hands it to the core, which acknowledges it a few clocks later. A commit written before the
-acknowledgement waits and takes effect after it. It then copies the staging set as it stands, so writes made
-while it waits are included. The core copies the held set into its pending set as soon
-as the commit arrives, and loads the pending set at its next start of frame, so a frame never sees a mix of
-two commits.
+set and hands it to the core, which acknowledges it a few clocks later. When no earlier commit or reload
+waits, the core holds the new set within 8 ``ring_clk`` cycles after the edge at which the ``COMMIT``
+write's sixth byte arrives, and a frame whose ``tuser`` beat comes later uses it. A commit written before
+the acknowledgement waits and takes effect after it. It then copies the staging set as it stands, so writes
+made while it waits are included. The core copies the held set into its pending set as soon as the commit
+arrives, and loads the pending set at its next start of frame, so a frame never sees a mix of two
+commits.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +377,9 @@ two commits.
    * - 0x04
      - ``ROI_WIDTH``
      - read, write
-     - 1280
-     - bits 10:0 width. Bit 0 reads 0. A value under 2 reads 2, one over 1280 reads 1280
+     - 256 x ``NUM_LANES`` (1280 at five lanes)
+     - bits 10:0 width. Bit 0 reads 0. A value under 2 reads 2, one over 256 x ``NUM_LANES`` reads
+       256 x ``NUM_LANES``
    * - 0x05
      - ``ROI_HEIGHT``
      - read, write
@@ -410,8 +414,10 @@ two commits.
 The other bits of ``STATUS`` read 0. Reads of the configuration registers return the staging set. The
 register values are clamped when written, and the widest ROI is 256 columns a lane. Unused addresses read 0
 and ignore writes. The frame count, the overflow flags and the short-frame flag are kept in the core and
-copied to ``STATUS`` after each frame. A core reset clears them, and ``STATUS`` shows that within a few
-ring clocks. After a ring reset ``STATUS`` reads 0 until the next frame has been sent.
+copied to ``STATUS`` after each frame. A core reset clears them. During the core reset ``STATUS`` may still
+show the old values, and within 7 ``ring_clk`` cycles after the reset ends it shows them cleared. After a
+ring reset ``STATUS`` reads 0 until the next frame has been sent. A frame whose ``tlast`` leaves during a
+ring reset, or within 4 ``ring_clk`` cycles after it ends, may not show.
 
 Resets
 ------
@@ -420,14 +426,21 @@ Resets
 ID pool is emptied. The records of the dropped frame that have already left carry its frame tag, and no
 end record and no ``tlast`` follow them, so the consumer must discard the frame in progress when the core is
 reset (the chip resets it with the block or tells it). ``tready`` and ``tvalid`` of both streams are 0
-during the reset. The ring registers
-keep their values. When the reset ends, the core asks the ring side for the held set again, and takes it
-whatever the state of the commit handshake. Until it has it, the core starts no frame. After the reset the
-input drops beats until the next ``tuser`` beat, and the frame tag starts again at 0.
+during the reset. The ring registers keep their values. When the reset ends, the core asks the ring side
+for the held set again and has it within 6 ring clocks, whatever the state of the commit handshake. It
+takes the held set as it stands then. A ``COMMIT`` whose sixth byte arrives at least 8 ring clocks before
+the reset ends is in that set, so no frame runs on the set from before it. A later ``COMMIT`` reaches the
+core as any commit does (section "Registers"), and frames run on the set that the core took until then.
+Until the core has the held set it starts no frame, and a frame whose ``tuser`` beat comes earlier is
+dropped. After the reset the input drops beats until the next ``tuser`` beat, and the frame tag starts
+again at 0.
 
 ``ring_rst_n`` resets the ``ring_clk`` domain alone. The registers return to their reset values, so the
-block is disabled. The core finishes the frame in progress with the configuration that it loaded at that
-frame's start, and starts no new frame while the ring reset lasts or until the next commit.
+block is disabled. The held set keeps its ROI and only its enable is cleared. The core finishes the frame in
+progress with the configuration that it loaded at that frame's start. A frame whose ``tuser`` beat comes
+within three core clocks after ``ring_rst_n`` falls can still start, with the set that the core holds. From
+then on the core starts no new frame until the first commit after the ring reset, which rewrites the held
+set.
 
 Where requests meet
 -------------------
@@ -459,10 +472,13 @@ Where requests meet
      - A source holds its first record of frame N+1 until the beat with frame N's ``tlast`` has been taken.
    * - core configuration
      - a commit while the core is in reset
-     - The held set stays on the ring side. The core takes it when its reset ends.
+     - The core takes the held set as it stands after its reset ends. A commit whose sixth byte arrives at
+       least 8 ring clocks before the reset ends is in it, so no frame runs on the set from before the
+       commit (section "Resets").
    * - ring registers
      - a read or write during a core reset
-     - It is served as usual. A commit then waits until the core acknowledges it after its reset.
+     - It is served as usual. A commit goes into the held set that the core takes after its reset (row
+       "core configuration").
    * - node IDs
      - a new node when all 512 IDs of a lane are live
      - The lane sets its overflow flag, creates no further nodes in the frame, keeps taking pixels, frees

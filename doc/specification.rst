@@ -15,10 +15,11 @@ with the borders handled by row and column counters.
 Structure
 ---------
 
-The ROI, at most 1,280 x 1,024 pixels, is cut into stripes of 256 columns. Stripe ``s`` belongs to lane
-``s``, so the five lanes work on the same rows side by side. Each lane builds the max-tree of its stripe row
-by row and retires a node as soon as it can no longer grow. Seam recorders log which nodes touch across each
-stripe boundary, so that software can stitch the stripe trees into the frame's tree.
+The ROI, at most 256 x ``NUM_LANES`` columns (1,280 at five lanes) by 1,024 rows, is cut into stripes of
+256 columns. Stripe ``s`` belongs to lane ``s``, so the five lanes work on the same rows side by side. Each
+lane builds the max-tree of its stripe row by row and retires a node as soon as it can no longer grow. Seam
+recorders log which nodes touch across each stripe boundary, so that software can stitch the stripe trees
+into the frame's tree.
 
 .. list-table::
    :header-rows: 1
@@ -120,69 +121,84 @@ Planned size
 
 The requirements' figure of about 103,000 cells came from the plan's estimate of 1.85 mm2 of cells at 18 um2
 a cell, made before trial synthesis, and the plan counted only the open-node arrays among the registers. The
-RTL holds 22,185 registers, about 4,400 in each lane with its chain stage and seam, and synthesis gives
+RTL holds 22,380 registers, about 4,400 in each lane with its chain stage and seam, and synthesis gives
 each register about 4.6 cells of load and read logic. The planned size at five lanes is therefore about
-125,000 synthesized cells (release 1.1, with the register bank gates; 137,200 at release 1.0) and 144,400
-routed, where scan, the clock tree (4,067 cells), repair and tie cells add about 16%. By unit, from the netlist
-of the floorplan, tie cells aside (``scripts/power_breakdown.py --def``):
+125,000 synthesized cells (release 1.1, with the register bank gates; 137,200 at release 1.0; 125,300 at
+release 1.4, with the eight-entry row map queue) and 144,400 routed, where scan, the clock tree (4,067
+cells), repair and tie cells add about 16%. By unit, from the netlist of the floorplan, tie cells aside
+(``scripts/power_breakdown.py --def``):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit, five lanes summed
      - Registers
+     - Cells, release 1.4
      - Cells, release 1.1
      - Cells, release 1.0
    * - retirement (16-entry level sorter, record queue, node word, fold)
      - 3,755
+     - 32,293
      - 32,429
      - 34,081
    * - row tree builder, open-level vector included
      - 3,965
+     - 31,168
      - 30,983
      - 30,609
    * - vertical merge, 512 stamp flags included
-     - 5,500
+     - 5,695
+     - 28,724
      - 28,028
      - 28,147
    * - free map, 512 flags a lane
      - 2,560
+     - 8,625
      - 8,567
      - 16,336
    * - stripe buffer
      - 1,685
+     - 5,927
      - 5,923
      - 5,891
    * - seam recorders
      - 792
+     - 5,328
      - 5,337
      - 5,284
    * - record chain stages
      - 1,740
+     - 4,546
      - 4,564
      - 8,273
    * - lane control and seam entry queues
      - 1,075
+     - 3,826
      - 3,822
      - 3,868
    * - distributor and pixel bus
      - 363
+     - 1,543
      - 1,537
      - 1,529
    * - formatter
      - 431
      - 1,514
+     - 1,514
      - 1,513
    * - ring and register handshake
      - 315
+     - 1,053
      - 1,010
      - 1,016
    * - clock gates, buffers and logic that several units share
      - 4
+     - 1,039
      - 1,099
      - 646
    * - total
-     - 22,185
+     - 22,380
+     - 125,586
      - 124,813
      - 137,193
 
@@ -516,7 +532,10 @@ synchronizers are bypassed.
 The ring node sits in the ``ring_clk`` domain. The crossings into ``clk`` are the commit toggle with its
 held set, the ring-reset level and the reload request. The crossings back are the acknowledgement and the
 status toggle with its held status. Every toggle and level passes a two-stage synchronizer, and the data
-that goes with it is held stable from before the toggle until its acknowledgement.
+that goes with it is held stable from before the toggle until its acknowledgement. The held set changes
+only when a commit goes, which waits for the core to acknowledge the toggle before it. It has no reset but
+its enable, a single bit, so a ring reset does not change the ROI that the core may be copying. The held
+status words have no reset either, so a core reset does not change them while the ring copies them.
 
 Floorplan
 ---------
@@ -587,17 +606,21 @@ Some of the band's corners are closed on three sides. West of lane 0's level sta
 edge, the island and the stripe buffer enclose a pocket of 148 x 163 um, open only to the south and,
 through the 36 um channel above the island, to the east. In each gap of the north row, a
 lane's row map and the next lane's stripe buffer, or a macro and the core's edge, enclose the part of the
-gap above the higher of the two bottom edges (132 x 144 um between lanes, 66 um wide at the ends). Logic
-placed there leaves mostly through the pocket's south mouth, on the vertical layers.
+gap above the higher of the two bottom edges (132 x 144 um between lanes, 66 um wide at the ends). West
+of lane 0's node table, the core's west and south edges and the node table enclose a pocket of 90 x 195 um,
+open only to the north. Logic placed in a pocket leaves mostly through its mouth, on the vertical layers.
 
 The global route of run P10 ended 17 tracks over the adjusted capacity on 11 gcell edges at the mouth of
 the island pocket (x 86 to 166 um, y 994 to 1008 um). The nets through those edges are the stamp registers
 of lane 0's merge engine and their select logic, which the placer had packed into the pocket at 50 to 100%
 density, with the tree's leaves among them. With that pocket kept empty and the spare cells added, run P12
 ended 2 tracks over on 2 edges at the mouth of the gap between lanes 3 and 4 (x 3830 to 3852 um, y 1246 to
-1253 um), again on lane 3's stamp registers. ``flow/macros.tcl`` finds these pockets by query and puts a
-soft placement blockage over each, so that the placer moves their logic to open ground and the repair steps
-may still put buffers there. The pockets hold 124,500 um2, 2.5% of the free core.
+1253 um), again on lane 3's stamp registers. With the row map queue at eight entries, run P15 ended 5
+tracks over on 4 edges, three of them at the mouth of the pocket west of lane 0's node table (x 50 to 100
+um, y 194 to 201 um), again on lane 0's stamp registers. ``flow/macros.tcl`` finds these pockets by query
+and puts a soft placement blockage over each, so that the placer moves their logic to open ground and the
+repair steps may still put buffers there. The eight pockets hold 142,000 um2, 2.9% of the free core. The
+gaps between the node tables are 188 um wide, and no run overflowed in them, so they stay open.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1467,3 +1490,25 @@ the testbench's items stay as they were. The changes, each with its reason:
    * - The retirement's record queue, one gate a register, and its node word behind a gate that opens when a
        node arrives
      - 6.3 mW in registers that change in under 3% of the clocks
+
+For release 1.4 the freeze was lifted on three faults that tests and a reading of the crossings found in
+the laid-out release 1.3 (run record ``runs/p15_p17_repairs.rst``), and the RTL is frozen again at commit
+``717df35``. The testbench runs ``test=commit_in_reset,flat_rows`` for the first two. The changes, each with
+its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - After its reset the core adopts the synchronized commit toggle without a copy while its
+       synchronizer settles, and copies only a toggle that changes after that
+     - a commit written during a core reset queued behind the reload toggle, and the core took that toggle
+       with the set from before the commit, so frames after the release ran on the old set (interface,
+       "Resets")
+   * - The vertical merge's row map read queue at eight entries, not four
+     - a slot came back about five clocks after its read, so a pixel without node table access cost 1.29
+       clocks (116 and 364 clocks a row at 64 and 256 columns, now 100 and 292)
+   * - No reset on the held ROI fields and on the held status words
+     - a reset of one side could change a word while the other side copied it, and leave a mix of reset and
+       written bits, such as an ROI wider than the lanes

@@ -76,6 +76,12 @@ Testbench runs
    * - ``test=short``
      - frames that a ``tuser`` beat ends before the ROI's last row, in mid-row and at a row boundary, and
        the clean frames after them. ``STATUS`` is read after every frame
+   * - ``test=commit_in_reset,flat_rows``
+     - a 2-column set run, then a 4-column ``ROI_WIDTH`` and ``COMMIT`` written during a core reset and two
+       frames offered from the eighth clock after the release, each of which must be dropped or run with 4
+       columns, also with ``CONTROL`` = 0 committed and at both parities of the commit toggle. Then rows of
+       one level at 64 and at 256 columns, input always valid and output always ready, where the wide rows
+       may take at most one clock more for each added column (specification, "Node table clocks a pixel")
 
 Every run that sends frames ends by reading ``STATUS`` and comparing the whole word with the frames
 that the testbench has seen leave: the frame count, the overflow flags and the short-frame flag of the
@@ -118,9 +124,10 @@ table shows.
 
 Two commits are written during one core reset, with a width write between them and a height write
 after the second. ``STATUS`` bit 0 must read 1 after each commit while the reset lasts. After the release
-the core takes the held set, and the waiting commit then copies the staging set as it stands, so the
-next frame must show the width and the height of the reset. The testbench models a commit written
-during a core reset in this way. It takes the staging set when ``STATUS`` bit 0 has read 0 twice.
+the core takes the held set as it stands, with both commits and the height write in it, so the next frame
+must show the width and the height of the reset, and no frame may run on an earlier set. The testbench
+models a commit written during a core reset in this way. It takes the staging set when ``STATUS`` bit 0
+has read 0 twice.
 
 The commit toggle crosses into the core through a two-stage synchronizer, and the ring and core clocks
 are asynchronous, so no fixed write time reaches the core in a chosen cycle. The run sweeps it
@@ -140,10 +147,11 @@ is lost, or taken with the set of the step before, changes the records.
 Throughput figures
 ------------------
 
-The sustained workload is a synthetic inspection scene: a smooth background, bright and dark blobs and
-low noise. Its noise is uniform in plus or minus 2 grey levels. It is 1,280 columns wide and 64 rows
-high, enough that a lane 5% slower than 2.5 clocks a pixel stalls the input. ``pixels_per_clock`` is the
-accepted pixels over the clocks from the first to the last accepted beat.
+The sustained workload is the committed case ``workload`` of ``tests/cases/``, a synthetic inspection
+scene of a smooth background, bright and dark blobs and low noise. Its noise is uniform in plus or minus 2
+grey levels. It is 1,280 columns wide and 64 rows high, enough that a lane 5% slower than 2.5 clocks a
+pixel stalls the input. ``pixels_per_clock`` is the accepted pixels over the clocks from the first to the
+last accepted beat.
 
 ``lane_clocks_per_pixel_L`` is measured at the ports. In each frame a lane counts as busy from the clock in
 which the first pixel of its stripe is accepted until its lane end record is taken from the output. When
