@@ -138,7 +138,7 @@ Macros
 Placement blockages
 -------------------
 
-52 placement blockages keep cells off the macros' edges and out of the channels beside them.
+53 placement blockages keep cells off the macros' edges and out of the channels beside them.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +241,9 @@ Placement blockages
      - soft
    * - 4805.65, 1239.84
      - 4872.00, 1383.48
+     - soft
+   * - 10.08, 11.34
+     - 99.90, 206.46
      - soft
    * - 99.90, 7.56
      - 891.94, 206.46
