@@ -241,6 +241,61 @@ extracted layout. The record of each run that decided something is beside this f
      - 2.542
      - 62.4%
      - ``p14_spares.rst``
+   * - P15
+     - ``717df35``
+     - detailed route and GDS, repaired RTL
+     - +0.412
+     - 0
+     - +0.078
+     - 5 tracks on 4 edges over the adjusted capacity, none over the real tracks
+     - 0
+     - 2.551
+     - 62.5%
+     - ``p15_p17_repairs.rst``
+   * - P16
+     - ``717df35``, both south-row ends blocked
+     - global route, stopped
+     - -8.403 at the clock tree step
+     - -49.29
+     - -0.411
+     - stopped
+     - not routed
+     - 2.549
+     - 62.5%
+     - ``p15_p17_repairs.rst``
+   * - P17
+     - ``56446ed``
+     - base of release 1.4; whole sign-off
+     - +0.549 (sign-off +0.421)
+     - 0
+     - +0.067 (sign-off +0.057)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.567
+     - 62.8%
+     - ``p15_p17_repairs.rst``
+   * - E6
+     - ``56446ed``
+     - ECO round 1 on P17 at 7.843 ns, whole sign-off
+     - +0.432 (sign-off +0.301)
+     - 0
+     - +0.129 (sign-off +0.100)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.571
+     - 62.8%
+     - ``p15_p17_repairs.rst``
+   * - E7
+     - ``56446ed``
+     - ECO round 1 on P17 at 7.407 ns (135 MHz grade), whole sign-off
+     - +0.432 by the round's report, equal to E6's (sign-off +0.301)
+     - 0
+     - +0.129 (sign-off +0.100)
+     - none
+     - 0 (sign-off deck 0)
+     - 2.571
+     - 62.8%
+     - ``p15_p17_repairs.rst``
 
 Function runs
 -------------
@@ -378,6 +433,11 @@ base's run ended ``SIGNOFF FAIL`` on the extraction of one spare tie net alone, 
 as a fault of the tool; the ECO's and the grade's runs, started by hand in the same checkout after the row,
 ended, for the ECO, ``SIGNOFF OPEN mtb-eco (not signed off): 28 passed; open: parasitics, goals``; the
 grade's run was stopped three minutes in, to leave the machine to a timed CI run (``p14_spares.rst``).
+
+Release 1.4: the three databases of P17, E6 and E7 were built from commit ``dc7a9be``, and a clean
+checkout of it rebuilt them bit for bit. The whole runs, one after another on that build with ``--record``,
+ended ``SIGNOFF OPEN mtb (not signed off): 28 passed; open: goals`` for the base (101 minutes),
+``SIGNOFF OPEN mtb-eco (not signed off): 29 passed; open: goals`` for the ECO (110 minutes) and ``SIGNOFF OPEN mtb-135 (not signed off): 29 passed; open: goals`` for the grade (97 minutes) (``p15_p17_repairs.rst``).
 
 Release 1.3: CI runs each make target as a step of its own, side by side where their inputs allow, and
 prints each step's start and length (``scripts/ci_step.sh``). The time went, at commit ``e525ec6``, to a
