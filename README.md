@@ -71,7 +71,7 @@ release 1.2 (they were not run: each part needs a machine with no other run, and
 the session's time); four mutant survivors that change only timing or power (`runs/README.rst`); the
 testbench's run time (230 s in the base's whole run, against the sign-off command's 40 s mark, set mostly by
 the workload run, which simulates 5 ms, and by the C++ compile); and `make congestion`, which needs
-OpenROAD's interface off screen and is not in CI. CI (`.ci/run`, with an empty HOME) was not run on this release's commits before landing; `make eqcheck-broken` now also takes no answer (exit 2) as the check failing, since on P17 the broken netlist's proof ended with no answer rather than a difference.
+OpenROAD's interface off screen and is not in CI. CI (`.ci/run`, with an empty HOME) was not run on this release's commits. `make eqcheck-broken`, one of its steps, fails on P17: the gate that it changes sits behind the ring's output registers, and the proof of the changed netlist ends with no answer (exit 2) instead of the difference that the step requires, so CI is expected to fail there until the step changes a gate that the proof can decide.
 
 ## Building and testing
 
