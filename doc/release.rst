@@ -178,6 +178,10 @@ Open items
      - Each lane needs about 20 clocks a pixel, because the workload needs about 3.9 dependent node table
        reads a pixel through the table's single port (specification, "Lane schedule and throughput").
        Listed in ``signoff/pending`` for the three configurations.
+   * - Equivalence proof of the broken netlist (CI step ``eqcheck-broken``)
+     - exit 2 (no answer) on P17, where a difference is required
+     - The changed gate feeds the ring's output registers; the proof finds no relation between the
+       registers. The selector finds no such gate in the core's domain. CI fails on this step.
    * - Release runs
      - not run
      - ``--release`` requires that nothing is open.
