@@ -36,22 +36,25 @@ EQCHECK_PORT_EDIT = my %gone = map { $$_ => 1 } split " ", $$ENV{PORTS}; \
   for my $$port (keys %gone) { \
     s{^\s*output\s+(\[[^\]]*\]\s*)?$$port\s*;}{ wire $$1$$port;}m or die "no output $$port\n" }
 
-# Turn one two-input NAND into an AND
-# The gate is the first that feeds nothing but registers which drive output ports through buffers, such as the
-# ring's output byte. A difference there reaches a port one clock later, so the checker shows it within a minute.
-# A gate deep in a lane took as long, but with settling ticks it left the search without an answer.
+# Turn one output buffer into an inverter
+# The proof runs in replace mode with no reset named, as make eqcheck does. There it decides a change that an
+# output shows in a state that both netlists can be forced into, but a change behind a register, or at the
+# output of a register that no reset sets, can leave it with no relation between the registers and no answer
+# (exit code 2). The change is therefore at an output port: the first buffer in the netlist that drives an
+# output port bit, directly or through an assign, from a flip-flop with an asynchronous reset, through buffers
+# alone. The port then carries the complement of the register, also while the reset holds it, which the proof
+# must report as a difference. The removed scan outputs are no longer ports here.
 define EQCHECK_BREAK
-import collections, re, sys
+import re, sys
 
 netlist_path, changed_path = sys.argv[1], sys.argv[2]
 text = open(netlist_path).read()
 output_pins = ("Y", "X", "Q", "GCLK", "L_HI", "L_LO")
-buffers = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
-state_cells = ("RM_", "sg13g2_sdf", "sg13g2_df", "sg13g2_dl", "sg13g2_slgcp")
+flops = ("sg13g2_sdf", "sg13g2_df")
 
-# Read instances and the nets on their pins
+# Read instances and the driver of each net
 instances = {}
-loads = collections.defaultdict(list)
+drivers = {}
 instance_pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);\s*$$", re.S | re.M)
 for match in instance_pattern.finditer(text):
     master, name, body = match.groups()
@@ -60,64 +63,48 @@ for match in instance_pattern.finditer(text):
         pins.extend((pin, net.strip()) for net in value.strip("{}").split(","))
     instances[name] = (master, pins, match)
     for pin, net in pins:
-        if pin not in output_pins and not pin.endswith("DOUT"):
-            loads[net].append((name, pin))
+        if pin in output_pins or pin.endswith("DOUT"):
+            drivers[net] = name
 
-# An unused spare cell has no output net in the netlist
-def output_net(name):
-    return next((net for pin, net in instances[name][1] if pin in output_pins), None)
-
-# List the output port bits
+# List the output port bits, and the nets that assigns give to them
 ports = set()
 for high, low, port in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", text, re.M):
     ports.update(["%s[%d]" % (port, bit) for bit in range(int(low), int(high) + 1)] if high else [port])
+port_of = {port: port for port in ports}
+for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
+    if port in ports:
+        port_of[net] = port
 
-# Find registers that drive ports through buffers alone
-def buffered_to_port(net):
-    targets = [(name, pin) for name, pin in loads[net] if pin != "SCD"]
-    if not targets:
-        return net in ports
-    if not all(instances[name][0].startswith(buffers) for name, pin in targets):
-        return False
-    return all(buffered_to_port(output_net(name)) for name, pin in targets)
+# Follow a buffer's input back through buffers to the cell that drives it
+def source(name):
+    seen = set()
+    while name is not None and name not in seen and instances[name][0].startswith("sg13g2_buf"):
+        seen.add(name)
+        net = next((net for pin, net in instances[name][1] if pin == "A"), None)
+        name = drivers.get(net)
+    return name
 
-output_registers = set()
+# A flip-flop's reset pin, if a signal drives it rather than a tie cell or a constant
+def reset(name):
+    net = next((net for pin, net in instances[name][1] if pin == "RESET_B"), None)
+    driver = drivers.get(net)
+    return net is not None and driver is not None and not instances[driver][0].startswith("sg13g2_tie")
+
+# Change the first such buffer
 for name, (master, pins, match) in instances.items():
-    if master.startswith(("sg13g2_sdf", "sg13g2_df")) and output_net(name) is not None and buffered_to_port(output_net(name)):
-        output_registers.add(name)
-
-# Follow a gate's output to the registers that it feeds
-def feeds_only_output_registers(net):
-    seen = {net}
-    pending = [net]
-    reached = set()
-    while pending:
-        for name, pin in loads[pending.pop()]:
-            if pin == "SCD":
-                continue
-            if name in output_registers and pin == "D":
-                reached.add(name)
-                continue
-            if instances[name][0].startswith(state_cells):
-                return set()
-            following = output_net(name)
-            if following is not None and following not in seen:
-                seen.add(following)
-                pending.append(following)
-    return reached
-
-# Change the first such gate
-for name, (master, pins, match) in instances.items():
-    if master != "sg13g2_nand2_1" or output_net(name) is None:
+    if not re.fullmatch(r"sg13g2_buf_\d+", master):
         continue
-    reached = feeds_only_output_registers(output_net(name))
-    if reached:
-        changed = match.group(0).replace("sg13g2_nand2_1", "sg13g2_and2_1", 1).replace(".Y(", ".X(", 1)
+    output = next((net for pin, net in pins if pin == "X"), None)
+    origin = source(name)
+    if output in port_of and origin is not None and instances[origin][0].startswith(flops) and reset(origin):
+        inverter = master.replace("sg13g2_buf_", "sg13g2_inv_")
+        changed = match.group(0).replace(master, inverter, 1).replace(".X(", ".Y(", 1)
         open(netlist_path, "w").write(text[:match.start()] + changed + text[match.end():])
-        open(changed_path, "w").write("%s, which feeds %s\n" % (name, " ".join(sorted(reached))))
+        open(changed_path, "w").write("%s, %s turned into %s, which drives %s from %s\n"
+                                      % (name, master, inverter, port_of[output], origin))
         break
 else:
-    sys.exit("no sg13g2_nand2_1 feeds output registers alone")
+    sys.exit("no buffer drives an output port from a flip-flop with a reset")
 endef
 export EQCHECK_BREAK
 
@@ -222,11 +209,9 @@ eqcheck: $(EQCHECK_NETLIST)
 	@echo "eqcheck: PASS"
 
 # Copy with one gate changed, which the proof must find
-# Exit code 1, a difference found, passes here, and so does 2, no answer, since the real check fails on it too.
-# On run P17 the change sits behind the ring's output registers, and the proof ends with no answer there.
+# Only exit code 1, a difference found, passes. No answer (2) fails here as it does in make eqcheck.
 eqcheck-broken: $(EQCHECK_NETLIST)
 	$(call eqcheck_prove,$(EQCHECK_NETLIST),$(EQCHECK_NAME)_broken,broken)
 	@code=$$(cat $(EQCHECK_ROOT)/$(EQCHECK_NAME)_broken/exit_code); \
-	if [ "$$code" != 1 ] && [ "$$code" != 2 ]; then echo "eqcheck-broken: FAIL, exit code $$code, neither a difference nor no answer"; exit 1; fi; \
-	if [ "$$code" = 1 ]; then echo "eqcheck-broken: PASS, the changed gate was found"; \
-	else echo "eqcheck-broken: PASS, the proof of the changed netlist ended with no answer (exit 2), which fails make eqcheck"; fi
+	if [ "$$code" != 1 ]; then echo "eqcheck-broken: FAIL, exit code $$code, where the changed gate must be found (1)"; exit 1; fi
+	@echo "eqcheck-broken: PASS, the changed gate was found"
