@@ -113,9 +113,8 @@ the block and released through a two-stage synchronizer of its own clock, so the
 any time. Hold each for at least three edges of its clock. The two may be released in either order: after
 its reset the core asks the ring side for the held set again, and it starts a frame only once it holds a
 committed set, so the usual order is both resets released, then the ring's configuration and ``COMMIT``,
-then the first frame. A ``COMMIT`` whose sixth byte arrives at least 8 ring clocks before the core's reset
-ends is part of the held set that the core takes when the reset ends, so the first frame that runs after
-the reset uses it (interface, "Resets").
+then the first frame. Which ``COMMIT`` written during the core's reset is in the set that the core takes
+when the reset ends is given in the interface, section "Resets".
 
 Test
 ----

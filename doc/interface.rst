@@ -472,9 +472,7 @@ Where requests meet
      - A source holds its first record of frame N+1 until the beat with frame N's ``tlast`` has been taken.
    * - core configuration
      - a commit while the core is in reset
-     - The core takes the held set as it stands after its reset ends. A commit whose sixth byte arrives at
-       least 8 ring clocks before the reset ends is in it, so no frame runs on the set from before the
-       commit (section "Resets").
+     - The core takes the held set after its reset ends (section "Resets").
    * - ring registers
      - a read or write during a core reset
      - It is served as usual. A commit goes into the held set that the core takes after its reset (row

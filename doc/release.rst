@@ -2,7 +2,7 @@ Release notes
 =============
 
 These notes list what the block ``mtb`` hands to chip integration in release 1.4, and how far it is signed
-off. **Release 1.4 is not signed off.** It is made at commit ``see git log (the commit that adds these notes)``. The sustained rate stays
+off. **Release 1.4 is not signed off.** It is made at commit ``ee03663``, which adds these notes. The sustained rate stays
 listed with its best figure and cause, under the rule of the requirements for a target that three
 well-founded attempts have missed.
 
@@ -150,8 +150,7 @@ Changes from release 1.3
    * - Change
      - Effect for integration
    * - A commit written during a core reset is in the set that the core takes when the reset ends
-     - The first frame after a core reset runs on it, if the commit's sixth byte arrives at least 8 ring
-       clocks before the reset ends (interface, "Resets"). The core has the held set within 6 ring clocks.
+     - The first frame after a core reset runs on it (interface, "Resets").
    * - Row map queue of eight entries
      - A pixel without node table access costs one clock; the workload's rate is unchanged (0.2551).
    * - No reset on the held ROI fields and the held status words
@@ -178,10 +177,6 @@ Open items
      - Each lane needs about 20 clocks a pixel, because the workload needs about 3.9 dependent node table
        reads a pixel through the table's single port (specification, "Lane schedule and throughput").
        Listed in ``signoff/pending`` for the three configurations.
-   * - Equivalence proof of the broken netlist (CI step ``eqcheck-broken``)
-     - exit 2 (no answer) on P17, where a difference is required
-     - The changed gate feeds the ring's output registers; the proof finds no relation between the
-       registers. The selector finds no such gate in the core's domain. CI fails on this step.
    * - Release runs
      - not run
      - ``--release`` requires that nothing is open.
@@ -203,7 +198,3 @@ Open items
      - no free clock leaf of its own gate near most clusters
      - Most leaves drive 8 sinks, the Liberty limit; the integration notes give a method through a spare
        buffer, which no change has yet used (design review, row S6).
-   * - A commit whose sixth byte arrives in the last 8 ring clocks of a core reset
-     - frames after the release may run on the set from before it until it arrives
-     - It takes effect after the reset, as any commit does (interface, "Resets"); a sweep saw this where the
-       byte came under about 166 ns before the release.

@@ -195,7 +195,8 @@ broken input.
      - ``make scan-shift-broken``: one chain cut
    * - ``make eqcheck``
      - The routed netlist equals the RTL in functional mode
-     - ``make eqcheck-broken``: one NAND turned into an AND
+     - ``make eqcheck-broken``: the buffer from a register with a reset to an output port turned into an
+       inverter; only a difference found passes
    * - ``make targets``
      - Utilization, insertion delay, skew, the balance below the clock gates and the SRAM clock lead against
        the specification's bounds

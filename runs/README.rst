@@ -439,6 +439,17 @@ checkout of it rebuilt them bit for bit. The whole runs, one after another on th
 ended ``SIGNOFF OPEN mtb (not signed off): 28 passed; open: goals`` for the base (101 minutes),
 ``SIGNOFF OPEN mtb-eco (not signed off): 29 passed; open: goals`` for the ECO (110 minutes) and ``SIGNOFF OPEN mtb-135 (not signed off): 29 passed; open: goals`` for the grade (97 minutes) (``p15_p17_repairs.rst``).
 
+Release 1.4, the equivalence proof's broken copy: on P17's routed netlist the old change, the first two-input
+NAND that fed only registers driving ports through buffers alone, fell before the ring's output byte, and the
+proof of that copy, with the job of ``make eqcheck``, ended with no answer (exit 2, 126 s). From commit ``2218e39`` to ``023cb52`` the step also passed on exit 2, so CI at
+``023cb52`` passed (2,149 s) with the step passing on no answer. Copies tried on P17, each proved with the
+same job: a NAND in the hold path of ``u_formatter.out_data[10]``, which has no reset, exit 2; the buffer
+from ``u_formatter.out_data[71]`` (no reset) to ``m_axis_rec_tdata[100]`` turned into an inverter, exit 2 in
+116 s, which the step with its exit rule of ``5a5817f`` failed; the buffer before ``s_axis_pix_tready``
+(register with reset) turned into an inverter, exit 1 in 43 s. Since ``5a5817f`` the step changes the first
+buffer that drives an output port from a register with a reset, ``output18910`` before ``m_axis_rec_tlast``
+on P17, and passes on exit 1 alone: exit 1, first difference ``m_axis_rec_tlast``, 38 s.
+
 Release 1.3: CI runs each make target as a step of its own, side by side where their inputs allow, and
 prints each step's start and length (``scripts/ci_step.sh``). The time went, at commit ``e525ec6``, to a
 serial chain: the floorplan check and the early run held up the clock tree for 4 minutes, the routing check

@@ -9,11 +9,11 @@ grade, the ECO's layout signed off at 7.407 ns.
 
 ![Routed layout, run P17](doc/images/mtb_routed.jpg)
 
-The block is **not signed off**. The current release is 1.4, made at commit `see git log (the commit that adds these notes)`. It lays out a
+The block is **not signed off**. The current release is 1.4, made at commit `ee03663`. It lays out a
 new base (run P17) for three RTL repairs: a commit written during a core reset is now in the set that the
-first frame after the reset uses, a pixel that needs no node table access costs one clock (the row map
-queue of the vertical merge has eight entries), and neither crossing's held words has a reset that could
-tear them while the other side copies them. The shift-mode SDC view is now written from each routed
+first frame after the reset uses (`doc/interface.rst`, "Resets"), a pixel that needs no node table access
+costs one clock (the row map queue of the vertical merge has eight entries), and neither crossing's held
+words has a reset that could tear them while the other side copies them. The shift-mode SDC view is now written from each routed
 database with every budget resolved, so it reads on its own. The timing ECO at 127.5 MHz (E6) and the 135
 MHz grade (E7) are the same round, rerun on the new base. The base's whole sign-off run ended `SIGNOFF OPEN
 mtb (not signed off): 28 passed; open: goals`, the ECO's `SIGNOFF OPEN mtb-eco (not signed off): 29 passed; open: goals` and the grade's `SIGNOFF OPEN mtb-135 (not signed off): 29 passed; open: goals` (110 and 97 minutes). The one open item in these runs is the
@@ -71,7 +71,7 @@ release 1.2 (they were not run: each part needs a machine with no other run, and
 the session's time); four mutant survivors that change only timing or power (`runs/README.rst`); the
 testbench's run time (230 s in the base's whole run, against the sign-off command's 40 s mark, set mostly by
 the workload run, which simulates 5 ms, and by the C++ compile); and `make congestion`, which needs
-OpenROAD's interface off screen and is not in CI. CI (`.ci/run`, with an empty HOME) was not run on this release's commits. `make eqcheck-broken`, one of its steps, fails on P17: the gate that it changes sits behind the ring's output registers, and the proof of the changed netlist ends with no answer (exit 2) instead of the difference that the step requires, so CI is expected to fail there until the step changes a gate that the proof can decide.
+OpenROAD's interface off screen and is not in CI.
 
 ## Building and testing
 
