@@ -450,6 +450,14 @@ from ``u_formatter.out_data[71]`` (no reset) to ``m_axis_rec_tdata[100]`` turned
 buffer that drives an output port from a register with a reset, ``output18910`` before ``m_axis_rec_tlast``
 on P17, and passes on exit 1 alone: exit 1, first difference ``m_axis_rec_tlast``, 38 s.
 
+Release 1.4: ``.ci/run`` in a clean clone of commit ``43a6460``, with an empty HOME and the machine to itself,
+passed in 2,384 s (39.7 minutes, exit 0). Steps, by start: bench 1,138 s, test 91 s and synthesis 39 s from
+0:00; floorplan 27 s, placement 82 s; clock tree 274 s beside the floorplan check (76 s), its broken copy
+(87 s) and the early run (274 s); global route 141 s, route 109 s, GDS 78 s; then from 12:31 the routing
+check 1,632 s beside slack and electrical 601 s, the equivalence proof 39 s and its broken copy 50 s
+(``output18910`` changed, the difference found), the scan shift 65 s and its broken copy 31 s, and the
+target check 341 s and its broken copy 348 s. The routing check ended last, at 39:43.
+
 Release 1.3: CI runs each make target as a step of its own, side by side where their inputs allow, and
 prints each step's start and length (``scripts/ci_step.sh``). The time went, at commit ``e525ec6``, to a
 serial chain: the floorplan check and the early run held up the clock tree for 4 minutes, the routing check

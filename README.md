@@ -71,7 +71,9 @@ release 1.2 (they were not run: each part needs a machine with no other run, and
 the session's time); four mutant survivors that change only timing or power (`runs/README.rst`); the
 testbench's run time (230 s in the base's whole run, against the sign-off command's 40 s mark, set mostly by
 the workload run, which simulates 5 ms, and by the C++ compile); and `make congestion`, which needs
-OpenROAD's interface off screen and is not in CI.
+OpenROAD's interface off screen and is not in CI. CI (`.ci/run`, with an empty HOME) passed in a clean clone
+of commit `43a6460` in 39.7 minutes, over the 30-minute aim; the routing check alone took 27 minutes of it
+(`runs/README.rst`).
 
 ## Building and testing
 
