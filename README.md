@@ -13,8 +13,8 @@ The block is **not signed off**. The current release is 1.4, made at commit `ee0
 new base (run P17) for three RTL repairs: a commit written during a core reset is now in the set that the
 first frame after the reset uses (`doc/interface.rst`, "Resets"), a pixel that needs no node table access
 costs one clock (the row map queue of the vertical merge has eight entries), and neither crossing's held
-words has a reset that could tear them while the other side copies them. The shift-mode SDC view is now written from each routed
-database with every budget resolved, so it reads on its own. The timing ECO at 127.5 MHz (E6) and the 135
+words has a reset that could tear them while the other side copies them. The shift-mode SDC view is now
+written from each routed database with every budget resolved, so it reads on its own. The timing ECO at 127.5 MHz (E6) and the 135
 MHz grade (E7) are the same round, rerun on the new base. The base's whole sign-off run ended `SIGNOFF OPEN
 mtb (not signed off): 28 passed; open: goals`, the ECO's `SIGNOFF OPEN mtb-eco (not signed off): 29 passed; open: goals` and the grade's `SIGNOFF OPEN mtb-135 (not signed off): 29 passed; open: goals` (110 and 97 minutes). The one open item in these runs is the
 sustained rate, 0.255 pixels a clock against 2.0, listed in `signoff/pending` with its cause (specification,
