@@ -1403,7 +1403,7 @@ module mtb_tb;
     check_register(8'h80, 32'd0);
     note("clamping and read-only registers checked");
 
-    // Foreign packets pass unchanged with two clocks of delay
+    // Foreign packets pass unchanged; the ring checker holds them to the interface's ring delay
     foreach (foreign[i]) begin
       for (int command = 0; command < 4; command++) begin
         packet_header(bytes, 2'(command), foreign[i], REG_ROI_Y);
