@@ -47,8 +47,7 @@ Testbench runs
      - Covers
    * - ``test=ring``
      - register access and commit, clamping and odd values written to ``ROI_X`` and ``ROI_WIDTH``,
-       foreign packets passing unchanged with the delay set in the interface, "Control ring", a ring
-       reset in mid-packet
+       foreign packets passing unchanged (delay: interface, "Control ring"), a ring reset in mid-packet
    * - ``test=roi``
      - ROI at every edge of the input frame, widths that leave the last lane narrow or empty
    * - ``test=random``
